@@ -156,7 +156,9 @@ A Destination Options header at ``P`` holds the BIER option when the option type
 where ``O`` is ``P + 2`` if ``byte[P + 2]`` is 0x3E, ``P + 3`` if ``byte[P + 2]`` is 0x00 (Pad1) and
 ``byte[P + 3]`` is 0x3E, or ``P + 4 + n`` if ``byte[P + 2]`` is 0x01 (PadN), ``n = byte[P + 3]`` is at most
 5 and ``byte[P + 4 + n]`` is 0x3E. Type 0x3E is the experimental option type with the change-en-route bit
-set (IPv6 option types, RFC 4727 section 5), since the BitString changes at every hop.
+set (IPv6 option types, RFC 4727 section 5), since the BitString changes at every hop. Bytes past ``WINDOW_BYTES`` read as
+absent, so an option type that would lie past the window is not found and the header is skipped. The
+option is searched at these offsets whatever the Destination Options header's own length.
 
 The BIER header (RFC 8296 section 2) starts at ``O + 2``. Its BSL field is bits 7:4 of byte ``O + 7`` and
 must be 3 (256 bits). The BitString is the 32 bytes from ``B = O + 14``. All other BIER header fields are
@@ -239,7 +241,8 @@ Events
 
 The event outputs are one-cycle pulses and can lag the transfer that they count by a few cycles.
 ``stat_head`` counts accepted heads, ``stat_copy`` counts copies whose last beat has transferred,
-``stat_drop`` with ``stat_drop_reason`` counts dropped heads, and the sum of ``stat_noroute`` counts
+``stat_drop`` with ``stat_drop_reason`` counts dropped heads (``stat_drop_reason`` is 0 when ``stat_drop``
+is 0), and the sum of ``stat_noroute`` counts
 no-route bits. In reset all event outputs are 0.
 
 Performance
@@ -473,7 +476,9 @@ Core reset alone:
 AXI reset alone:
 
 - ``s_axil_bvalid`` and ``s_axil_rvalid`` fall, ``SCRATCH`` and the hold register are cleared.
-- A transaction already passed to the core domain completes there, and its response is dropped.
+- A transaction already passed to the core domain completes there, and its response is dropped. A
+  transaction whose address or data transfer had not happened is never carried out, even when the master
+  withdraws it in the cycles before the AXI domain enters reset.
 - After the AXI reset ends, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low until
   the core domain has finished any command still in flight. The first transaction after that is taken and
   completes normally, so a reset of one domain alone neither repeats nor loses a command.
