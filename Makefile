@@ -1,0 +1,157 @@
+# Milkwort-BFE build: flow stages by level and the project's own checks
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME
+
+# Slice flow
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin. Scan flops stay usable, so that repair can size
+# them once the plain flops have been swapped.
+SLICE_BUILD ?= $(CURDIR)/build/flow/bfe_slice
+SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/bfe_slice/base
+SLICE_LOGS = $(SLICE_BUILD)/logs/asap7/bfe_slice/base
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SLICE_FLOW = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/bfe_slice/config.mk \
+  WORK_HOME=$(SLICE_BUILD) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(SLICE_DONT_USE)"
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+SLICE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bfe_slice.json'))['files']))")
+SLICE_SDC = constraints/bfe_slice_func.sdc constraints/bfe_slice_shift.sdc
+SLICE_CONFIG = flow/bfe_slice/config.mk
+SLICE_FLOORPLAN_HOOKS = flow/bfe_slice/geometry.tcl flow/bfe_slice/outline.tcl flow/bfe_slice/pins.tcl \
+  flow/bfe_slice/macros.tcl flow/bfe_slice/pdn.tcl flow/common/scan_swap.tcl flow/common/check_supply.tcl
+SLICE_PLACE_HOOKS = flow/common/scan_stitch.tcl
+
+.DELETE_ON_ERROR:
+
+.PHONY: slice-synth slice-floorplan slice-place \
+  check-slice-constraints check-slice-floorplan slice-early ci-flow
+
+# Each stage starts over when the content of its inputs or its own hooks
+# changes, not their dates, because a new checkout dates every file anew. The
+# stages after it follow from the dates of the databases.
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+
+SLICE_STAMPS = $(SLICE_BUILD)/stamps
+
+$(SLICE_STAMPS)/synth: FORCE
+	@scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(SLICE_CONFIG)
+
+$(SLICE_STAMPS)/floorplan: FORCE
+	@scripts/stamp.sh $@ $(SLICE_FLOORPLAN_HOOKS)
+
+$(SLICE_STAMPS)/place: FORCE
+	@scripts/stamp.sh $@ $(SLICE_PLACE_HOOKS)
+
+FORCE:
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth
+	$(SLICE_FLOW) clean_synth
+	$(SLICE_FLOW) synth
+	$(MAKE) --no-print-directory check-slice-constraints SLICE_STAGE=1_synth
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/floorplan
+	$(SLICE_FLOW) clean_floorplan
+	$(SLICE_FLOW) do-floorplan
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
+	$(SLICE_FLOW) clean_place
+	$(SLICE_FLOW) do-place
+	$(MAKE) --no-print-directory check-slice-constraints SLICE_STAGE=3_place
+	$(MAKE) --no-print-directory check-slice-floorplan
+
+# Constraints in both modes: every object named exists and no endpoint is unconstrained
+SLICE_STAGE ?= 3_place
+check-slice-constraints:
+	for mode in func shift; do \
+	  DATABASE=$(SLICE_RESULTS)/$(SLICE_STAGE).odb SDC=constraints/bfe_slice_$$mode.sdc \
+	  FREE_PORTS="$$([ $$mode = shift ] && echo scan_en)" \
+	  LIBERTY="$$($(SLICE_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  $(OPENROAD) scripts/check_constraints.tcl || exit 1; \
+	done
+
+# Database that the layout checks read: the placed slice, or in CI the slice
+# after global placement
+SLICE_CHECKED ?= $(SLICE_RESULTS)/3_place.odb
+
+# Global placement alone, for CI
+slice-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
+	$(SLICE_FLOW) clean_place
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory check-slice-constraints SLICE_STAGE=3_3_place_gp
+
+# Floorplan and scan rules
+check-slice-floorplan: $(SLICE_CHECKED)
+	DATABASE=$(SLICE_CHECKED) CONFIG=$(SLICE_CONFIG) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# SLVT share of the cells
+check-slice-vt: $(SLICE_CHECKED)
+	DATABASE=$(SLICE_CHECKED) $(OPENROAD) scripts/check_vt_share.tcl
+
+# Each own check must reject each damaged copy in tests/cases.
+check-cases: $(SLICE_CHECKED)
+	for case in tests/cases/floorplan_*.tcl tests/cases/vt_*.tcl; do \
+	  case $$case in */vt_*) script=scripts/check_vt_share.tcl ;; *) script=scripts/check_floorplan.tcl ;; esac; \
+	  log=$(SLICE_BUILD)/$$(basename $$case .tcl).log; \
+	  DATABASE=$(SLICE_CHECKED) CONFIG=$(SLICE_CONFIG) DAMAGE=$$case \
+	    $(OPENROAD) $$script > $$log 2>&1 \
+	    && { echo "$$case: not detected"; exit 1; }; \
+	  grep -qF "$$(sed -n 's/^# Expect: //p' $$case)" $$log \
+	    || { echo "$$case: failed for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "$$case: detected"; \
+	done
+
+# Sign-off's early checks on the placed slice
+slice-early: $(SLICE_CHECKED)
+	signoff run signoff/bfe_slice.toml --early $(SLICE_CHECKED) --out build/signoff/bfe_slice.early
+
+# The CI flow: the slice through global placement, then its checks
+ci-flow:
+	$(MAKE) --no-print-directory slice-gp
+	$(MAKE) --no-print-directory check-slice-floorplan check-slice-vt check-cases slice-early \
+	  SLICE_CHECKED=$(SLICE_RESULTS)/3_3_place_gp.odb
+
+# Function at both levels: lock, design, bench, coverage and mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+ci-function-slice:
+	signoff run signoff/bfe_slice.toml --only $(SIGNOFF_FUNCTION) -j 3 --out build/signoff/ci_bfe_slice
+
+ci-function-top:
+	signoff run signoff/bfe_top.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/ci_bfe_top
+
+# The top in CI: synthesized against the slow view of the slice's floorplan,
+# which is all that synthesis reads, then held to its constraints
+CI_TOP_BUILD = $(CURDIR)/build/flow/bfe_top_ci
+CI_TOP_VIEWS = $(CI_TOP_BUILD)/views
+ci-early-top: $(SLICE_RESULTS)/2_floorplan.odb
+	mkdir -p $(CI_TOP_VIEWS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=slow VIEWS_DIR=$(CI_TOP_VIEWS) \
+	  SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_SDC=constraints/bfe_slice_func.sdc \
+	  openroad -no_init -no_splash -threads 2 -exit flow/bfe_top/slice_views.tcl > $(CI_TOP_VIEWS)/slow.log 2>&1 \
+	  || { tail -20 $(CI_TOP_VIEWS)/slow.log; exit 1; }
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/bfe_top/config.mk \
+	  WORK_HOME=$(CI_TOP_BUILD) SLICE_VIEWS=$(CI_TOP_VIEWS) NUM_CORES=2 \
+	  DONT_USE_CELLS="$(SLICE_DONT_USE)" $(CI_TOP_BUILD)/results/asap7/bfe_top/base/1_2_yosys.v
+	signoff run signoff/bfe_top.toml --early $(CI_TOP_BUILD)/results/asap7/bfe_top/base/1_2_yosys.v \
+	  --out build/signoff/bfe_top.early
+
+# The test command
+# The slice's floorplan comes first, because both layout branches read it.
+.PHONY: slice-gp check-slice-vt check-cases ci ci-layout ci-function-slice ci-function-top ci-early-top FORCE
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function-slice ci-function-top ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory slice-floorplan NUM_CORES=6
+	$(MAKE) --no-print-directory -j 2 ci-flow ci-early-top NUM_CORES=6
+
+include flow/bfe_top/top.mk

@@ -1,0 +1,68 @@
+# bfe_top on ASAP7 with the eight slices as hardened blocks
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = bfe_top
+export DESIGN_NICKNAME = bfe_top
+export PLATFORM = asap7
+
+# Slice views, written by slice_views.tcl
+export SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/bfe_top/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/bfe_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/bfe_slice_slow.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/bfe_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/bfe_slice_fast.lib
+export ASAP7_USE_VT = RVT LVT
+
+# Synthesis
+# The slice enters as a black box by its Liberty view, so none of its own RTL
+# is read. Its SRAM wrappers would otherwise need the SRAMs' views here.
+TOP_MODULES = bfe_reset_sync bfe_clock_gate bfe_axil_slave bfe_cfg_bridge bfe_copy_retime bfe_counters bfe_top
+TOP_RTL_FILES ?= $(foreach module,$(TOP_MODULES),rtl/$(module).sv)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(TOP_RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = bfe_slice
+export SDC_FILE = $(PROJECT_DIR)/constraints/bfe_top_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export TOP_WEST_STRIP = 20
+export TOP_NORTH_STRIP = 8
+# South strip: the fences of pre_global_place.tcl give each column its two
+# retiming stages with their muxes, inverters and port buffers, 7,118 cells and
+# 1,197 um2. At 45% over the slice width of 139.32 um that is 19.1 um of rows,
+# plus the die's edge row that takes no cells, so 19.44 um (72 rows).
+export TOP_SOUTH_STRIP = 19.44
+export TOP_EAST_MARGIN = 5
+export TOP_CHANNEL = 12
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Parasitic estimates
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# Placement
+# Timing-driven global placement is off. Its repair stopped with RSZ-2008 on
+# the reset net, which crosses every slice column where no buffer can stand.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Routability mode is off. Its congestion estimate finds 83% of the tiles
+# overflowed, because only M7 crosses the slices, and its inflation then
+# spreads the fences without converging.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
+

@@ -1,0 +1,13 @@
+# Wire parasitics of bfe_top for estimates before extraction
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis. The values follow the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The long nets of the top are the head and copy buses, which run on M7 over
+# the slices. Estimating them on the platform's average layer asks for
+# buffers where none can stand, over the slices.
+set_wire_rc -signal -layer M7

@@ -1,0 +1,39 @@
+# Die of bfe_top from the slice outline: two rows of four slices between the strips
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice [[ord::get_db] findMaster bfe_slice]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set slice_width [expr {double([$slice getWidth]) / $dbu}]
+set slice_height [expr {double([$slice getHeight]) / $dbu}]
+
+# Strips and channels are whole sites and rows, channels rounded down
+proc sites_up {length step} {
+  return [expr {ceil($length / $step - 1e-6) * $step}]
+}
+proc sites_down {length step} {
+  return [expr {floor($length / $step + 1e-6) * $step}]
+}
+set west [sites_up $::env(TOP_WEST_STRIP) $site_width]
+set east [sites_up $::env(TOP_EAST_MARGIN) $site_width]
+set north [sites_up $::env(TOP_NORTH_STRIP) $row_height]
+set south [sites_up $::env(TOP_SOUTH_STRIP) $row_height]
+set channel_x [sites_down $::env(TOP_CHANNEL) $site_width]
+set channel_y [sites_down $::env(TOP_CHANNEL) $row_height]
+
+set column_pitch [sites_up [expr {$slice_width + $channel_x}] $site_width]
+set row_pitch [sites_up [expr {$slice_height + $channel_y}] $row_height]
+set width [sites_up [expr {$west + 3 * $column_pitch + $slice_width + $east}] $site_width]
+set height [sites_up [expr {$south + $row_pitch + $slice_height + $north}] $row_height]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
+# Rows stop one row short of the north and south edges, so the outer rails stay on the die
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height $width [expr {$height - $row_height}]]
+puts [format "Slice %.3f x %.3f um, die %.3f x %.3f um" $slice_width $slice_height $width $height]

@@ -1,0 +1,58 @@
+# Abstract LEF and Liberty of bfe_slice for one corner, from the slice's latest database
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Libraries of the corner
+set lib_tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {L R SL} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${lib_tag}_nldm_*.lib*] {
+    if {![string match *FAKE* $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+foreach sram {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+  read_liberty $platform/lib/NLDM/$sram.lib
+}
+
+read_db $::env(SLICE_ODB)
+
+# The model would count a driver on the clock port into every arc, so the
+# slice's SDC is read without it. Case analysis is dropped so that the model
+# holds the shift arcs too.
+rename set_case_analysis sdc_set_case_analysis
+proc set_case_analysis {args} {}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lindex $args end]
+  set data_ports [get_ports -quiet -filter "name != clk" $ports]
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+}
+read_sdc $::env(SLICE_SDC)
+rename set_case_analysis {}
+rename sdc_set_case_analysis set_case_analysis
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+source $platform/setRC.tcl
+set placed 1
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} {
+    set placed 0
+    break
+  }
+}
+if {$placed} {
+  estimate_parasitics -placement
+}
+
+# Views
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name bfe_slice_$corner $views/bfe_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/bfe_slice.lef
+}
+puts "slice views written for $corner from $::env(SLICE_ODB) (parasitics [expr {$placed ? "estimated from placement" : "none, unplaced"}])"

@@ -1,0 +1,56 @@
+include = "signoff/bfe_slice.limits.toml"
+design = "designs/bfe_slice.json"
+
+[files]
+synth = "build/flow/bfe_slice/results/asap7/bfe_slice/base/1_2_yosys.v"
+odb = "build/flow/bfe_slice/results/asap7/bfe_slice/base/6_final.odb"
+gds = "build/flow/bfe_slice/results/asap7/bfe_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfe_slice_shift.sdc"]
+
+# Slice port budgets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "head_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"

@@ -1,0 +1,40 @@
+include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top.bumps.toml"]
+design = "designs/bfe_top.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/bfe_top/results/asap7/bfe_top/base/1_2_yosys.v"
+odb = "build/flow/bfe_top/results/asap7/bfe_top/base/6_final.odb"
+gds = "build/flow/bfe_top/results/asap7/bfe_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfe_top_shift.sdc"]
+
+# Hardened slice, views written from its own build
+[[macro]]
+name = "bfe_slice"
+lef = "build/flow/bfe_top/views/bfe_slice.lef"
+gds = "build/flow/bfe_slice/results/asap7/bfe_slice/base/6_final.gds"
+lib = { slow = "build/flow/bfe_top/views/bfe_slice_slow.lib", typical = "build/flow/bfe_top/views/bfe_slice_typical.lib", fast = "build/flow/bfe_top/views/bfe_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# The top's own flip-flops join the scan chains at layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the chains after placement"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
