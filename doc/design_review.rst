@@ -35,7 +35,7 @@ the finding. Bench runs are named as ``level:run``, for example ``slice:workload
        beats overwrite the window during steps 4 and 5.
      - serious
      - Walk in at most four cycles, two window registers used in turn.
-     - ``slice:parser`` back-to-back four-header heads, ``slice:workload`` head interval
+     - ``slice:parser`` back-to-back four-header heads, ``slice:workload`` and ``slice:backlog`` head interval
    * - 4
      - Two working registers stall two-copy heads: two heads take 9 cycles (489 M copies/s).
      - serious
@@ -92,13 +92,13 @@ the finding. Bench runs are named as ``level:run``, for example ``slice:workload
        mixed entry.
      - minor
      - 288-bit staging, all three BIFT macros of a row written in one cycle.
-     - ``slice:updates``
+     - ``slice:update``
    * - 13
      - BIFT and neighbor table are free on opposite cycles, so a neighbor commit in the BIFT's free cycle
        meets a copy's neighbor read.
      - minor
      - Commits scheduled in each macro's own free cycle, outcome stated in the interface.
-     - ``slice:updates``
+     - ``slice:update``
    * - 14
      - AXI crossing skew: unmatched trees put about 450 ps of hold on the crossings.
      - minor

@@ -26,16 +26,21 @@ Levels
    * - ``bfe_slice``
      - input stage, parser, head buffer, extract shifter, replication engine, BIFT, neighbor table,
        rewrite, output stage, configuration port
-     - 26,000
+     - 52,000
      - 6
    * - ``bfe_top``
      - eight slices ``u_slice_0`` to ``u_slice_7``, AXI4-Lite slave, configuration bridge, copy and
        release retiming, counters, reset synchronizers
-     - 16,000 of its own
+     - 45,000 of its own
      - 48, all inside the slices
 
-Across the hierarchy that is about 224,000 cells and 48 SRAM macros, of which 42,000 cells are unique.
-The flow adds about 8,600 port buffers at the top, which synthesis does not count.
+The first plan counted 26,000 cells a slice and 16,000 for the top, about 224,000 in all. The first
+synthesis gave 51,753 and 44,719 (see the README for the runs). Most of the slice's cells are storage that
+this specification asks for: the input stage's two 1024-bit window registers and 512-bit pin register, three
+1024-bit working registers, the 1024-bit rewrite register, the valid vector and the residue. The top's own
+cells are mostly the skid buffers and the 48-bit counters with their adders, which the first plan left out.
+The planned sizes above are corrected to match, about 460,000 cells in all, rather than cutting function. The
+flow adds about 8,600 port buffers at the top, which synthesis does not count.
 
 Clocks and modes
 ----------------
@@ -170,7 +175,12 @@ Table commits use each macro's free cycles. The BIFT macros are idle in the find
 neighbor table in the BIFT read cycle, so a commit never delays a copy.
 
 Every accepted head is released once to the packet buffer (see :doc:`interface`), after its last copy or
-at once when it makes none. The release queue is small, and head acceptance stops while it is full.
+at once when it makes none. The release queue holds four heads, each reserving its place when the engine
+takes it, and head acceptance stops while it is full.
+
+A buffered head is taken from the input stage in one cycle: row 0 is written at once and row 1 waits in a
+512-bit register for the next free cycle. Taking it in two cycles would hold a window register for nine
+cycles, and the input stage would then take a head only every 4.2 cycles while the buffer holds a backlog.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -185,26 +195,32 @@ the slice has 23.
    * - Cycle
      - Step
    * - 0, 1
-     - head beats registered at the north pins and written into a window register
-   * - 2 to 5
-     - parser walk, at most four steps
-   * - 6, 7
-     - extract shifter, two stages, and the working register load
+     - head beats registered at the north pins
+   * - 2
+     - window complete in its window register
+   * - 3 to 6
+     - parser: position tables from the window, then the walk, two header steps a cycle in the last one
+   * - 7
+     - parse result; with a working register free and the buffer empty the head goes straight into it and
+       into the first extract stage
    * - 8
-     - residue load (BitString AND valid) and find-first-set, BIFT address
+     - second extract stage
    * - 9
-     - BIFT read, M, copy BitString
+     - BitString AND valid queued for the engine, no-route count started
    * - 10
-     - neighbor table read
-   * - 11, 12
-     - rewrite, two stages
+     - find-first-set cycle, BIFT address
+   * - 11
+     - BIFT read cycle, M, copy BitString and new residue
+   * - 12
+     - neighbor row read, BitString inserted and hop limit decremented
    * - 13
-     - output register, first copy beat at the slice's south pins
+     - neighbor address in, first beat registered at the output
    * - 14
+     - first copy beat at the slice's south pins
+   * - 15
      - top retiming stage, first copy beat at the top's outputs
 
-The schedule above is the plan. The measured figure is the bench's ``first_copy_latency_cycles``, given in
-the README with the run that made it.
+The benches measure 14 cycles at the slice and 15 at the top (``first_copy_latency_cycles``), against 24.
 
 Throughput
 ~~~~~~~~~~

@@ -1,0 +1,49 @@
+Runs
+====
+
+Timing is at SS with the functional SDC. Before the clock tree it uses ideal clocks and estimated wires.
+Overflow is the global placer's density overflow until global routing has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - slice-1
+     - bfe_slice
+     - placement (previous RTL revision)
+     - 0 (worst +23.5)
+     - 0
+     - not judged
+     - not kept
+     - not run
+     - 50,541 cells, 53.1%
+     - folded into bfe_slice_place.rst
+   * - slice-2
+     - bfe_slice
+     - placement
+     - 0 (worst +33.5)
+     - 0
+     - not judged
+     - 0.099
+     - not run
+     - 51,753 cells, 53.4%
+     - bfe_slice_place.rst
+   * - top-1
+     - bfe_top
+     - global placement, detailed placement failed
+     - -4,283 (no repair)
+     - -3,878
+     - +20 (FF)
+     - 0.099
+     - not run
+     - 44,719 own cells
+     - bfe_top_place.rst
