@@ -46,4 +46,14 @@ Overflow is the global placer's density overflow until global routing has run.
      - 0.099
      - not run
      - 44,719 own cells
+     - bfe_top_place.rst (run 1)
+   * - top-2
+     - bfe_top
+     - placement (legal)
+     - -883
+     - -651
+     - +21 (FF)
+     - not kept
+     - not run
+     - 44,293 own cells, south strip 43.7%
      - bfe_top_place.rst

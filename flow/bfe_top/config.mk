@@ -30,6 +30,11 @@ export SYNTH_BLACKBOXES = bfe_slice
 export SDC_FILE = $(PROJECT_DIR)/constraints/bfe_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
+# The stock adder map builds the counters' 48-bit increments as ripple chains
+# of half adders, 1.7 ns at SS. Without it Yosys and ABC map them for delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -59,10 +64,15 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export DONT_BUFFER_PORTS = 1
 
-# Routability mode is off. Its congestion estimate finds 83% of the tiles
-# overflowed, because only M7 crosses the slices, and its inflation then
-# spreads the fences without converging.
+# Routability mode is off. Its congestion estimate found 83% of the tiles
+# overflowed, because only M7 crosses the slices, and six rounds of inflation
+# did not converge.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
+
+# The stage reports search paths from all registers. With scan_en reaching the
+# clock gates' test enables, that search was still running three minutes after
+# repair.
+export SKIP_REPORT_METRICS = 1
 

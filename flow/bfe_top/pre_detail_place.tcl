@@ -1,9 +1,56 @@
-# Cells that repair added inside a fence join it, ahead of detailed placement
+# Repair buffers off the slices and into the fences, ahead of detailed placement
 
-# Repair and tree buffers join no group, so the legalizer would move every one
-# of them out of the fences.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {$dbu / 2}]
 
+# Buffers off the slices
+# Repair puts the repeaters of nets that cross a slice on their straight path,
+# often deeper into the slice than the legalizer searches. Each goes to the
+# nearest slice edge, just outside it.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [$box getDX]
+  set height [$box getDY]
+  set center_x [expr {$x + $width / 2}]
+  set center_y [expr {$y + $height / 2}]
+  foreach slice $slice_boxes {
+    lassign $slice x0 y0 x1 y1
+    if {$center_x < $x0 || $center_x >= $x1 || $center_y < $y0 || $center_y >= $y1} {
+      continue
+    }
+    set distances [list [expr {$center_x - $x0}] [expr {$x1 - $center_x}] [expr {$center_y - $y0}] [expr {$y1 - $center_y}]]
+    set nearest [lindex [lsort -integer -indices $distances] 0]
+    switch $nearest {
+      0 {set x [expr {$x0 - $width - $margin}]}
+      1 {set x [expr {$x1 + $margin}]}
+      2 {set y [expr {$y0 - $height - $margin}]}
+      3 {set y [expr {$y1 + $margin}]}
+    }
+    $inst setLocation $x $y
+    incr moved
+    break
+  }
+}
+puts "Cells moved off the slices: $moved"
+
+# Cells into the fences
+# Repair and tree buffers join no group, nor do the tie cells, so the legalizer
+# would move every one of them out of the fences.
 set fences {}
 foreach group [$block getGroups] {
   foreach box [[$group getRegion] getBoundaries] {
@@ -13,7 +60,7 @@ foreach group [$block getGroups] {
 
 set joined 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+  if {[$inst getGroup] ne "NULL" || ![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} {
     continue
   }
   set box [$inst getBBox]
@@ -28,4 +75,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Cells joined to fences before legalization: $joined"
+puts "Cells joined to fences: $joined"

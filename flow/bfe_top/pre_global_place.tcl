@@ -1,4 +1,4 @@
-# Port buffers, fences and slice blockages of bfe_top, ahead of global placement
+# Port buffers and fences of bfe_top, ahead of global placement
 
 # The flow sources this file inside a procedure
 global block neighbours_of
@@ -32,14 +32,6 @@ foreach port {scan_en test_mode} {
     utl::error FLW 910 "No net on port $port"
   }
   insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name input_$port
-}
-
-# Blockages over the slices
-# Rows are already cut under the slices. The blockages also keep repair
-# buffers off them, which detailed placement could not move far enough.
-foreach inst [dict values $slices] {
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Fences

@@ -1,17 +1,23 @@
-# Buffer tree of the scan enable, ahead of repair
+# Clock slew and scan enable tree of bfe_top, ahead of repair
 
 # The flow sources this file inside a procedure
 global dbu
 
-# The scan enable reaches every scan flip-flop of the top, 14,000 pins on one
-# net. Held constant in functional mode, it is never repaired, but each flop
-# that repair resizes makes the delay calculator reduce the whole net again,
-# which kept repair_design busy for over 30 minutes. Loads are split by
-# location into clusters of at most 32 pins, each behind its own buffer,
-# in two levels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Ideal clock slew
+# Without it, every flip-flop that repair resizes changes the slew on the whole
+# clock net, and its 2,000 sinks are timed again.
+set_clock_transition 30 [all_clocks]
+
+# Scan enable tree
+# The scan enable reaches every scan flip-flop of the top, 14,000 pins on one
+# net. Held constant in functional mode, it is never repaired, but each flop
+# that repair resizes makes the delay calculator reduce the whole net again,
+# which kept repair_design busy for over 30 minutes. The loads are split by
+# location into clusters of at most 32 pins, each behind its own buffer, in
+# two levels.
 proc pin_location {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   set box [[$iterm getInst] getBBox]

@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``bfe_top``. The ports and registers are specified in
+:doc:`interface` and the budgets in :doc:`specification`.
+
+Clocks
+------
+
+``clk`` (1.1 GHz) enters at the southwest corner of ``bfe_top`` from the chip's clock spine. The top's
+clock tree is budgeted at 330 ps to the slices' clock pins and the slices at 200 ps inside, so the chip
+sees about 530 ps from the corner entry to any flip-flop, against the neighbors' 595 ps.
+
+``axil_clk`` must be ``clk`` divided by two in the chip's clock generator, with its rising edges on every
+other rising edge of ``clk``. The two clocks are timed together and the configuration bridge has no
+synchronizers, so an ``axil_clk`` that is not phase-locked to ``clk`` breaks the configuration path.
+
+In scan shift the tester drives the 100 MHz scan clock on both ``clk`` and ``axil_clk``, with ``scan_en``
+and ``test_mode`` at 1 and ``rst_n`` held high. The slice's eight chains are stitched by its flow. At the
+top nine chains are planned, and the top's stitching is not built yet: chain i (0 to 7) runs through the
+top's own core flip-flops and then chain i of every slice, and chain 8 holds the AXI-domain flip-flops.
+The chains invert, because the ASAP7 scan flip-flop has only an inverted output.
+
+Resets
+------
+
+``rst_n`` and ``axil_rst_n`` are raw asynchronous resets, each synchronized inside the top. Hold
+``rst_n`` low for at least 16 ``clk`` cycles and ``axil_rst_n`` for at least 8 ``axil_clk`` cycles. Either
+can be pulsed alone. A core reset clears the valid bits of every BIFT row, so software must commit the
+tables again after it, even though the SRAMs keep their contents. A core reset also discards the heads in
+the slices without releasing them, so the packet buffer must be reset with the core.
+
+Packet buffer and traffic manager
+---------------------------------
+
+Heads enter on the north edge and copies leave on the south edge, each slice on its own bus slice. The
+packet buffer receives one release for every head that a slice accepted, dropped ones included, after the
+last beat of the head's last copy has left the top. It can free the payload then. Copies of one slice keep
+the order of their heads. Releases of different heads can come in any order.
+
+Port budgets at the top are 410 ps for the heads and ``head_ready``, 455 ps for the copies, releases and
+their ready inputs, and 727 ps of the ``axil_clk`` period for the AXI4-Lite port, all from the mean clock
+arrival at the top's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+Power
+-----
+
+The top's grid ends in bump pads on M9 at a 50 um pitch, alternating VDD and VSS over the whole outline.
+M8 and M9 carry power only. Signals route up to M7 at the top and M6 inside the slices. The static IR drop
+is shared out as 2.1 mV in the slice and 12.95 mV at the top at the power virus's power, 15.05 mV in all
+against the 15.1 mV that the 3% limit at 1.25 times that power allows.
+
+Views
+-----
+
+The hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF and SDC of each level) come from the routed
+databases, which the flow does not build yet. Until then ``make top-views`` writes the slice's abstract LEF
+and its Liberty views, one corner a session and without a driving cell on the clock port, from the slice's
+latest database for the top's own flow. The top's timing uses that Liberty view, so its slack leaves out
+paths inside the slices, which flat timing of both levels' netlists has to cover.
