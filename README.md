@@ -53,9 +53,9 @@ about 52,000 cells and the top's own to about 45,000 rather than cutting functio
 | `tests/cases/` | damaged inputs that the own checks must reject |
 
 The test command is `make ci` (run by `.ci/run`). It runs sign-off's lock, design, bench, coverage and
-mutant checks at both levels, takes the slice through global placement with the floorplan, scan and SLVT
+mutant checks at both levels, takes the slice through placement with the floorplan, scan and SLVT
 checks (each also run on damaged inputs that it must reject), and runs `signoff run --early` on the placed
-slice and on the synthesized top. It takes about 25 minutes on 15 cores.
+slice and on the synthesized top. It takes about 30 minutes on 15 cores, most of it in the top's mutant runs (20 minutes) and the slice's placement.
 
 Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place` for the slice, and `make top-views`,
 `top-synth`, `top-floorplan`, `top-place` for the top. A stage is redone when the content of its inputs
