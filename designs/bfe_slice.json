@@ -29,7 +29,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=virus_pairs", "+test=latency", "+test=parser", "+test=sparse",
                  "+test=overlap", "+test=update", "+test=backpressure", "+test=backlog", "+test=reset",
-                 "+test=config"]
+                 "+test=config", "+test=seeds"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bfe_model_pkg.sv",

@@ -1282,6 +1282,55 @@ module bfe_slice_tb;
     end
   endtask
 
+  // BitString whose lowest routed group is group, with its lowest bit at low and the other bits of
+  // the group in upper, plus one bit in a later group
+  function automatic bitstring_t group_bitstring(int group, int low, logic [15:0] upper);
+    bitstring_t value;
+    logic [15:0] pattern;
+    pattern = (upper & ~((16'(2) << low) - 16'd1)) | (16'd1 << low);
+    value = '0;
+    value[16*group +: 16] = pattern;
+    if (group < 15) begin
+      value[$urandom_range(255, 16 * group + 16)] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // Heads that wait for a busy engine, with their lowest bit at every position of every 16-bit group.
+  // The first row of each head is its lowest set bit, searched within every group from every start.
+  // Heads without a bit follow heads with copies while copies are held back.
+  task automatic test_seeds();
+    head_spec_t  spec;
+    logic [15:0] upper [$];
+
+    program_neighbors(4);
+    for (int k = 0; k < 256; k++) begin
+      commit_bift(k, '0, 1'b1, k % 4, 25'(k));
+    end
+    valid_rows = '1;
+    wait_config_done();
+    head_interval = 2;
+    copy_ready_percent = 60;
+    release_ready_percent = 80;
+
+    for (int group = 0; group < 16; group++) begin
+      for (int low = 0; low < 16; low++) begin
+        upper = '{16'(random_word()), (low % 2 == 0) ? 16'h0400 : 16'h4000};
+        foreach (upper[i]) begin
+          spec = random_head_spec(group_bitstring(group, low, upper[i]));
+          send_spec(spec);
+        end
+        if (low % 4 == 3) begin
+          spec = random_head_spec('0);
+          send_spec(spec);
+        end
+      end
+      wait_heads_sent();
+    end
+    copy_ready_percent = 100;
+    release_ready_percent = 100;
+  endtask
+
   // Resets in mid-traffic and around commits
   bitstring_t committed_rows;
 
@@ -1560,6 +1609,7 @@ module bfe_slice_tb;
       "backlog":      test_backlog();
       "reset":        test_reset();
       "config":       test_config();
+      "seeds":        test_seeds();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

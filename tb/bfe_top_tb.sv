@@ -1461,6 +1461,79 @@ module bfe_top_tb;
     check_counters(1'b1);
   endtask
 
+  function automatic void queue_window(int s, window_t window);
+    handle_serial[s]++;
+    head_queue[s].push_back(make_head(window, next_handle(s, handle_serial[s], $urandom_range(1))));
+  endfunction
+
+  // BitString whose lowest set group is group, with its lowest bit at low and the other bits of the
+  // group in upper, plus one bit in a later group
+  function automatic bitstring_t group_bitstring(int group, int low, logic [15:0] upper);
+    bitstring_t value;
+    value = '0;
+    value[16*group +: 16] = (upper & ~((16'(2) << low) - 16'd1)) | (16'd1 << low);
+    if (group < 15) begin
+      value[$urandom_range(255, 16 * group + 16)] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // Heads that wait in every slice while its engine is busy. With every row valid and no F-BM, the first copy of a head is its lowest bit,
+  // searched within every group from every start. Heads without a bit come after heads with copies
+  // while copies are held back, and BIER headers at the window's end check the parser's last positions.
+  task automatic test_seeds();
+    neighbor_row_t neighbor;
+    head_spec_t    spec;
+    logic [15:0]   upper;
+
+    set_pressure(100, 100);
+    for (int n = 0; n < 4; n++) begin
+      neighbor = make_neighbor_row(random_address(), 8'($urandom_range(255)),
+                                   {random_word(), random_word(), random_word(), random_word()});
+      write_neighbor(n, neighbor);
+    end
+    write_stage({make_entry(1'b1, 0), 256'b0});
+    for (int row = 0; row < 256; row++) begin
+      if (row % 64 == 0 && row > 0) begin
+        write_slice(CFG_STAGE8, make_entry(1'b1, row / 64, 25'(row)));
+      end
+      write_slice(CFG_BIFT_COMMIT, 32'(row));
+    end
+    settle_tables();
+
+    // Lowest bits, with copies held back now and then
+    set_pressure(60, 80);
+    for (int group = 0; group < 16; group++) begin
+      for (int low = 0; low < 16; low++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          upper = 16'(random_word());
+          queue_window(s, build_head(random_head_spec(group_bitstring(group, low, upper)), random_window()));
+          if (low % 4 == 3) begin
+            queue_window(s, build_head(random_head_spec('0), random_window()));
+          end
+        end
+      end
+    end
+
+    // BIER header at the last 8-byte positions with every padding
+    for (int position = 96; position <= 120; position += 8) begin
+      for (int pad = 0; pad < 8; pad++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          spec = random_head_spec(group_bitstring($urandom_range(15), $urandom_range(15), 16'(random_word())));
+          spec.header_count = 1;
+          spec.header_type[0] = NH_ROUTING;
+          spec.header_length[0] = 16'(position - 40);
+          spec.padding = (pad == 0) ? PAD_NONE : (pad == 1) ? PAD_ONE : PAD_N;
+          spec.padn_length = pad - 2;
+          queue_window(s, build_head(spec, random_window()));
+        end
+      end
+    end
+    drain(12000);
+    set_pressure(100, 100);
+    check_counters(1'b1);
+  endtask
+
   // Sweep row contents X and Y differ in every word, so a torn or repeated commit shows
   task automatic program_sweep_rows();
     write_stage({make_entry(1'b1, 17, 25'h0f0_f0f0), {8{SWEEP_WORD_X}}});
@@ -1705,6 +1778,7 @@ module bfe_top_tb;
       "reset_core": test_reset_core();
       "reset_axil": test_reset_axil();
       "reset_both": test_reset_both();
+      "seeds": test_seeds();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
