@@ -203,3 +203,43 @@ What failed or was not checked
 - The stages of top.mk do not follow changes to config.mk and the hooks. Run 2
   needed ``clean_floorplan`` and ``clean_place`` by hand.
 - No clock tree, routing, sign-off or early check was run on the top.
+
+Run 3
+-----
+
+Run 3 changed two inputs. The slice views were written again from the placed slice database
+(bfe_slice_place.rst), and synthesis of the top went without the stock adder map (``ADDER_MAP_FILE`` empty,
+``SYNTH_ARGS = -noabc``, as in the slice), because the counters' 48-bit increments had been mapped as
+ripple chains of half adders. The top then has 43,630 cells of its own. Timing was read from
+``3_place.odb`` with estimated parasitics and ideal clocks::
+
+    worst slack max -369.26
+    tns max -67425.83
+    worst slack min 20.54
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+   * - Setup WNS at SS
+     - -883 ps
+     - -369 ps
+   * - Setup TNS at SS
+     - -651 ns
+     - -67 ns
+   * - Hold WNS at FF
+     - +21 ps
+     - +21 ps
+   * - Worst counter endpoint
+     - -883 ps
+     - -202 ps (``g_drop[2].value[31]``)
+
+The worst paths are now the AXI ready outputs (-369 ps). ``s_axil_awready`` and ``s_axil_wready`` are
+gated in logic by the core domain's reset level, so a path launched by the core reset register on a ``clk``
+edge must cross the west strip and leave within 182 ps of the ``axil_clk`` edge (909 ps less the 727 ps
+budget). Placement cannot give that. The fix is in the RTL: the AXI side should read the core's state
+from a register of its own clock and drive its ready outputs from flip-flops. The reset inputs of
+``u_slice_6`` and ``u_slice_7`` miss their 338 ps bound by 32 and 49 ps, because the net crosses the
+whole die from the west edge. The picture ``bfe_top_placed.png`` is of this run.

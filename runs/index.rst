@@ -57,3 +57,13 @@ Overflow is the global placer's density overflow until global routing has run.
      - not run
      - 44,293 own cells, south strip 43.7%
      - bfe_top_place.rst
+   * - top-3
+     - bfe_top
+     - placement (legal)
+     - -369
+     - -67
+     - +21 (FF)
+     - not kept
+     - not run
+     - 43,630 own cells
+     - bfe_top_place.rst (run 3)

@@ -16,8 +16,9 @@ along the north edge, the rewrite stage (red) and output stage (green) in the so
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete and passes both benches. The slice
-is placed at 0.909 ns. The top is synthesized and floorplanned with its eight slices, and its placement
-is still being closed. The clock trees, routing, GDS and the full `signoff run` are not done yet.
+is placed at 0.909 ns with positive slack. The top is placed legally with its eight slices and still
+misses setup by 369 ps. The clock trees, routing, GDS, IR analysis and the full `signoff run` are not done
+yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,6 +26,7 @@ is still being closed. The clock trees, routing, GDS and the full `signoff run` 
 | Head rate | a head every 4 cycles | 4.00 cycles (slice and top) | bench `workload` |
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency` |
 | Setup at SS, 0.909 ns | closed in both modes | slice placed: WNS 0, worst slack +33.5 ps (ideal clocks, estimated wires) | [runs/bfe_slice_place.rst](runs/bfe_slice_place.rst) |
+| Setup at SS, top | closed in both modes | top placed: WNS -369 ps, TNS -67 ns (ideal clocks, estimated wires) | [runs/bfe_top_place.rst](runs/bfe_top_place.rst), run 3 |
 | Hold at SS and FF | closed | not measured (no clock tree) | |
 | SLVT share | at most 25% of cells | slice 24.0% placed; top not measured | runs/bfe_slice_place.rst |
 | Clock insertion | at most 595 ps from the corner | not measured | |
@@ -32,11 +34,23 @@ is still being closed. The clock trees, routing, GDS and the full `signoff run` 
 | Static IR drop | at most 18.9 mV at 1.25 x power-virus power | not measured | |
 | Slice starting utilization | 54% | 53.4% placed | runs/bfe_slice_place.rst |
 | Slice cells | planned 26,000 | 51,753 after synthesis | runs/bfe_slice_place.rst |
-| Top cells of its own | planned 16,000 | 44,719 after synthesis | [runs/index.rst](runs/index.rst) |
+| Top cells of its own | planned 16,000 | 43,630 after synthesis | runs/bfe_top_place.rst, run 3 |
 
 The planned sizes were low. Most of the slice's cells are storage that the architecture asks for (two
 window registers, three working registers, the rewrite register), so the planned slice size is corrected to
 about 52,000 cells and the top's own to about 45,000 rather than cutting function.
+
+## Open items
+
+- Top setup: the AXI ready outputs are gated in logic by the core domain's reset level and miss by 369 ps.
+  They need flip-flop outputs in the AXI domain (an RTL change). The reset net to the two eastern slices
+  of the south row misses its bound by up to 49 ps.
+- Scan: the top's own flip-flops are not stitched into chains yet, and the shift-mode slew on `scan_en`
+  at the top has not been judged on the new slice views.
+- Clock trees, routing, GDS, hand-off views, static IR drop under both power-virus orders (H, ~H and
+  H, H, ~H, ~H, the worse of the two to be signed off), and the full `signoff run` at both levels.
+- Five mutants survive because they change nothing visible at the ports ([runs/mutants.rst](runs/mutants.rst)).
+- The CI run takes about 30 minutes, over its 20-minute aim.
 
 ## Using the repository
 
