@@ -50,7 +50,7 @@ about 52,000 cells and the top's own to about 45,000 rather than cutting functio
 - Clock trees, routing, GDS, hand-off views, static IR drop under both power-virus orders (H, ~H and
   H, H, ~H, ~H, the worse of the two to be signed off), and the full `signoff run` at both levels.
 - Five mutants survive because they change nothing visible at the ports ([runs/mutants.rst](runs/mutants.rst)).
-- The CI run takes about 30 minutes, over its 20-minute aim.
+- The CI run takes about 26 minutes, over its 20-minute aim.
 
 ## Using the repository
 
@@ -69,7 +69,7 @@ about 52,000 cells and the top's own to about 45,000 rather than cutting functio
 The test command is `make ci` (run by `.ci/run`). It runs sign-off's lock, design, bench, coverage and
 mutant checks at both levels, takes the slice through placement with the floorplan, scan and SLVT
 checks (each also run on damaged inputs that it must reject), and runs `signoff run --early` on the placed
-slice and on the synthesized top. It takes about 30 minutes on 15 cores, most of it in the top's mutant runs (20 minutes) and the slice's placement.
+slice and on the synthesized top. It took 26 minutes on 15 cores from a clean checkout (commit 853e7df), most of it in the top's mutant runs and the slice's placement.
 
 Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place` for the slice, and `make top-views`,
 `top-synth`, `top-floorplan`, `top-place` for the top. A stage is redone when the content of its inputs
