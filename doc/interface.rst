@@ -396,9 +396,10 @@ AXI4-Lite register map
 ----------------------
 
 The slave takes one transaction at a time. A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid``
-are both high, with ``awready`` and ``wready`` high together for one cycle. When a whole write (address
-and data) and a read are both waiting, the write is taken first. A read waiting beside a write address
-without its data is taken first. Address bits 1:0 are ignored. The next transaction is taken after the response transfers.
+are both high, with ``awready`` and ``wready`` high together for one cycle. Every ``s_axil_*`` output
+comes from a register, so a ready rises at the earliest in the cycle after its valid is first seen high.
+When a whole write (address and data) and a read are both waiting, the write is taken first. A read
+waiting beside a write address without its data is taken first. Address bits 1:0 are ignored. The next transaction is taken after the response transfers.
 ``wstrb`` is ignored (every write is a whole word) and ``awprot`` and ``arprot`` are ignored.
 
 .. list-table::
@@ -468,7 +469,9 @@ Core reset alone:
 
 - Every slice is reset as in `Reset`_, the counters are cleared and the copy and release retiming stages
   are emptied.
-- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low while the core domain is in reset.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at most one ``axil_clk`` cycle after
+  the core domain enters reset and stay low while it is in reset. A slice configuration access or a
+  counter low-word read taken in that cycle gets SLVERR and does not reach the core domain.
 - A transaction whose response has not been given when the core domain enters reset gets SLVERR. Its
   table action may or may not have happened.
 - The first transaction after the core reset ends is taken and completes normally.

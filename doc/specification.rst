@@ -267,8 +267,9 @@ its flag to the request flag as it reads it then. Neither flag is ever reset to 
 constant would repeat or lose a command when one domain is reset alone:
 
 - In a core reset the acknowledge flag is reloaded from the request flag and the core's busy flag
-  clears. The AXI side sees the core domain in reset, answers the pending transaction with SLVERR and
-  takes nothing new until the core is out of reset.
+  clears. The AXI side sees the core domain in reset and answers the pending transaction with SLVERR.
+  Its ready outputs are registers and fall one ``axil_clk`` cycle later, so a command taken in that
+  cycle is answered with SLVERR too. Nothing new is taken until the core is out of reset.
 - In an AXI reset the request flag is reloaded from the acknowledge flag, unless the core is also in
   reset, in which case it holds so that the pair settles. A command that the core has already taken
   completes in the slices. Its response is dropped. After the AXI reset ends, the slave takes no new

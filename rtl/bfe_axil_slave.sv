@@ -3,6 +3,7 @@
 // and counter low words become commands to the core domain, passed by toggling request_toggle and
 // finished when the core copies it to acknowledge_toggle. Core-domain inputs are levels held for at
 // least two clk cycles, and axil_clk edges are clk edges, so they are read as ordinary timed paths.
+// Every AXI output comes straight from a flop to meet the port budget.
 
 module bfe_axil_slave (
   input  logic        clk,
@@ -62,6 +63,12 @@ module bfe_axil_slave (
   logic [31:0] read_data;
   logic [1:0]  response;
 
+  // Port flops
+  logic write_ready;
+  logic read_ready;
+  logic write_valid;
+  logic read_valid;
+
   // Address decode
   logic [15:0] address;
   logic        hit_id;
@@ -82,19 +89,27 @@ module bfe_axil_slave (
   // Transfers
   logic write_transfer;
   logic read_transfer;
+  logic write_to_core;
+  logic read_to_core;
   logic core_done;
 
   // A master in reset may withdraw its offer before our reset lands
-  assign write_transfer = (state == WRITE_OFFER) & core_available & s_axil_awvalid & s_axil_wvalid;
-  assign read_transfer  = (state == READ_OFFER) & core_available & s_axil_arvalid;
+  assign write_transfer = write_ready & s_axil_awvalid & s_axil_wvalid;
+  assign read_transfer  = read_ready & s_axil_arvalid;
+  assign write_to_core  = hit_config;
+  assign read_to_core   = hit_config | (hit_counter & ~counter_high);
   assign core_done      = request_toggle == acknowledge_toggle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state    <= SETTLE;
-      scratch  <= 32'd0;
-      hold     <= 16'd0;
-      response <= OKAY;
+      state       <= SETTLE;
+      scratch     <= 32'd0;
+      hold        <= 16'd0;
+      response    <= OKAY;
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+      write_valid <= 1'b0;
+      read_valid  <= 1'b0;
 
       // Both toggles go to 0 when both domains are in reset. With the core alone running,
       // request_toggle follows acknowledge_toggle once no command is left in the core.
@@ -116,16 +131,17 @@ module bfe_axil_slave (
 
         IDLE: begin
           if (s_axil_awvalid & s_axil_wvalid) begin
-            state <= WRITE_OFFER;
+            state       <= WRITE_OFFER;
+            write_ready <= core_available;
           end else if (s_axil_arvalid) begin
-            state <= READ_OFFER;
+            state      <= READ_OFFER;
+            read_ready <= core_available;
           end
         end
 
         WRITE_OFFER: begin
-          if (~s_axil_awvalid | ~s_axil_wvalid) begin
-            state <= IDLE;
-          end else if (write_transfer) begin
+          if (write_transfer) begin
+            write_ready     <= 1'b0;
             command_config  <= 1'b1;
             command_write   <= 1'b1;
             command_slice   <= address[14:12];
@@ -133,11 +149,18 @@ module bfe_axil_slave (
             command_wdata   <= s_axil_wdata;
             response        <= OKAY;
 
-            if (hit_config) begin
+            // Ready is a flop and can still be high in the cycle in which the core enters reset.
+            // A core command taken then is answered at once with SLVERR.
+            if (write_to_core & ~core_available) begin
+              response    <= SLVERR;
+              write_valid <= 1'b1;
+              state       <= WRITE_RESPONSE;
+            end else if (write_to_core) begin
               request_toggle <= ~request_toggle;
               state          <= WAIT_CORE;
             end else begin
-              state <= WRITE_RESPONSE;
+              write_valid <= 1'b1;
+              state       <= WRITE_RESPONSE;
             end
 
             if (hit_scratch) begin
@@ -147,13 +170,17 @@ module bfe_axil_slave (
             if (~hit_config & ~hit_id & ~hit_scratch & ~hit_counter) begin
               response <= DECERR;
             end
+          end else if (~s_axil_awvalid | ~s_axil_wvalid) begin
+            write_ready <= 1'b0;
+            state       <= IDLE;
+          end else begin
+            write_ready <= core_available;
           end
         end
 
         READ_OFFER: begin
-          if (~s_axil_arvalid) begin
-            state <= IDLE;
-          end else if (read_transfer) begin
+          if (read_transfer) begin
+            read_ready      <= 1'b0;
             command_config  <= hit_config;
             command_write   <= 1'b0;
             command_slice   <= hit_config ? address[14:12] : counter_slice;
@@ -161,11 +188,16 @@ module bfe_axil_slave (
             response        <= OKAY;
             read_data       <= 32'd0;
 
-            if (hit_config | (hit_counter & ~counter_high)) begin
+            if (read_to_core & ~core_available) begin
+              response   <= SLVERR;
+              read_valid <= 1'b1;
+              state      <= READ_RESPONSE;
+            end else if (read_to_core) begin
               request_toggle <= ~request_toggle;
               state          <= WAIT_CORE;
             end else begin
-              state <= READ_RESPONSE;
+              read_valid <= 1'b1;
+              state      <= READ_RESPONSE;
             end
 
             if (hit_id) begin
@@ -177,16 +209,25 @@ module bfe_axil_slave (
             end else if (~hit_config & ~hit_counter) begin
               response <= DECERR;
             end
+          end else if (~s_axil_arvalid) begin
+            read_ready <= 1'b0;
+            state      <= IDLE;
+          end else begin
+            read_ready <= core_available;
           end
         end
 
         WAIT_CORE: begin
           if (~core_available) begin
-            response <= SLVERR;
-            state    <= command_write ? WRITE_RESPONSE : READ_RESPONSE;
+            response    <= SLVERR;
+            write_valid <= command_write;
+            read_valid  <= ~command_write;
+            state       <= command_write ? WRITE_RESPONSE : READ_RESPONSE;
           end else if (core_done) begin
-            response <= OKAY;
-            state    <= command_write ? WRITE_RESPONSE : READ_RESPONSE;
+            response    <= OKAY;
+            write_valid <= command_write;
+            read_valid  <= ~command_write;
+            state       <= command_write ? WRITE_RESPONSE : READ_RESPONSE;
             if (command_config) begin
               read_data <= config_read_data;
             end else begin
@@ -198,13 +239,15 @@ module bfe_axil_slave (
 
         WRITE_RESPONSE: begin
           if (s_axil_bready) begin
-            state <= IDLE;
+            write_valid <= 1'b0;
+            state       <= IDLE;
           end
         end
 
         READ_RESPONSE: begin
           if (s_axil_rready) begin
-            state <= IDLE;
+            read_valid <= 1'b0;
+            state      <= IDLE;
           end
         end
 
@@ -215,12 +258,12 @@ module bfe_axil_slave (
     end
   end
 
-  // Ports, closed while either domain is in reset
-  assign s_axil_awready = (state == WRITE_OFFER) & core_available & ~reset;
-  assign s_axil_wready  = (state == WRITE_OFFER) & core_available & ~reset;
-  assign s_axil_arready = (state == READ_OFFER) & core_available & ~reset;
-  assign s_axil_bvalid  = (state == WRITE_RESPONSE) & ~reset;
-  assign s_axil_rvalid  = (state == READ_RESPONSE) & ~reset;
+  // Ports
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready  = write_ready;
+  assign s_axil_arready = read_ready;
+  assign s_axil_bvalid  = write_valid;
+  assign s_axil_rvalid  = read_valid;
   assign s_axil_bresp   = response;
   assign s_axil_rresp   = response;
   assign s_axil_rdata   = read_data;

@@ -782,12 +782,18 @@ module bfe_top_tb;
     end
   endtask
 
+  // SLVERR is also right for a transaction that met a core reset, which the AXI monitor checks.
+  // Ready is registered, so a transfer can still happen in the cycle in which the core enters reset.
+  function automatic bit response_allowed(logic [15:0] address, logic [1:0] response);
+    return response === expected_response(address) || (response === SLVERR && axil_open_reset_seen);
+  endfunction
+
   // Write with the response that the map gives
   task automatic write_register(logic [15:0] address, logic [31:0] data);
     logic [1:0] response;
     bit         answered;
     axil_write(address, data, response, answered);
-    if (answered && response !== expected_response(address)) begin
+    if (answered && !response_allowed(address, response)) begin
       fail($sformatf("AXI write of 0x%04h: response %0d, expected %0d", address, response,
                      expected_response(address)));
     end
@@ -802,10 +808,10 @@ module bfe_top_tb;
     if (!answered) begin
       return;
     end
-    if (response !== expected_response(address)) begin
+    if (!response_allowed(address, response)) begin
       fail($sformatf("AXI read of 0x%04h: response %0d, expected %0d", address, response,
                      expected_response(address)));
-    end else if (check_data && !address[15] && data !== expected) begin
+    end else if (check_data && !address[15] && response === OKAY && data !== expected) begin
       fail($sformatf("AXI read of 0x%04h: data 0x%08h, expected 0x%08h", address, data, expected));
     end
   endtask
