@@ -28,7 +28,7 @@ SLICE_PLACE_HOOKS = flow/common/scan_stitch.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: slice-synth slice-floorplan slice-place \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
   check-slice-constraints check-slice-floorplan slice-early ci-flow
 
 # Each stage starts over when the content of its inputs or its own hooks
@@ -65,6 +65,36 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/p
 	$(SLICE_FLOW) do-place
 	$(MAKE) --no-print-directory check-slice-constraints SLICE_STAGE=3_place
 	$(MAKE) --no-print-directory check-slice-floorplan
+
+# Clock tree, routing and finishing
+SLICE_BACKEND_HOOKS = flow/bfe_slice/backend.mk flow/bfe_slice/pre_cts.tcl flow/bfe_slice/post_cts.tcl \
+  flow/common/scan_reorder.tcl flow/common/buffer_tree.tcl flow/common/post_cts.tcl
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_STAMPS)/backend: FORCE
+	@scripts/stamp.sh $@ $(SLICE_BACKEND_HOOKS)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/backend
+	$(SLICE_FLOW) clean_cts
+	$(SLICE_FLOW) do-cts
+
+$(SLICE_STAMPS)/route: FORCE
+	@scripts/stamp.sh $@ flow/bfe_slice/pre_global_route.tcl
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
+	$(SLICE_FLOW) clean_route
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) clean_finish
+	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-gds
 
 # Constraints in both modes: every object named exists and no endpoint is unconstrained
 SLICE_STAGE ?= 3_place
@@ -155,3 +185,36 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 2 ci-flow ci-early-top NUM_CORES=6
 
 include flow/bfe_top/top.mk
+include scripts/sta.mk
+
+# Sign-off of both levels
+# Every level is rebuilt to GDS where its inputs changed, then the command and
+# the project's own checks run on the routed design. Each step runs even when
+# an earlier one failed, so that one run shows every miss, and the target
+# fails at the end if any did.
+SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+SIGNOFF_STEPS = signoff-slice signoff-top scan-shift-slice scan-shift-top reset-sim \
+  flat-timing clock-insertion clock-insertion-slice utilization vt-share ir-maps
+
+.PHONY: signoff signoff-build signoff-slice signoff-top handoff
+signoff: signoff-build
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step SCAN_SLICE_DATABASE=$(SLICE_FINAL) SCAN_TOP_DATABASE=$(TOP_FINAL) \
+	    || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Sign-off steps that failed:$$failed"; exit 1; fi; \
+	echo "Every sign-off step passed."
+
+signoff-build:
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory top-views
+	$(MAKE) --no-print-directory top-final
+
+signoff-slice:
+	signoff run signoff/bfe_slice.toml -j 4 --out build/signoff/bfe_slice
+
+signoff-top:
+	signoff run signoff/bfe_top.toml -j 4 --out build/signoff/bfe_top
+include scripts/sim.mk

@@ -68,6 +68,6 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS            = 8
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+
+# Clock tree, routing and finishing
+include $(SLICE_FLOW)/backend.mk

@@ -1,0 +1,9 @@
+# Routing capacity of the upper layers
+
+# The SRAMs block M1 to M4 and stand as a wall down the middle of the slice,
+# so wires across it run on M6, and wires from the north half to the south
+# half crowd into the channels between macro columns on M3 and M5. The first
+# global route overflowed there by one track in most cells. M5 and M6 carry no
+# pin access, so they keep a smaller reserve than the platform's 25%.
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
