@@ -1,0 +1,3 @@
+# Clocks left ideal
+# Expect: clock: clocks are ideal
+set ::env(CLOCKS) ideal
