@@ -218,3 +218,19 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/bfe_top.toml -j 4 --out build/signoff/bfe_top
 include scripts/sim.mk
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/bfe_slice $(HANDOFF)/bfe_top
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/bfe_slice/
+	cp $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_*.lib constraints/bfe_slice_*.sdc $(HANDOFF)/bfe_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/bfe_top_*.sdc \
+	  $(HANDOFF)/bfe_top/
+	for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/bfe_top \
+	  SLICE_LIB=$(TOP_VIEWS)/bfe_slice_$$corner.lib TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_SDC=constraints/bfe_top_func.sdc \
+	  $(OPENROAD) scripts/top_views.tcl > $(HANDOFF)/bfe_top/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/bfe_top/views_$$corner.log; exit 1; }; \
+	done

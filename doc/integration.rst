@@ -9,16 +9,18 @@ Clocks
 
 ``clk`` (1.1 GHz) enters at the southwest corner of ``bfe_top`` from the chip's clock spine. The top's
 clock tree is budgeted at 330 ps to the slices' clock pins and the slices at 200 ps inside, so the chip
-sees about 530 ps from the corner entry to any flip-flop, against the neighbors' 595 ps.
+would see about 530 ps from the corner entry to any flip-flop, against the neighbors' 595 ps. The slice's
+first tree takes about 370 ps at SS (estimated wires), so the insertion is not met yet.
 
 ``axil_clk`` must be ``clk`` divided by two in the chip's clock generator, with its rising edges on every
 other rising edge of ``clk``. The two clocks are timed together and the configuration bridge has no
 synchronizers, so an ``axil_clk`` that is not phase-locked to ``clk`` breaks the configuration path.
 
 In scan shift the tester drives the 100 MHz scan clock on both ``clk`` and ``axil_clk``, with ``scan_en``
-and ``test_mode`` at 1 and ``rst_n`` held high. The slice's eight chains are stitched by its flow. At the
-top nine chains are planned, and the top's stitching is not built yet: chain i (0 to 7) runs through the
-top's own core flip-flops and then chain i of every slice, and chain 8 holds the AXI-domain flip-flops.
+and ``test_mode`` at 1 and ``rst_n`` held high. The slice's eight chains are stitched by its flow and
+reordered by clock leaf once its clock tree is built. At the top, chain i (0 to 7) runs through the top's
+own core flip-flops and then chain i of every slice, in an order that follows the placement, and chain 8
+holds the AXI-domain flip-flops.
 The chains invert, because the ASAP7 scan flip-flop has only an inverted output.
 
 Resets
@@ -54,7 +56,7 @@ Views
 -----
 
 The hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF and SDC of each level) come from the routed
-databases, which the flow does not build yet. Until then ``make top-views`` writes the slice's abstract LEF
+databases with ``make handoff``, which no routed database has fed yet. Until then ``make top-views`` writes the slice's abstract LEF
 and its Liberty views, one corner a session and without a driving cell on the clock port, from the slice's
 latest database for the top's own flow. The top's timing uses that Liberty view, so its slack leaves out
 paths inside the slices, which flat timing of both levels' netlists has to cover.

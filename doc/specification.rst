@@ -383,8 +383,31 @@ The slice core is (cell area + tap area + 7,828 um2) / 0.54 at the 54% starting 
 1.5:1 in portrait, and raised where the macro placement needs more: 128 um of height for the west column
 and 2 x 46.8 + 46.8 + 2 x 2 um plus the 14 um edge rule for the east column.
 
-The top outline is four slice widths and three 12 um channels plus the west strip, and two slice heights
-and one channel plus the north and south strips. The plan's first estimate was 557 by 408 um.
+From the present synthesis (51,753 cells, ``make slice-floorplan``), the sum is worked as follows.
+Flip-flops are counted at the size of their scan twins, which they become right after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, flip-flops at scan size
+     - 7,711.9 um2
+   * - macros
+     - 7,828.4 um2
+   * - taps (one 0.108 um cell every 25 um of row)
+     - 0.43% of the core
+   * - core area, (7,711.9 + 7,828.4) / (0.54 - 0.0043)
+     - 29,009 um2, 139.07 x 208.60 um at 1.5:1
+   * - macro placement needs
+     - 114.69 x 178.20 um, less than the area gives
+   * - core on the site and macro grids
+     - 139.104 x 209.520 um, 29,145 um2
+   * - die, with 1.08 um and 2.16 um margins
+     - 141.264 x 213.840 um, 30,208 um2
+
+The top outline is four slice widths and three channels plus the west strip, and two slice heights and
+one channel plus the north and south strips. The plan's first estimate was 557 by 408 um.
 
 Port budgets
 ------------

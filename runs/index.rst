@@ -37,6 +37,36 @@ Overflow is the global placer's density overflow until global routing has run.
      - not run
      - 51,753 cells, 53.4%
      - bfe_slice_place.rst
+   * - slice-3a
+     - bfe_slice
+     - clock tree, hold repair stopped (RSZ-0060)
+     - -36.8
+     - not kept
+     - -47.8 (FF), 11,462 buffers
+     - not reached
+     - not run
+     - not kept
+     - bfe_slice_route.rst
+   * - slice-3b
+     - bfe_slice
+     - global route, not converged
+     - -36.8 (after the tree)
+     - not kept
+     - +15 margin met after the tree (3,489 buffers)
+     - 1,568 cells after 20 rounds
+     - not run
+     - 53,563 cells before repair
+     - bfe_slice_route.rst
+   * - slice-3c
+     - bfe_slice
+     - global route; detailed route stopped in round 2
+     - -70.3
+     - -0.07
+     - -73.8 (FF)
+     - 2 cells
+     - 39,080 after round 1 of detailed routing
+     - +1.8% in hold repair at global route
+     - bfe_slice_route.rst
    * - top-1
      - bfe_top
      - global placement, detailed placement failed
@@ -67,3 +97,13 @@ Overflow is the global placer's density overflow until global routing has run.
      - not run
      - 43,630 own cells
      - bfe_top_place.rst (run 3)
+   * - top-4
+     - bfe_top
+     - clock tree (global route stopped at pin access)
+     - -333
+     - -16.1
+     - not repaired after the tree
+     - not reached
+     - not run
+     - 43,494 own cells
+     - bfe_top_route.rst (run 4)

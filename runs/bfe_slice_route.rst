@@ -1,0 +1,138 @@
+bfe_slice: clock tree and routing
+=================================
+
+The placed slice of run slice-2 went through its clock tree, global routing and detailed routing with
+``make slice-cts``, ``slice-grt`` and ``slice-final`` (``NUM_CORES`` 8, and 10 for detailed routing).
+Timing is at SS for setup and FF for hold with the functional SDC, which is read again once the tree is
+built so that the port budgets count from the registers' mean clock arrival.
+
+Clock tree
+----------
+
+The first tree (run slice-3a) followed the stock flow, with the SRAM clock pins taken off the clock net
+before the tree and hung on the leaf net of the nearest flop afterwards. Hold repair then stopped::
+
+    [INFO RSZ-0046] Found 9753 endpoints with hold violations.
+        final |       0 |   11462 |            0 |    +5.2% | -47.784 | -15308.835 | u_head_buffer/u_bank_1/u_ram/wd_in[238]
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Three causes showed in the paths:
+
+* An SRAM clock pin loads 25 fF, three times a leaf's ten flops, and the leaf it joined arrived up to
+  40 ps after the flops that drive the SRAM's inputs, which have 50 ps of hold.
+* The chains were stitched by location before the tree, so most shift links joined flops on different
+  leaves. About 3,000 of the misses were SI pins with nothing between QN and SI to cover the skew.
+* ``scan_en`` reached its 10,891 loads unbuffered, because repair leaves a net alone under case analysis.
+
+The hooks now give each SRAM a buffer of its own, hung two levels above the leaf of its nearest flop,
+reorder each chain by clock leaf after the tree (``flow/common/scan_reorder.tcl``) and build a buffer
+tree on ``scan_en`` (546 buffers in 3 levels, ``flow/common/buffer_tree.tcl``). A probe of the same tree
+gave these arrivals at SS with estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Before
+     - After
+   * - flops, min / median / max
+     - 340 / 371 / 391 ps
+     - 340 / 371 / 401 ps
+   * - SRAM clock pins
+     - 378 to 416 ps
+     - 317 to 330 ps
+   * - hold misses at FF before repair
+     - 9,753
+     - 979 (512 of them ``head_data`` into the input register)
+   * - hold buffers
+     - 11,462, repair stopped
+     - 3,489, repair complete
+
+The insertion is about 370 ps against the 200 ps that the architecture budgets inside the slice. The
+path to the latest flops runs through a clock gate: three levels to the 26 gates, the gate, and three or
+four levels below it. The tree builder's level balancing changed nothing. The clock gates are reached at
+170 to 285 ps, about 190 ps before their flops, so a gate's enable has that much less time than a flop's
+data. After the tree two enables missed setup, both fed by input ports through a few gates:
+``copy_ready`` into the rewrite stage's gate (-36.8 ps) and ``cfg_addr`` into the configuration stages'
+gates.
+
+Global routing
+--------------
+
+The first global route (run slice-3b) did not converge. Overflow stood at 1,568 cells after 20 of 30
+rounds, most of it over the BIFT entry macro in the middle column and in the channels between the macro
+columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Overflowing cells
+     - Direction
+   * - over ``u_bift/u_entry`` (x 50 to 58 um, y 30 to 72 um)
+     - about 700
+     - horizontal
+   * - band at y 90 to 100 um, x 20 to 106 um
+     - 290
+     - vertical
+   * - west edge near the foot of ``fbm_lo``
+     - 151
+     - vertical
+
+The SRAMs block M1 to M4, so wires across the middle column run on M6 alone, and wires from the north
+half to the south half crowd into the channels on M3 and M5. M5 and M6 carry no pin access, so their
+reserve was cut from the platform's 25% to 10% (``flow/bfe_slice/pre_global_route.tcl``). A region
+adjustment over the macros alone was tried first and underflowed the router's capacities (GRT-0113,
+GRT-0114), so it was dropped. With the layer setting, the overflow fell to 522 cells after 5 rounds and 2
+after 30 (run slice-3c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route (slice-3c)
+     - Value
+   * - overflow
+     - 2 cells
+   * - setup WNS / TNS at SS
+     - -70.3 ps / -71.9 ps, two clock gate enables
+   * - hold WNS at FF after repair
+     - -73.8 ps (``cfg_addr`` into ``u_slice_cfg/cfg_rdata``), TNS -1,450 ps
+   * - antenna violations
+     - 0
+   * - cells, utilization (``scripts/utilization.tcl``)
+     - 67,366 cells, 57.5% with macros over the core, 44.7% over the free area
+   * - SLVT share (``scripts/check_vt_share.tcl``)
+     - 20.2% (12,855 of 63,632 cells)
+   * - scan shift (``make scan-shift-slice`` on this database)
+     - 8 of 8 chains passed, 10,865 flops
+   * - time
+     - pin access 6 min, routing 21 min, timing repair 46 min, 81 min in all
+
+Detailed routing
+----------------
+
+Detailed routing of run slice-3c was stopped in its second round, because at that pace it could not end
+within the session. The first round, 30 minutes on 10 threads with 25 GB, left 39,080 violations on 810 mm
+of wire, and the second stood at 30,626 when it was stopped::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    507      0    926      0     93      0
+    EOL                  0   1370      0    744      0    362      0     78      0      3
+    Metal Spacing       46    724      0   3135      0    597      0    288      0     47
+    Recheck             23   4504      0   3218      0   1416      0    461      0     80
+    Short                0   2784    149   3124     60    854     90   1470     23    129
+    eolKeepOut           0   7278      0   2146      0   1850      0    474      0     27
+
+Most of the violations are on M2 and M3, where the cells' pins are reached. The picture of the placement
+shows why: at 53.4% over the core the cells are packed to well over that in the units' own areas (the
+placer's density add-on of 0.20), while the northwest of the core stays empty. The next run (slice-4)
+spreads the cells with an add-on of 0.10 and moves the BIFT entry macro under ``fbm_lo`` at the west edge,
+mirrored so that its pins face the engine column, with the configuration pins below it. It is to be
+judged at global routing before any detailed routing.
+
+Not run
+-------
+
+No routed slice exists yet, so the slice's GDS, its final views, ``signoff run`` in full, IR drop and the
+own checks on the routed design (flat timing, clock insertion and skew, utilization, scan shift) have not
+run on it.

@@ -15,41 +15,58 @@ along the north edge, the rewrite stage (red) and output stage (green) in the so
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete and passes both benches. The slice
-is placed at 0.909 ns with positive slack. The top is placed legally with its eight slices and still
-misses setup by 369 ps. The clock trees, routing, GDS, IR analysis and the full `signoff run` are not done
-yet.
+The design is **not signed off**. The RTL of both levels is complete and passes both benches, coverage and
+the mutant checks. The slice has its clock tree and a converged global route, and its detailed routing does
+not yet finish (39,080 violations after the first round, run slice-3c). The top has its scan chains, its
+own clock tree and its bump grid built and reaches the clock tree and global routing with views of the
+placed slice. No level has GDS yet, so the full `signoff run`, IR drop and the own checks on routed data
+have not run. RTL freeze is not declared: the slice's clock-gate enables fed by `copy_ready` and
+`cfg_addr` miss setup after the tree (below), which calls for an RTL change first.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice) | bench `workload`, commit 16a233a |
-| Head rate | a head every 4 cycles | 4.00 cycles (slice and top) | bench `workload` |
-| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency` |
-| Setup at SS, 0.909 ns | closed in both modes | slice placed: WNS 0, worst slack +33.5 ps (ideal clocks, estimated wires) | [runs/bfe_slice_place.rst](runs/bfe_slice_place.rst) |
-| Setup at SS, top | closed in both modes | top placed: WNS -369 ps, TNS -67 ns (ideal clocks, estimated wires) | [runs/bfe_top_place.rst](runs/bfe_top_place.rst), run 3 |
-| Hold at SS and FF | closed | not measured (no clock tree) | |
-| SLVT share | at most 25% of cells | slice 24.0% placed; top not measured | runs/bfe_slice_place.rst |
-| Clock insertion | at most 595 ps from the corner | not measured | |
-| Clock skew | at most 100 ps | not measured | |
+| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice) | bench `workload`, commit 11b2684 |
+| Head rate | a head every 4 cycles | 4.00 cycles (slice and top) | bench `workload`, commit 11b2684 |
+| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit 11b2684 |
+| Coverage | 90% of lines and branches | top 99.74% lines, 99.04% branches | signoff coverage, commit 11b2684 |
+| Setup at SS, slice | closed in both modes | -70.3 ps at global route, two clock-gate enables | [runs/bfe_slice_route.rst](runs/bfe_slice_route.rst), slice-3c |
+| Hold at FF, slice | closed | -73.8 ps at global route (`cfg_addr` into `cfg_rdata`) | runs/bfe_slice_route.rst, slice-3c |
+| Setup and hold, top | closed in both modes | see [runs/bfe_top_route.rst](runs/bfe_top_route.rst) | |
+| SLVT share | at most 25% of cells | slice 20.2% at global route, top 0.0% placed | scripts/check_vt_share.tcl, slice-3c |
+| Clock insertion | at most 595 ps from the corner | slice alone about 370 ps at SS (estimated wires); flat not measured | runs/bfe_slice_route.rst |
+| Clock skew | at most 100 ps | slice flops 340 to 401 ps at SS (estimated wires); flat not measured | runs/bfe_slice_route.rst |
 | Static IR drop | at most 18.9 mV at 1.25 x power-virus power | not measured | |
-| Slice starting utilization | 54% | 53.4% placed | runs/bfe_slice_place.rst |
-| Slice cells | planned 26,000 | 51,753 after synthesis | runs/bfe_slice_place.rst |
-| Top cells of its own | planned 16,000 | 43,630 after synthesis | runs/bfe_top_place.rst, run 3 |
-
-The planned sizes were low. Most of the slice's cells are storage that the architecture asks for (two
-window registers, three working registers, the rewrite register), so the planned slice size is corrected to
-about 52,000 cells and the top's own to about 45,000 rather than cutting function.
+| Slice starting utilization | 54% | 53.4% placed, 57.5% at global route | runs/bfe_slice_route.rst, slice-3c |
+| Slice cells | planned 52,000 | 51,753 after synthesis | runs/bfe_slice_place.rst |
+| Top cells of its own | planned 32,000 | 43,494 after synthesis | runs/bfe_top_route.rst |
 
 ## Open items
 
-- Top setup: the AXI ready outputs are gated in logic by the core domain's reset level and miss by 369 ps.
-  They need flip-flop outputs in the AXI domain (an RTL change). The reset net to the two eastern slices
-  of the south row misses its bound by up to 49 ps.
-- Scan: the top's own flip-flops are not stitched into chains yet, and the shift-mode slew on `scan_en`
-  at the top has not been judged on the new slice views.
-- Clock trees, routing, GDS, hand-off views, static IR drop under both power-virus orders (H, ~H and
-  H, H, ~H, ~H, the worse of the two to be signed off), and the full `signoff run` at both levels.
-- Five mutants survive because they change nothing visible at the ports ([runs/mutants.rst](runs/mutants.rst)).
+- Slice routing: the first detailed route left 39,080 violations, most on M2 and M3 where the units'
+  cells are packed well above the slice's 53.4%. Run slice-4 spreads them and moves the BIFT entry macro to
+  the west edge, and is to be judged at global routing.
+- Slice clock: insertion is about 370 ps at SS against the 200 ps budget inside the slice, because the
+  26 clock gates sit three levels down and have three or four levels below them. The clock gates are reached
+  about 190 ps before their flops, so the enables that come from input ports (`copy_ready` into the rewrite
+  stage's gate, `cfg_addr` into the configuration stages' gates) miss setup by up to 70 ps. Registering
+  those enables, or taking `copy_ready` out of the rewrite gate's enable, is an RTL change that comes
+  before RTL freeze.
+- Slice hold at global route: `cfg_addr` into `u_slice_cfg/cfg_rdata` misses by 73.8 ps at FF, which
+  repair left. With placement estimates the same path meets by 40.9 ps, so it has to be read again on
+  extracted parasitics.
+- Top: see runs/bfe_top_route.rst. Its run used views of the placed slice, so it is to be run again from
+  the routed slice's views.
+- Not run yet: GDS of either level, the hand-off views (`make handoff`), the full `signoff run` at both
+  levels (`make signoff`), static IR drop under both power-virus orders (H, ~H and H, H, ~H, ~H, the worse
+  of the two to be signed off), and the own checks on routed data (flat timing, clock insertion and skew,
+  utilization, scan shift, IR maps). The scripts exist and each fails on its damaged inputs.
+- The AXI slave answers a read first when a read was already waiting for the core and a write arrives
+  afterwards, against the interface's "write first when both are waiting". The bench does not reach this
+  case.
+- `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
+  `copy_valid` is low.
+- Mutants: at the top, 29 of 30 and 15 of 20 were caught (commit 11b2684). Earlier survivors that change
+  nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
 - The CI run takes about 26 minutes, over its 20-minute aim.
 
 ## Using the repository
@@ -71,9 +88,24 @@ mutant checks at both levels, takes the slice through placement with the floorpl
 checks (each also run on damaged inputs that it must reject), and runs `signoff run --early` on the placed
 slice and on the synthesized top. It took 26 minutes on 15 cores from a clean checkout (commit 853e7df), most of it in the top's mutant runs and the slice's placement.
 
-Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place` for the slice, and `make top-views`,
-`top-synth`, `top-floorplan`, `top-place` for the top. A stage is redone when the content of its inputs
-changes. Set `NUM_CORES` to pin the thread count.
+Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`
+and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final` for the top. A stage is
+redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
+thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
+checks, listing every step that failed; `make handoff` collects the hand-off views.
+
+Own checks, each with damaged inputs in `tests/cases/` that it must reject:
+
+| Target | Check |
+|---|---|
+| `check-slice-floorplan`, `check-cases` | floorplan and scan rules, SLVT share |
+| `scan-shift-slice`, `scan-shift-top` | shift through every chain of the stitched netlist (Verilator) |
+| `reset-sim` | no control output unknown during and after reset, RTL of both levels (Icarus, four-state) |
+| `flat-timing` | both levels' netlists with each slice copy's parasitics, every corner and mode |
+| `clock-insertion`, `clock-insertion-slice` | insertion and skew from the clock port, across the hierarchy |
+| `utilization`, `vt-share` | utilization and SLVT share per level |
+| `ir-maps` | maps and worst drop per rail and level from sign-off's IR results |
+| `check-sim-cases`, `check-sta-cases` | the damaged inputs of the checks above |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python
