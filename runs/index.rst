@@ -107,3 +107,13 @@ Overflow is the global placer's density overflow until global routing has run.
      - not run
      - 43,494 own cells
      - bfe_top_route.rst (run 4)
+   * - top-5
+     - bfe_top
+     - global route, removing overflow (not finished)
+     - -387
+     - -21.4
+     - not repaired after the tree
+     - not reached
+     - not run
+     - 43,494 own cells
+     - bfe_top_route.rst (run 5)

@@ -2,6 +2,10 @@ include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top.bumps.toml"]
 design = "designs/bfe_top.json"
 related_clocks = [["clk", "axil_clk"]]
 
+# The top holds 45,000 cells of its own and eight slices, so every tool gets
+# four times its usual time.
+patience = 4
+
 [files]
 synth = "build/flow/bfe_top/results/asap7/bfe_top/base/1_2_yosys.v"
 odb = "build/flow/bfe_top/results/asap7/bfe_top/base/6_final.odb"

@@ -1,6 +1,6 @@
 # bfe_top on ASAP7 with the eight slices as hardened blocks
 
-TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
 export DESIGN_NAME = bfe_top
@@ -27,7 +27,11 @@ TOP_RTL_FILES ?= $(foreach module,$(TOP_MODULES),rtl/$(module).sv)
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(TOP_RTL_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = bfe_slice
-export SDC_FILE = $(PROJECT_DIR)/constraints/bfe_top_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/bfe_top_flow.sdc
+export TOP_FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/bfe_top_func.sdc
+
+# SDC_FILE is gone by the clock tree step, so the hooks read this one.
+export TOP_SDC_FILE = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # The stock adder map builds the counters' 48-bit increments as ripple chains
@@ -43,12 +47,13 @@ export TOP_NORTH_STRIP = 8
 # South strip: the fences of pre_global_place.tcl give each column its two
 # retiming stages with their muxes, inverters and port buffers, 7,118 cells and
 # 1,197 um2. At 45% over the slice width of 139.32 um that is 19.1 um of rows,
-# plus the die's edge row that takes no cells, so 19.44 um (72 rows).
+# plus the die's edge row that takes no cells, so 19.44 um (72 rows). outline.tcl
+# rounds it up to 25.92 um, the routing grid of the slice origins.
 export TOP_SOUTH_STRIP = 19.44
 export TOP_EAST_MARGIN = 5
 export TOP_CHANNEL = 12
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -69,6 +74,9 @@ export DONT_BUFFER_PORTS = 1
 # did not converge.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
+
+# Scan chains, stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 
 # The stage reports search paths from all registers. With scan_en reaching the
@@ -76,3 +84,26 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 # repair.
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# clock_tree.tcl builds the trunk and the H-tree to the slices' clock pins and
+# leaves only the nets under its taps to the tree builder. The taps are then
+# delayed to the slices' register latency in post_cts.tcl, ahead of repair.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+# Signals use M2 to M7, and M8 and M9 carry only the grid. Antennas are
+# repaired after global routing.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+
+# Finishing
+# The slices' GDS is merged into the top's. With TOP_SLICE_GDS empty the
+# slices stay empty cells, which serves only to rehearse the flow.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+ifneq ($(strip $(TOP_SLICE_GDS)),)
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
+else
+export GDS_ALLOW_EMPTY = bfe_slice
+endif

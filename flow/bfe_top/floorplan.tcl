@@ -34,13 +34,16 @@ if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
 set slice_master [[dict get $slices 0] getMaster]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
-set west [to_dbu $::env(TOP_WEST_STRIP) $site_width]
-set south [to_dbu $::env(TOP_SOUTH_STRIP) $row_height]
+# Origins and pitches on the routing grid, as outline.tcl derives the die
+set grid_x [expr {round(1.728 * $dbu)}]
+set grid_y [expr {round(8.64 * $dbu)}]
+set west [to_dbu [expr {[to_dbu $::env(TOP_WEST_STRIP) $site_width] / double($dbu)}] $grid_x]
+set south [to_dbu [expr {[to_dbu $::env(TOP_SOUTH_STRIP) $row_height] / double($dbu)}] $grid_y]
 set channel_x [expr {int(double($::env(TOP_CHANNEL)) * $dbu / $site_width) * $site_width}]
 set channel_y [expr {int(double($::env(TOP_CHANNEL)) * $dbu / $row_height) * $row_height}]
 set south_row_y [expr {$die_y0 + $south}]
-set north_row_y [expr {$south_row_y + int(ceil(double($slice_height + $channel_y) / $row_height)) * $row_height}]
-set column_pitch [expr {int(ceil(double($slice_width + $channel_x) / $site_width)) * $site_width}]
+set north_row_y [expr {$south_row_y + int(floor(double($slice_height + $channel_y) / $grid_y)) * $grid_y}]
+set column_pitch [expr {int(floor(double($slice_width + $channel_x) / $grid_x)) * $grid_x}]
 
 # u_slice_0 to 3 form the north row from west to east, u_slice_4 to 7 the south row
 dict for {index inst} $slices {

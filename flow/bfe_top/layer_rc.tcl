@@ -11,3 +11,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # the slices. Estimating them on the platform's average layer asks for
 # buffers where none can stand, over the slices.
 set_wire_rc -signal -layer M7
+
+# The platform's clock wire estimate (51 ohm/um) is far above the layers that
+# the trees use. The trunk runs on M6 and M7 at double width and the leaves on
+# M4 and M5, and M6 lies between the two.
+set_wire_rc -clock -layer M6

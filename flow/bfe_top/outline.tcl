@@ -28,8 +28,17 @@ set south [sites_up $::env(TOP_SOUTH_STRIP) $row_height]
 set channel_x [sites_down $::env(TOP_CHANNEL) $site_width]
 set channel_y [sites_down $::env(TOP_CHANNEL) $row_height]
 
-set column_pitch [sites_up [expr {$slice_width + $channel_x}] $site_width]
-set row_pitch [sites_up [expr {$slice_height + $channel_y}] $row_height]
+# Slice origins on the routing grid
+# The slice's pins lie on its own tracks, so its origin must sit where every
+# track pattern of the top repeats: 1.728 um across (M1 to M7 and the site)
+# and 8.64 um up (M2's row pattern, M4 and M6). Off that grid the router
+# finds no access point on the slice pins (DRT-0073). Channels round down to it.
+set grid_x 1.728
+set grid_y 8.64
+set west [sites_up $west $grid_x]
+set south [sites_up $south $grid_y]
+set column_pitch [sites_down [expr {$slice_width + $channel_x}] $grid_x]
+set row_pitch [sites_down [expr {$slice_height + $channel_y}] $grid_y]
 set width [sites_up [expr {$west + 3 * $column_pitch + $slice_width + $east}] $site_width]
 set height [sites_up [expr {$south + $row_pitch + $slice_height + $north}] $row_height]
 

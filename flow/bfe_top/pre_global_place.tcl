@@ -25,13 +25,18 @@ set west_strip_x [tcl::mathfunc::min {*}[lmap inst [dict values $slices] {[$inst
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
-# buffer_ports skips inputs under case analysis, and scan_en and test_mode are
-# held in functional mode. They switch in shift, so they get their buffers here.
+# buffer_ports skips inputs under case analysis, as test_mode is in the flow's
+# SDC. Such a port switches in shift, so it gets its buffer here.
 foreach port {scan_en test_mode} {
-  if {[$block findNet $port] eq "NULL"} {
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL"} {
     utl::error FLW 910 "No net on port $port"
   }
-  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name input_$port
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name input_$port
 }
 
 # Fences

@@ -1,7 +1,7 @@
-# Clock slew and scan enable tree of bfe_top, ahead of repair
+# Clock slew, scan enable tree and reset tree of bfe_top, ahead of repair
 
 # The flow sources this file inside a procedure
-global dbu
+global block dbu
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,12 +56,95 @@ proc buffer_clusters {net_name level} {
   return $index
 }
 
-set port_net [[[$block findBTerm scan_en] getNet] getName]
-set scan_enable_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]]
-if {[llength $scan_enable_buffer] != 1} {
-  utl::error FLW 912 "Expected one buffer on scan_en, found [llength $scan_enable_buffer]"
+# The tree hangs from the net with the most loads behind the port's buffers
+set nets [list [[$block findBTerm scan_en] getNet]]
+set scan_enable_net ""
+set most 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] > $most} {
+    set most [llength $loads]
+    set scan_enable_net [$net getName]
+  }
+  foreach iterm $loads {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
 }
-set scan_enable_net [get_full_name [get_nets -of_objects [get_pins -of_objects $scan_enable_buffer -filter "direction == output"]]]
+if {$most < 1000} {
+  utl::error FLW 912 "No scan enable net with the flip-flops behind scan_en"
+}
+
+# Each slice's scan enable pin gets a buffer of its own beside the pin, so
+# that no cluster mixes a slice's load with flip-flops.
+foreach pin [get_pins -of_objects [get_nets $scan_enable_net] -filter "direction == input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  insert_buffer -net $scan_enable_net -load_pins $pin -buffer_cell BUFx16f_ASAP7_75t_R \
+    -location [list [expr {double([$box xMin]) / $dbu - 3}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name scan_enable_[$inst getName]
+}
 set first_level [buffer_clusters $scan_enable_net 1]
 set second_level [buffer_clusters $scan_enable_net 2]
 puts "Scan enable tree: $first_level buffers at the flip-flops, $second_level above them"
+
+# Reset tree
+# rst_n reaches the reset input of every slice, across the die from the west
+# edge. Repair put its repeaters on the straight path over the slices, from
+# where legalization moved them away, and the two eastern slices of the south
+# row missed their bound. The tree is built here instead, along the middle
+# channel with a branch up and down each column's channel, and held from
+# repair.
+source $::env(TOP_FLOW_DIR)/trunk.tcl
+global node_x middle_y slices
+
+set reset_cell BUFx12f_ASAP7_75t_L
+set reset_step 160.0
+set reset_port [$block findBTerm rst_n]
+set reset_net [$reset_port getNet]
+set reset_buffer [[lindex [lmap iterm [$reset_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}] 0] getInst]
+if {![string match BUF* [[$reset_buffer getMaster] getName]]} {
+  utl::error FLW 913 "rst_n has no port buffer"
+}
+set reset_net [[$reset_buffer findITerm Y] getNet]
+lassign [$reset_port getFirstPinLocation] status port_x port_y
+
+set node [buffer_path reset_column_0 $reset_cell $reset_net [list \
+  [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] [list [lindex $node_x 0] $middle_y]] $reset_step]
+foreach column {0 1 2 3} {
+  set x [lindex $node_x $column]
+  if {$column > 0} {
+    set node [buffer_path reset_column_$column $reset_cell [output_of $node] [list \
+      [list [lindex $node_x [expr {$column - 1}]] $middle_y] [list $x $middle_y]] $reset_step]
+  }
+  foreach index [list $column [expr {$column + 4}]] {
+    set pin_y [lindex [slice_pin $index rst_n] 1]
+    set leaf [buffer_path reset_slice_$index $reset_cell [output_of $node] [list \
+      [list $x $middle_y] [list $x $pin_y]] $reset_step]
+    set iterm [[dict get $slices $index] findITerm rst_n]
+    $iterm disconnect
+    $iterm connect [output_of $leaf]
+  }
+}
+set reset_nets {}
+foreach inst [$block getInsts] {
+  if {[string match reset_column_* [$inst getName]] || [string match reset_slice_* [$inst getName]]} {
+    lappend reset_nets [get_nets [[output_of $inst] getName]]
+  }
+}
+set_dont_touch $reset_nets
+puts "Reset tree: [llength $reset_nets] buffers"

@@ -20,6 +20,16 @@ foreach sram {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
 
 read_db $::env(SLICE_ODB)
 
+# A built clock tree shows as buffers on the clock port's net. The SDC then
+# counts port budgets from the tree, and the views carry its latency.
+set tree_built 0
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set tree_built 1
+  }
+}
+set ::clock_tree_built $tree_built
+
 # The model would count a driver on the clock port into every arc, so the
 # slice's SDC is read without it. Case analysis is dropped so that the model
 # holds the shift arcs too.
@@ -37,7 +47,9 @@ rename sdc_set_case_analysis set_case_analysis
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# Parasitics from the routed slice where the flow wrote them, else estimated
 source $platform/setRC.tcl
+set spef [file rootname $::env(SLICE_ODB)].spef
 set placed 1
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
@@ -45,9 +57,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted"
+} elseif {$placed} {
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
+} else {
+  set parasitics "none, unplaced"
 }
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mean clock latency of the slice's registers, which the top's register taps
+# are balanced to
+set latency [open $views/bfe_slice_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
 
 # Views
 set_clock_latency -source 0 [all_clocks]
@@ -55,4 +82,4 @@ write_timing_model -library_name bfe_slice_$corner $views/bfe_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bfe_slice.lef
 }
-puts "slice views written for $corner from $::env(SLICE_ODB) (parasitics [expr {$placed ? "estimated from placement" : "none, unplaced"}])"
+puts "slice views written for $corner from $::env(SLICE_ODB) (parasitics $parasitics, clock tree [expr {$tree_built ? "built" : "ideal"}])"

@@ -7,10 +7,14 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/bfe_top/base
 TOP_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-# Slice database, placed if the slice flow got that far
+# Slice database, the latest that the slice flow wrote
 TOP_SLICE_RESULTS ?= $(TOP_ROOT)/build/flow/bfe_slice/results/asap7/bfe_slice/base
-TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/3_place.odb $(TOP_SLICE_RESULTS)/2_floorplan.odb))
+TOP_SLICE_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_SLICE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 TOP_SLICE_SDC ?= $(TOP_ROOT)/constraints/bfe_slice_func.sdc
+
+# Routed slice whose GDS the top's GDS takes in. Leave it empty to rehearse
+# the top with the slices as empty cells.
+TOP_SLICE_GDS ?= $(TOP_SLICE_RESULTS)/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -20,9 +24,13 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_BUILD) \
   SLICE_VIEWS=$(TOP_VIEWS) \
   NUM_CORES=$(TOP_THREADS) \
+  TOP_SLICE_GDS=$(TOP_SLICE_GDS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-picture
+TOP_SCRIPTS := $(TOP_ROOT)/flow/bfe_top
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-picture
 
 # Slice views, one corner per session
 # The views are rewritten only on request, so that the top never starts the
@@ -33,33 +41,70 @@ top-views:
 	for corner in slow typical fast; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) \
 	  SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=$(TOP_SLICE_SDC) \
-	  openroad -no_init -no_splash -threads 4 -exit $(TOP_ROOT)/flow/bfe_top/slice_views.tcl \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_SCRIPTS)/slice_views.tcl \
 	    > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
 $(TOP_VIEWS)/bfe_slice.lef:
 	$(MAKE) --no-print-directory top-views
 
-top-synth: $(TOP_VIEWS)/bfe_slice.lef
+# Stages
+# Each stage starts over when the content of its own inputs and hooks changes,
+# and the stages after it follow from the dates of the databases. A change in
+# config.mk is not followed: clean the stages it touches by hand.
+TOP_RTL_PATHS = $(foreach module,bfe_reset_sync bfe_clock_gate bfe_axil_slave bfe_cfg_bridge bfe_copy_retime bfe_counters bfe_top,$(TOP_ROOT)/rtl/$(module).sv)
+TOP_SYNTH_INPUTS = $(TOP_RTL_PATHS) $(TOP_ROOT)/constraints/bfe_top_func.sdc $(TOP_ROOT)/constraints/bfe_top_flow.sdc \
+  $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_slow.lib $(TOP_VIEWS)/bfe_slice_fast.lib
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_SCRIPTS)/,outline.tcl floorplan.tcl pdn.tcl post_pdn.tcl bump_pads.tcl pins.tcl) \
+  $(TOP_ROOT)/flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS = $(addprefix $(TOP_SCRIPTS)/,layer_rc.tcl pre_global_place.tcl scan_stitch.tcl pre_resize.tcl trunk.tcl pre_detail_place.tcl)
+TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl) $(wildcard $(TOP_VIEWS)/bfe_slice_slow.latency)
+TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,post_global_route.tcl)
+TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl) $(wildcard $(TOP_SLICE_GDS))
+
+$(TOP_STAMPS)/%: FORCE
+	@$(TOP_ROOT)/scripts/stamp.sh $@ $(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS)
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) synth
 
-top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
+	$(TOP_FLOW) clean_floorplan
+	$(TOP_FLOW) do-floorplan
 
-top-place: top-floorplan
-	$(TOP_FLOW) place
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	$(TOP_FLOW) clean_place
+	$(TOP_FLOW) do-place
 
-top-cts: top-place
-	$(TOP_FLOW) cts
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-cts
 
-top-route: top-cts
-	$(TOP_FLOW) route
+# Global route alone, to judge congestion and timing ahead of detailed routing
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-5_1_grt
 
-top-final: top-route
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final report and the GDS with the slices' own merged in
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) finish
 
-# Bump feed points for sign-off, from the top's power grid
-top-bumps:
+# Bump feed points for sign-off, from the pads of the top's power grid
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	DATABASE=$(TOP_RESULTS)/2_floorplan.odb OUTPUT=$(TOP_ROOT)/signoff/bfe_top.bumps.toml \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/bump_sources.tcl
 

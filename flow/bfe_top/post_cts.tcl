@@ -1,0 +1,162 @@
+# Tap delays against the slices' registers, port budgets on the built tree, then repair
+
+global block dbu pad_cell pad_delay
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_delay 13.0
+
+# The port budgets are read once the taps are final, because OpenSTA can't
+# replace an input delay that has a reference pin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late clock arrival at a pin at the slow corner, in ps
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Register clock pins under a tap, through the tree's buffers and clock gates
+proc tap_registers {tap} {
+  set registers {}
+  set outputs [list [get_pins [$tap getName]/Y]]
+  while {[llength $outputs]} {
+    set output [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set master [[[sta::sta_to_db_pin $load] getInst] getMaster]
+      if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+        lappend outputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      } elseif {[$master isSequential]} {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A delay buffer between a tap and its input. The trunk nets are held from
+# repair, so the buffer is put in by hand.
+proc insert_pad {tap name} {
+  global block pad_cell
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
+  $pad setLocation {*}[$tap getLocation]
+  $pad setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set input [$tap findITerm A]
+  set trunk_net [$input getNet]
+  $trunk_net setDoNotTouch 0
+  [$pad findITerm A] connect $trunk_net
+  $input disconnect
+  $trunk_net setDoNotTouch 1
+  [$pad findITerm Y] connect $net
+  $input connect $net
+}
+
+# Delay buffers ahead of taps until their registers reach a target, in ps.
+# Every round pads all taps at once, because each estimate of the parasitics
+# takes half a minute: one buffer first to measure its delay, then as many as
+# the rest needs, then a correction. A tap within half a buffer's usual delay
+# of the target takes none, since a buffer can't be taken out again.
+proc pad_taps {taps target} {
+  set registers [dict create]
+  set pads [dict create]
+  set step [dict create]
+  foreach tap $taps {
+    dict set registers $tap [tap_registers $tap]
+    dict set pads $tap 0
+    dict set step $tap 0.0
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set means [dict map {tap pins} $registers {mean_arrival $pins}]
+    set added [dict create]
+    foreach tap $taps {
+      set missing [expr {$target - [dict get $means $tap]}]
+      set delay [dict get $step $tap]
+      if {$missing < max($::pad_delay / 2, $delay / 2)} {
+        continue
+      }
+      set count [expr {$delay > 0 ? max(1, int(round($missing / $delay))) : 1}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_pad $tap [$tap getName]_pad_[dict get $pads $tap]
+        dict incr pads $tap
+      }
+      dict set step $tap [expr {-[dict get $means $tap]}]
+      dict set added $tap $count
+    }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach tap $taps {
+      if {[dict exists $added $tap]} {
+        set gained [expr {[mean_arrival [dict get $registers $tap]] + [dict get $step $tap]}]
+        dict set step $tap [expr {max(1.0, $gained / [dict get $added $tap])}]
+      }
+    }
+  }
+  foreach tap $taps {
+    utl::info FLW 981 [format "%s: %d registers at %.1f ps after %d pad buffers" [$tap getName] \
+      [llength [dict get $registers $tap]] [mean_arrival [dict get $registers $tap]] [dict get $pads $tap]]
+  }
+  return [concat {*}[dict values $registers]]
+}
+
+# Targets
+# Registers that talk to a slice are clocked at the slice pin's arrival plus
+# the slice's own insertion, which the views give for each corner.
+set slice_pins [get_pins u_slice_*/clk]
+set slice_arrival [mean_arrival $slice_pins]
+set latency_file [file join $::env(SLICE_VIEWS) bfe_slice_slow.latency]
+set slice_insertion [expr {[file exists $latency_file] ? [string trim [read [open $latency_file]]] : 0.0}]
+set target [expr {$slice_arrival + $slice_insertion}]
+utl::info FLW 980 [format "Slice pins at %.1f ps, slice insertion %.1f ps, register target %.1f ps" \
+  $slice_arrival $slice_insertion $target]
+
+# clk taps first, then axil_clk to the clk registers' mean
+set clock_taps {}
+set axil_taps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_axil_* [$inst getName]]} {
+    lappend axil_taps $inst
+  } elseif {[string match clock_tap_* [$inst getName]] && ![string match *_pad_* [$inst getName]]} {
+    lappend clock_taps $inst
+  }
+}
+# A tap that already arrives after the target sets the target for all, so
+# that the top's own registers stay balanced among themselves.
+set latest [tcl::mathfunc::max {*}[lmap tap $clock_taps {mean_arrival [tap_registers $tap]}]]
+if {$latest > $target} {
+  utl::warn FLW 983 [format "Registers under a tap arrive at %.1f ps, %.1f ps after the target" $latest [expr {$latest - $target}]]
+  set target $latest
+}
+set clock_registers [pad_taps $clock_taps $target]
+set clock_mean [mean_arrival $clock_registers]
+utl::info FLW 982 [format "clk registers at %.1f ps on average" $clock_mean]
+pad_taps $axil_taps $clock_mean
+
+global_connect
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup only here. Hold, mostly on the scan shift paths, is repaired after
+# global routing, where their wires are known, and would cost as much again
+# here.
+repair_timing_helper -setup
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,15 @@
+# Antenna repair on the global routes, with margin, and the timing there
+
+# The slices' abstract carries no antenna figures, so a margin of 20% on the
+# ratio covers the nets that cross its edge.
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Timing at global route
+# The stage reports are off, so the figures that judge this stage are
+# printed here.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators

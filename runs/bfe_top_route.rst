@@ -1,0 +1,148 @@
+bfe_top: scan, clock tree and routing
+=====================================
+
+Runs 4 and 5 took the top past placement for the first time, as a rehearsal on slice views that were
+written from the slice's clock-tree database (``4_cts.odb``, estimated parasitics). Every slack below
+therefore rests on estimated wires and on those views. The AXI4-Lite slave drives its outputs from
+flip-flops now, and synthesis gave 43,494 cells of the top's own.
+
+What the flow does
+------------------
+
+``make top-grt`` (and ``top-route``, ``top-final``) run the stages in order and redo a stage when the
+content of its hooks changes. The stages add the following to run 3.
+
+- The flow reads ``constraints/bfe_top_flow.sdc``, the functional SDC with ``scan_en`` free, so that
+  the shift paths into the scan inputs are timed on ``clk`` and get hold repair.
+- After global placement ``flow/bfe_top/scan_stitch.tcl`` cuts the 13,976 ``clk`` flops into eight bands
+  along one path (the west strip from north to south, then the rest from west to east) and stitches
+  chain i through band i and then through chain i of every slice. Chain 8 holds the 146 ``axil_clk``
+  flops and replaces the tie on ``scan_out[8]``.
+- ``pre_resize.tcl`` builds a reset tree along the middle channel with a branch up and down each
+  column's channel (16 buffers, held from repair), and gives each slice's ``scan_en`` pin its own
+  buffer before the scan enable is split into clusters (512 buffers under 16).
+- ``clock_tree.tcl`` builds the clock trunk from the southwest corner up the west strip and along the
+  middle channel to an H-tree, whose column buffers drive the two slices' clock pins through equal
+  wires. The top's registers are split into seven groups, each with a tap for its flip-flops and one for
+  its clock gates, fed from its column's node. The tree builder only builds under the taps and the
+  clock gates. ``post_cts.tcl`` then delays each tap with buffers until its registers reach the slice
+  pins' arrival plus the slice's own insertion (from the views), pads ``axil_clk`` to the ``clk``
+  registers' mean, reads the SDC again and repairs setup.
+- ``bump_pads.tcl`` puts 108 pads of 16 um on M9 at a 50 um pitch, VDD and VSS alternating, and cuts the
+  other net's M9 straps 1 um clear of each pad. ``scripts/bump_sources.tcl`` feeds each pad at nine
+  points (``signoff/bfe_top.bumps.toml``).
+
+Run 4
+-----
+
+The tree was first tried on the placement of run 3. Detailed placement after the tree failed, because
+the fences of placement hold only their own groups, and the tree's cells belong to none::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The fences are removed at the start of the tree step. With a buffer every 80 um the trunk took 527 ps to
+the slice pins; with a step of 160 um and the column buffer driving the slice pins directly it takes
+413 ps on the estimate (M6 wire values for all clock nets, although the trunk is routed at double width).
+The slice view gives 335.6 ps of insertion inside the slice, so the registers that talk to the slices
+aim at 749 ps. The registers behind the retiming stages' clock gates sit about 260 ps below their tap
+and arrive at 809 ps with no delay added, so every tap is padded to that instead::
+
+    [WARNING FLW-0983] Registers under a tap arrive at 809.2 ps, 60.5 ps after the target
+    [INFO FLW-0982] clk registers at 812.4 ps on average
+    [INFO FLW-0981] clock_tap_axil_direct: 148 registers at 811.3 ps after 27 pad buffers
+
+After the tree, setup missed by 333 ps on 49 endpoints, all on scan links that span the die: the chain
+from the last flop of a band in the south strip's east end to ``u_slice_0``, and from ``u_slice_4`` to
+``scan_out[3]``. The stitch now enters each chain's slices at the slice nearest the end of its band and
+walks them in links of one column or one row pitch to a slice on the west side.
+
+Global routing then stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_slice_4/copy_data[0] (bfe_slice).
+
+The slices stood off the top's track grid. Their pins lie on the slice's own tracks, so a slice origin
+must sit where all the top's track patterns repeat, every 1.728 um across and every 8.64 um up.
+``outline.tcl`` and ``floorplan.tcl`` now round the west and south strips up and the pitches down to
+that grid: west strip 20.736 um, south strip 25.92 um, channels 10.8 um, die 623.2 x 472.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - Cells of the top (synthesis)
+     - 43,630
+     - 43,494
+   * - repair_design after placement
+     - 11,676 buffers
+     - 2,174 buffers, 1,000 resized
+   * - Clock at the slice pins (SS, estimate)
+     - ideal
+     - 413 ps, 9 ps apart
+   * - Top registers (SS, estimate)
+     - ideal
+     - 802 to 819 ps, mean 812 ps
+   * - ``axil_clk`` registers
+     - ideal
+     - 811 ps
+   * - Setup WNS after the tree (SS)
+     - -369 ps (placement)
+     - -333 ps
+   * - Setup TNS after the tree (SS)
+     - -67 ns (placement)
+     - -16.1 ns
+   * - Hold after the tree (FF, margin 15 ps)
+     - +21 ps (placement)
+     - +15 ps, 7,332 hold buffers (first tree run)
+
+Run 5
+-----
+
+Run 5 started again from the floorplan with the slices on the routing grid and the new chain order
+(``make top-grt SKIP_INCREMENTAL_REPAIR=1 TNS_END_PERCENT=10``, both settings only to reach global
+routing in the time left). Chains 0 to 2 enter at ``u_slice_4``, chain 3 at ``u_slice_5``, chains 4 and 5
+at ``u_slice_6`` and chains 6 and 7 at ``u_slice_7``. Placement repair added 2,048 buffers. The tree gave::
+
+    [INFO FLW-0980] Slice pins at 412.7 ps, slice insertion 335.6 ps, register target 748.3 ps
+    [WARNING FLW-0983] Registers under a tap arrive at 818.4 ps, 70.0 ps after the target
+    [INFO FLW-0982] clk registers at 821.0 ps on average
+    [INFO FLW-0981] clock_tap_axil_direct: 148 registers at 814.1 ps after 25 pad buffers
+
+Setup after the tree still missed by 387 ps at ``scan_out[3]``. The path shows why::
+
+    u_slice_4/scan_out[3] (bfe_slice)       261.9
+    ... eight repeaters                     715.1
+    output8926/Y (BUFx4_ASAP7_75t_R)        828.0   slew 257.4
+    scan_out[3] (out)                      1037.5   slew 677.2
+
+Global placement had put each scan port's buffer between its port and the slice that the RTL linked to
+it, and the stitch then moved the chain's end elsewhere. The stitch now moves every scan port buffer back
+to its port. This was tested on the run-3 placement but not yet run through the flow.
+
+After the tree, setup repair (limited to the worst 10% of the endpoints) left 638 endpoints failing, TNS
+-21.4 ns, and the worst at ``scan_out[3]``. Pin access then found every slice pin, so the grid fix holds.
+Global routing needed extra rounds to remove overflow, with these resources reduced by the slices and
+the grid::
+
+    M6   Horizontal   1343644   907500   32.46%
+    M7   Vertical     1283375   868769   32.31%
+
+It was still in its third extra round when this record was written, so no overflow or timing at global
+route is recorded for run 5.
+
+What failed or was not checked
+------------------------------
+
+- The top's registers are about 63 ps later than the slices' registers on the estimate, against the
+  25 ps of the skew budget. The gated retiming registers set that, and tapping them earlier than their
+  column's node would give up common clock path with the slices.
+- The trunk's 413 ps exceed the 330 ps budget on the estimate, which takes M6 at single width for the
+  trunk. Its real wires are double width on M6 and M7.
+- The slice view's ``scan_en`` pin carries 13.3 pF, because the slice's own scan enable is not buffered
+  in its database yet.
+- Detailed routing, fill, the GDS and ``signoff run --only timing,layout`` were not reached in runs 4 and
+  5, so the antenna hook (``repair_antennas -ratio_margin 20``), the GDS merge with the slices' GDS and the
+  bump pads' spacing at DRC are untried.
+- Hold after the tree was repaired only in the first tree run of run 4. Hold is now repaired once, after
+  global routing, which run 5 skips.
