@@ -326,16 +326,17 @@ can be turned, and the 84 um BIFT macros with the 256x32 below one of them need 
 - North band, full width: input stage, the two window registers and the parser. Head pins are spread
   over the whole north edge.
 - West column: BIFT low half flush with the west edge with its pins facing east (mirrored), the engine
-  column east of it, and the BIFT high half with its pins facing west. The 256x32 sits below the high half
-  facing the engine. The engine column holds only the residue loop, so the shifters never need its
+  column east of it, and the BIFT high half with its pins facing west. The 256x32 sits below the low half,
+  flush with the west edge and mirrored to face the engine. Below the high half it split the rewrite stage,
+  whose wires could then cross it only on M6, and global routing overflowed over it. The engine column holds only the residue loop, so the shifters never need its
   tracks.
 - East column: the two head buffer banks stacked at the east edge with their pins facing west onto a
   channel that holds the buffer's registers, the working registers and the extract shifter. The neighbor
   table sits below them, facing the rewrite.
 - South band, full width: the rewrite shifter and the output stage. Copy and release pins are spread over
   the whole south edge.
-- West edge: configuration, events, test, reset and the clock pin at mid-height, where no macro covers the
-  edge.
+- West edge: configuration and events below the 256x32, test and reset above the BIFT low half, and the
+  clock pin at mid-height on M6 across the low half.
 
 Macros are flush with the core edge or at least 14 um from it, so that no short row loses its taps, with a
 2 um halo. The fakeram obstructions cover M1 to M4 only, so M5 and M6 cross them. The slice routes on M1 to

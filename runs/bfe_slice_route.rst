@@ -130,6 +130,11 @@ spreads the cells with an add-on of 0.10 and moves the BIFT entry macro under ``
 mirrored so that its pins face the engine column, with the configuration pins below it. It is to be
 judged at global routing before any detailed routing.
 
+Run slice-4 reached global routing before the session ended. Its tree left one enable missing setup
+(-46.0 ps, the rewrite stage's gate) and took 3,547 hold buffers. The global route's overflow after 5
+rounds fell from 522 cells (slice-3c) to 127, none of them over the entry macro, which now stands at the
+west edge. Its final overflow, timing and detailed routing were not reached.
+
 Not run
 -------
 

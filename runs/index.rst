@@ -67,6 +67,16 @@ Overflow is the global placer's density overflow until global routing has run.
      - 39,080 after round 1 of detailed routing
      - +1.8% in hold repair at global route
      - bfe_slice_route.rst
+   * - slice-4
+     - bfe_slice
+     - global route, first 5 rounds (entry macro at the west edge, density add-on 0.10)
+     - -46.0 (after the tree)
+     - not kept
+     - +15 margin met after the tree (3,547 buffers)
+     - 127 cells after 5 rounds
+     - not run
+     - not kept
+     - bfe_slice_route.rst
    * - top-1
      - bfe_top
      - global placement, detailed placement failed

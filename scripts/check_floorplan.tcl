@@ -82,7 +82,7 @@ if {$aspect < 1.3 || $aspect > 1.7} {
 set orientations {
     u_bift/u_fbm_lo/u_ram MY
     u_bift/u_fbm_hi/u_ram R0
-    u_bift/u_entry/u_ram R0
+    u_bift/u_entry/u_ram MY
     u_head_buffer/u_bank_0/u_ram R0
     u_head_buffer/u_bank_1/u_ram R0
     u_nbr_table/u_table/u_ram R0

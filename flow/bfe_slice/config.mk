@@ -59,12 +59,12 @@ export PDN_TCL      = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_FLOW)/check_supply.tcl
 
 # Placement
-# Cells sit at about a third of the free core. The add-on packs each unit to
-# about 55% locally, which keeps the 1024-bit registers near their shifters
-# and still leaves room for the scan swap and repair buffers.
+# Cells sit at about 40% of the free core. An add-on of 0.20 packed the units
+# so tightly that detailed routing left 39,000 violations on M2 and M3, with
+# the northwest of the core empty, so the add-on is 0.10.
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS            = 8
 

@@ -70,6 +70,8 @@ if {[info exists core_width]} {
     set fbm_lo_x 0.0
     set engine_width [expr {$engine_min + $extra_width / 3.0}]
     set fbm_hi_x [snap_to_site [expr {$fbm_width + $halo + $engine_width + $halo}]]
-    set entry_x $fbm_hi_x
+    # The BIFT entry macro stands under fbm_lo at the west edge. In the middle
+    # column it split the rewrite stage, whose wires could cross it only on M6.
+    set entry_x 0.0
     set entry_y [snap_to_step [expr {$fbm_y - $macro_step - $entry_height}]]
 }

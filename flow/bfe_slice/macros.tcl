@@ -10,12 +10,13 @@ set core_height [expr {double([$core dy]) / $dbu}]
 source $::env(SLICE_FLOW)/geometry.tcl
 
 # BIFT, west column
-# fbm_lo is mirrored so that its pins face the engine column east of it.
+# fbm_lo and the entry macro under it are mirrored so that their pins face
+# the engine column east of them.
 place_macro -macro_name u_bift/u_fbm_lo/u_ram -orientation MY \
     -location [list [expr {$core_x + $fbm_lo_x}] [expr {$core_y + $fbm_y}]] -exact
 place_macro -macro_name u_bift/u_fbm_hi/u_ram -orientation R0 \
     -location [list [expr {$core_x + $fbm_hi_x}] [expr {$core_y + $fbm_y}]] -exact
-place_macro -macro_name u_bift/u_entry/u_ram -orientation R0 \
+place_macro -macro_name u_bift/u_entry/u_ram -orientation MY \
     -location [list [expr {$core_x + $entry_x}] [expr {$core_y + $entry_y}]] -exact
 
 # Head buffer and neighbor table, east column

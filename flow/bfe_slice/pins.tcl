@@ -75,10 +75,10 @@ set gap_middle [expr {$m6_offset + $pair_height + ($m6_pitch - $pair_height) / 2
 set clock_y [expr {$core_y + $gap_middle + round(($core_height / 2.0 - $gap_middle) / $m6_pitch) * $m6_pitch}]
 spread_pins clk west $clock_y $clock_y M6
 
-# Config and events, west edge below fbm_lo
-set fbm_bottom [expr {$margin_y + $fbm_y - $halo}]
+# Config and events, west edge below the BIFT entry macro
+set entry_bottom [expr {$margin_y + $entry_y - $halo}]
 set config_ports [port_names {cfg_valid cfg_ready cfg_write cfg_addr* cfg_wdata* cfg_rvalid cfg_rdata* stat_head stat_copy stat_drop stat_drop_reason* stat_noroute*}]
-spread_pins $config_ports west [expr {$margin_y + 2.0}] [expr {$fbm_bottom - 2.0}] M4
+spread_pins $config_ports west [expr {$margin_y + 2.0}] [expr {$entry_bottom - 2.0}] M4
 
 # Test and reset, west edge above fbm_lo
 set fbm_top [expr {$margin_y + $fbm_y + $fbm_height + $halo}]
