@@ -130,6 +130,13 @@ spreads the cells with an add-on of 0.10 and moves the BIFT entry macro under ``
 mirrored so that its pins face the engine column, with the configuration pins below it. It is to be
 judged at global routing before any detailed routing.
 
+.. image:: bfe_slice_4_placed.png
+   :width: 260
+
+The placement of run slice-4: the entry macro under ``fbm_lo`` at the west edge, the rewrite stage
+(orange) filling the middle and south, the input stage and parser (grey) along the north edge, the
+replication engine (pink) in the engine column.
+
 Run slice-4 reached global routing before the session ended. Its tree left one enable missing setup
 (-46.0 ps, the rewrite stage's gate) and took 3,547 hold buffers. The global route's overflow after 5
 rounds fell from 522 cells (slice-3c) to 127, none of them over the entry macro, which now stands at the
