@@ -140,7 +140,7 @@ replication engine (pink) in the engine column.
 Run slice-4 reached global routing before the session ended. Its tree left one enable missing setup
 (-46.0 ps, the rewrite stage's gate) and took 3,547 hold buffers. The global route's overflow after 5
 rounds fell from 522 cells (slice-3c) to 127, none of them over the entry macro, which now stands at the
-west edge. Its final overflow, timing and detailed routing were not reached.
+west edge, and to 2 cells after 10 rounds, against 17 for slice-3c. Its timing repair and detailed routing were not reached.
 
 Not run
 -------

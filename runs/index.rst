@@ -69,11 +69,11 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_slice_route.rst
    * - slice-4
      - bfe_slice
-     - global route, first 5 rounds (entry macro at the west edge, density add-on 0.10)
+     - global route, first 10 rounds (entry macro at the west edge, density add-on 0.10)
      - -46.0 (after the tree)
      - not kept
      - +15 margin met after the tree (3,547 buffers)
-     - 127 cells after 5 rounds
+     - 2 cells after 10 rounds
      - not run
      - not kept
      - bfe_slice_route.rst

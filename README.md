@@ -44,8 +44,8 @@ have not run. RTL freeze is not declared: the slice's clock-gate enables fed by 
 
 - Slice routing: the first detailed route left 39,080 violations, most on M2 and M3 where the units'
   cells are packed well above the slice's 53.4%. Run slice-4 spreads them and moves the BIFT entry macro to
-  the west edge. Its global route had 127 overflowing cells after 5 rounds against 522 before, and its end
-  and detailed routing were not reached.
+  the west edge. Its global route had 127 overflowing cells after 5 rounds against 522 before, and 2 after 10,
+  and its timing repair and detailed routing were not reached.
 - Slice clock: insertion is about 370 ps at SS against the 200 ps budget inside the slice, because the
   26 clock gates sit three levels down and have three or four levels below them. The clock gates are reached
   about 190 ps before their flops, so the enables that come from input ports (`copy_ready` into the rewrite
