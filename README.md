@@ -68,7 +68,7 @@ have not run. RTL freeze is not declared: the slice's clock-gate enables fed by 
   `copy_valid` is low.
 - Mutants: at the top, 29 of 30 and 15 of 20 were caught (commit 11b2684). Earlier survivors that change
   nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run takes about 26 minutes, over its 20-minute aim.
+- The CI run takes about 21 minutes, just over its 20-minute aim.
 
 ## Using the repository
 
@@ -87,7 +87,7 @@ have not run. RTL freeze is not declared: the slice's clock-gate enables fed by 
 The test command is `make ci` (run by `.ci/run`). It runs sign-off's lock, design, bench, coverage and
 mutant checks at both levels, takes the slice through placement with the floorplan, scan and SLVT
 checks (each also run on damaged inputs that it must reject), and runs `signoff run --early` on the placed
-slice and on the synthesized top. It took 26 minutes on 15 cores from a clean checkout (commit 853e7df), most of it in the top's mutant runs and the slice's placement.
+slice and on the synthesized top. It took 21 minutes on 15 cores from a clean checkout (commit a08cec3), most of it in the top's mutant runs and the slice's placement.
 
 Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-grt`, `slice-route`
 and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final` for the top. A stage is
