@@ -346,9 +346,9 @@ Top
 ~~~
 
 The top places the slices in two rows of four, ``u_slice_0`` to ``u_slice_3`` in the north row from west
-to east and ``u_slice_4`` to ``u_slice_7`` in the south row. Channels between slices are 12 um. A west
-strip (about 20 um) holds the AXI slave, the bridge, the counters and the reset synchronizers. A north
-strip (about 8 um) holds the head port buffers, and a south strip (about 16 um) the copy retiming stages
+to east and ``u_slice_4`` to ``u_slice_7`` in the south row. Channels between slices are 10.8 um. A west
+strip (20.7 um) holds the AXI slave, the bridge, the counters and the reset synchronizers. A north
+strip (about 8 um) holds the head port buffers, and a south strip (25.9 um) the copy retiming stages
 and the output buffers. Heads enter on the north edge, copies and releases leave on the south edge, and
 the AXI port enters on the west edge. Slices stop at M6 and the top routes M7 over them, so the south
 row's head buses run on M7 straight down over the north row, and the north row's copy buses run on M7
@@ -408,7 +408,9 @@ Flip-flops are counted at the size of their scan twins, which they become right 
      - 141.264 x 213.840 um, 30,208 um2
 
 The top outline is four slice widths and three channels plus the west strip, and two slice heights and
-one channel plus the north and south strips. The plan's first estimate was 557 by 408 um.
+one channel plus the north and south strips. Slice origins, channels and strips sit on the top's track grid
+(1.728 um across, 8.64 um up), which pin access on the slices' pins needs, and the die comes to 623.2 by
+472.5 um (top run 5). The plan's first estimate was 557 by 408 um.
 
 Port budgets
 ------------
