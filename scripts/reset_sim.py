@@ -39,6 +39,27 @@ def module_name(path):
     return found.group(1)
 
 
+def damaged_copy(case, work):
+    """Copy of the RTL file that a case names, without the one line that it names."""
+    fields = {}
+    with open(case) as source:
+        for line in source:
+            found = re.match(r"^#\s*(File|Delete):\s*(.+?)\s*$", line)
+            if found:
+                fields[found.group(1)] = found.group(2)
+    if set(fields) != {"File", "Delete"}:
+        raise CheckError(f"{case} needs a File and a Delete line")
+    with open(os.path.join(ROOT, fields["File"])) as source:
+        lines = source.readlines()
+    kept = [line for line in lines if line.strip() != fields["Delete"]]
+    if len(lines) - len(kept) != 1:
+        raise CheckError(f"{case}: {fields['Delete']!r} is not exactly one line of {fields['File']}")
+    path = os.path.join(work, "damaged_" + os.path.basename(fields["File"]))
+    with open(path, "w") as out:
+        out.writelines(kept)
+    return path
+
+
 def icarus_copy(path, work):
     """Run-time copy in which a conditional between two enum values is cast to the enum.
 
@@ -151,7 +172,7 @@ def write_headers(work, top, ports):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("slice", "top"), required=True)
-    parser.add_argument("--substitute", help="copy of one RTL module that replaces the original")
+    parser.add_argument("--damage", help="case file naming one RTL file and the line to delete from it")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
@@ -165,14 +186,14 @@ def main():
             design = json.load(source)
         files = [os.path.join(ROOT, path) for path in design["files"]]
 
-        if arguments.substitute:
-            substitute = os.path.abspath(arguments.substitute)
-            name = module_name(substitute)
+        if arguments.damage:
+            damaged = damaged_copy(arguments.damage, work)
+            name = module_name(damaged)
             matches = [index for index, path in enumerate(files) if module_name(path) == name]
             if len(matches) != 1:
-                raise CheckError(f"{name} of {arguments.substitute} is not one of the design's modules")
-            files[matches[0]] = substitute
-            print(f"{name} taken from {arguments.substitute}")
+                raise CheckError(f"{name} of {arguments.damage} is not one of the design's modules")
+            files[matches[0]] = damaged
+            print(f"{name} damaged as {arguments.damage} says")
 
         top_file = [path for path in files if module_name(path) == top]
         if len(top_file) != 1:

@@ -37,13 +37,13 @@ check-sim-cases:
 	    || { echo "$$case: failed for another reason"; tail -5 $(SIM_BUILD)/cases/$$name.log; exit 1; }; \
 	  echo "$$case: detected"; \
 	done
-	# A Verilog case carries its Expect line as a // comment.
-	for case in tests/cases/reset_*.sv; do \
-	  expect="$$(sed -n 's:^// Expect\: ::p' $$case)"; \
+	# A reset case names an RTL file and the one line to delete from it.
+	for case in tests/cases/reset_*.txt; do \
+	  expect="$$(sed -n 's/^# Expect: //p' $$case)"; \
 	  test -n "$$expect" || { echo "$$case: no Expect line"; exit 1; }; \
 	  for level in slice top; do \
-	    name=$$(basename $$case .sv)_$$level; \
-	    python3 scripts/reset_sim.py --level $$level --substitute $$case \
+	    name=$$(basename $$case .txt)_$$level; \
+	    python3 scripts/reset_sim.py --level $$level --damage $$case \
 	      --work $(SIM_BUILD)/cases/$$name > $(SIM_BUILD)/cases/$$name.log 2>&1 \
 	      && { echo "$$case: not detected in bfe_$$level"; exit 1; }; \
 	    grep -qF "$$expect" $(SIM_BUILD)/cases/$$name.log \

@@ -30,17 +30,14 @@ foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
 }
 set ::clock_tree_built $tree_built
 
-# The model would count a driver on the clock port into every arc, so the
-# slice's SDC is read without it. Case analysis is dropped so that the model
-# holds the shift arcs too.
+# A driving cell in the SDC would be counted into every arc of the model, and
+# at the top each input is driven by a real cell, so the slice's SDC is read
+# without set_driving_cell. Case analysis is dropped so that the model holds
+# the shift arcs too.
 rename set_case_analysis sdc_set_case_analysis
 proc set_case_analysis {args} {}
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports [lindex $args end]
-  set data_ports [get_ports -quiet -filter "name != clk" $ports]
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
-}
+proc set_driving_cell {args} {}
 read_sdc $::env(SLICE_SDC)
 rename set_case_analysis {}
 rename sdc_set_case_analysis set_case_analysis
