@@ -50,8 +50,10 @@ $(TOP_VIEWS)/bfe_slice.lef:
 
 # Stages
 # Each stage starts over when the content of its own inputs and hooks changes,
-# and the stages after it follow from the dates of the databases. A change in
-# config.mk is not followed: clean the stages it touches by hand.
+# and the stages after it follow from the dates of the databases. Inputs are
+# named from the checkout's root, so that a checkout elsewhere keeps the
+# stamps. A change in config.mk is not followed: clean the stages it touches by
+# hand.
 TOP_RTL_PATHS = $(foreach module,bfe_reset_sync bfe_clock_gate bfe_axil_slave bfe_cfg_bridge bfe_copy_retime bfe_counters bfe_top,$(TOP_ROOT)/rtl/$(module).sv)
 TOP_SYNTH_INPUTS = $(TOP_RTL_PATHS) $(TOP_ROOT)/constraints/bfe_top_func.sdc $(TOP_ROOT)/constraints/bfe_top_flow.sdc \
   $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_slow.lib $(TOP_VIEWS)/bfe_slice_fast.lib
@@ -63,7 +65,7 @@ TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,post_global_route.tcl)
 TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl) $(wildcard $(TOP_SLICE_GDS))
 
 $(TOP_STAMPS)/%: FORCE
-	@$(TOP_ROOT)/scripts/stamp.sh $@ $(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS)
+	@cd $(TOP_ROOT) && scripts/stamp.sh $@ $(patsubst $(TOP_ROOT)/%,%,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS))
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
