@@ -7,3 +7,9 @@
 # pin access, so they keep a smaller reserve than the platform's 25%.
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# Congestion after repair
+# The first route converges, but the incremental routes after timing repair
+# stopped the stage on a few overflowing cells and lost the repaired database
+# (run slice-4). Detailed routing clears such overflow, so it is allowed.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
