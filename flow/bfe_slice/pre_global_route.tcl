@@ -8,8 +8,10 @@
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 
-# Congestion after repair
-# The first route converges, but the incremental routes after timing repair
-# stopped the stage on a few overflowing cells and lost the repaired database
-# (run slice-4). Detailed routing clears such overflow, so it is allowed.
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# No repair after the route
+# The first route converges, but twice the incremental routes after timing
+# repair stopped the stage on a few overflowing cells after 42 minutes and
+# wrote no database (run slice-4), and -allow_congestion does not reach them.
+# Repair stays with the clock tree stage, and the routed database is repaired
+# by its own stage.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
