@@ -399,7 +399,10 @@ The slave takes one transaction at a time. A write is taken when ``s_axil_awvali
 are both high, with ``awready`` and ``wready`` high together for one cycle. Every ``s_axil_*`` output
 comes from a register, so a ready rises at the earliest in the cycle after its valid is first seen high.
 When a whole write (address and data) and a read are both waiting, the write is taken first. A read
-waiting beside a write address without its data is taken first. Address bits 1:0 are ignored. The next transaction is taken after the response transfers.
+waiting beside a write address without its data is taken first. A request waits from the first cycle in
+which its valid is seen high while no ready is offered to it. While the core domain is in reset
+(``rst_n`` low) no ready is offered, so requests made then wait, and the order applies once the core
+leaves reset. Address bits 1:0 are ignored. The next transaction is taken after the response transfers.
 ``wstrb`` is ignored (every write is a whole word) and ``awprot`` and ``arprot`` are ignored.
 
 .. list-table::

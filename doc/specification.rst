@@ -117,10 +117,12 @@ Units
        limit, two register stages
    * - output stage
      - ``bfe_copy_out``
-     - copy beats and releases to the south pins
+     - copy beats and releases to the south pins; a two-entry skid buffer on the copy port, so that
+       ``copy_ready`` reaches no clock gate before the output stage's own
    * - configuration port
      - ``bfe_slice_cfg``
-     - 288-bit staging register, row commits and row reads of the BIFT and neighbor table
+     - request register, 288-bit staging register, row commits and row reads of the BIFT and neighbor
+       table
 
 SRAMs, clock gates and the reset synchronizer sit behind wrappers (``bfe_sram_256x128``,
 ``bfe_sram_256x32``, ``bfe_sram_64x256``, ``bfe_clock_gate``, ``bfe_reset_sync``). The macros are the
@@ -357,7 +359,7 @@ straight down over the south row.
 Sizes
 -----
 
-The outline follows from the frozen synthesis, which is recorded in the README with its run. The macros
+The outline follows from the frozen synthesis (RTL freeze, below). The macros
 take 7,828 um2 a slice:
 
 .. list-table::
@@ -384,8 +386,9 @@ The slice core is (cell area + tap area + 7,828 um2) / 0.54 at the 54% starting 
 1.5:1 in portrait, and raised where the macro placement needs more: 128 um of height for the west column
 and 2 x 46.8 + 46.8 + 2 x 2 um plus the 14 um edge rule for the east column.
 
-From the present synthesis (51,753 cells, ``make slice-floorplan``), the sum is worked as follows.
-Flip-flops are counted at the size of their scan twins, which they become right after the floorplan.
+The frozen synthesis has 53,493 cells (run slice-5, ``make slice-floorplan``), and the sum is worked as
+follows. Flip-flops are counted at the size of their scan twins, which they become right after the
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -393,24 +396,55 @@ Flip-flops are counted at the size of their scan twins, which they become right 
    * - Item
      - Value
    * - standard cells, flip-flops at scan size
-     - 7,711.9 um2
+     - 8,029.1 um2
    * - macros
      - 7,828.4 um2
    * - taps (one 0.108 um cell every 25 um of row)
      - 0.43% of the core
-   * - core area, (7,711.9 + 7,828.4) / (0.54 - 0.0043)
-     - 29,009 um2, 139.07 x 208.60 um at 1.5:1
+   * - core area, (8,029.1 + 7,828.4) / (0.54 - 0.0043)
+     - 29,601 um2, 140.48 x 210.72 um at 1.5:1
    * - macro placement needs
      - 114.69 x 178.20 um, less than the area gives
    * - core on the site and macro grids
-     - 139.104 x 209.520 um, 29,145 um2
+     - 140.508 x 211.680 um, 29,743 um2
    * - die, with 1.08 um and 2.16 um margins
-     - 141.264 x 213.840 um, 30,208 um2
+     - 142.668 x 216.000 um, 30,816 um2
+
+The synthesis before the freeze (51,753 cells) gave a core of 139.104 x 209.520 um and a die of 141.264 x
+213.840 um, which the first routed pass (runs slice-4 and top-6) was built on.
 
 The top outline is four slice widths and three channels plus the west strip, and two slice heights and
 one channel plus the north and south strips. Slice origins, channels and strips sit on the top's track grid
-(1.728 um across, 8.64 um up), which pin access on the slices' pins needs, and the die comes to 623.2 by
-472.5 um (top run 5). The plan's first estimate was 557 by 408 um.
+(1.728 um across, 8.64 um up), which pin access on the slices' pins needs. With the frozen slice
+(``flow/bfe_top/outline.tcl`` on a die of 142.668 x 216.000 um) the top die is 629.802 x 474.660 um,
+298,942 um2. The slice before the freeze gave 623.214 x 472.500 um (top runs 5 and 6). The plan's first
+estimate was 557 by 408 um.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. A later RTL change needs a reason from a report, a review or a failing
+test, which its run record names. The first routed pass called for these changes before the freeze
+(``runs/bfe_slice_route.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report that called for it
+   * - two-entry skid buffer on the slice's copy port (``bfe_copy_out``), so that ``copy_ready`` no longer
+       reaches the rewrite stage's clock gate
+     - ``copy_ready`` into ``u_rewrite/u_rewrite_gate`` at -51.5 ps after global-route repair, the only
+       setup miss of run slice-4
+   * - the skid register's clock gate enabled by every incoming beat, without ``copy_ready``
+     - ``copy_ready`` into ``u_copy_out/u_skid_gate`` at -16.0 ps after the tree of run slice-5a, on
+       placement estimates
+   * - request register in the slice's configuration port (``bfe_slice_cfg``), so that the staging
+       register's clock gates take their enables from flip-flops
+     - ``cfg_addr`` and ``cfg_valid`` into ``u_slice_cfg/gen_stage[*].u_gate`` at up to -8.8 ps after the
+       tree of run slice-5a, on placement estimates
+   * - a whole write that arrives while a read waits unoffered is taken first (``bfe_axil_slave``)
+     - the interface's rule for a write and a read both waiting, which the slave broke
 
 Port budgets
 ------------

@@ -212,6 +212,11 @@ module bfe_axil_slave (
           end else if (~s_axil_arvalid) begin
             read_ready <= 1'b0;
             state      <= IDLE;
+          end else if (s_axil_awvalid & s_axil_wvalid) begin
+            // A whole write that arrives while the read is not yet offered is taken first
+            read_ready  <= 1'b0;
+            write_ready <= core_available;
+            state       <= WRITE_OFFER;
           end else begin
             read_ready <= core_available;
           end

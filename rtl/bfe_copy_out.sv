@@ -44,24 +44,42 @@ module bfe_copy_out (
   localparam int QUEUE_DEPTH = 4;
 
   // Copy beats
-  logic copy_end;
-  logic beat_load;
-  logic copy_done;
-  logic copy_clk;
+  // The port is a two-entry skid buffer. The main register drives the port, and the skid register takes
+  // the beat that arrives while the port is stalled, so item_ready comes from flip-flops alone. copy_ready
+  // arrives late from the top and reaches only the valid flags and the main register's clock gate, never
+  // the rewrite stage's gates. A skid beat implies a main beat, so an end token without a copy waits for
+  // the main register alone to empty.
+  localparam int BEAT_BITS = 542;
 
-  assign item_ready = item_copy ? !copy_valid || copy_ready : !copy_valid;
-  assign beat_load = item_valid && item_copy && item_ready;
+  logic                 skid_valid;
+  logic                 main_free;
+  logic                 beat_in;
+  logic                 main_load;
+  logic                 copy_done;
+  logic                 copy_end;
+  logic [BEAT_BITS-1:0] beat;
+  logic [BEAT_BITS-1:0] skid_beat;
+  logic                 main_clk;
+  logic                 skid_clk;
+
+  assign item_ready = item_copy ? !skid_valid : !copy_valid;
+  assign beat_in = item_valid && item_copy && !skid_valid;
+  assign main_free = !copy_valid || copy_ready;
+  assign main_load = main_free && (skid_valid || beat_in);
   assign copy_done = copy_valid && copy_ready && copy_last;
+  assign beat = {item_data, item_last, item_end, item_handle, item_port};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       copy_valid <= 1'b0;
+      skid_valid <= 1'b0;
       stat_copy <= 1'b0;
     end else begin
-      if (beat_load) begin
-        copy_valid <= 1'b1;
-      end else if (copy_ready) begin
-        copy_valid <= 1'b0;
+      if (main_free) begin
+        copy_valid <= skid_valid || beat_in;
+        skid_valid <= 1'b0;
+      end else if (beat_in) begin
+        skid_valid <= 1'b1;
       end
       stat_copy <= copy_done;
     end
@@ -69,17 +87,30 @@ module bfe_copy_out (
 
   bfe_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (beat_load),
+    .enable    (main_load),
     .scan_en   (scan_en),
-    .gated_clk (copy_clk)
+    .gated_clk (main_clk)
   );
 
-  always_ff @(posedge copy_clk) begin
-    copy_data <= item_data;
-    copy_last <= item_last;
-    copy_end <= item_end;
-    copy_handle <= item_handle;
-    copy_port <= item_port;
+  always_ff @(posedge main_clk) begin
+    if (skid_valid) begin
+      {copy_data, copy_last, copy_end, copy_handle, copy_port} <= skid_beat;
+    end else begin
+      {copy_data, copy_last, copy_end, copy_handle, copy_port} <= beat;
+    end
+  end
+
+  // The skid register takes every beat that comes in. It only counts while skid_valid is high, and then
+  // no beat comes in, so its clock gate needs no copy_ready.
+  bfe_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (beat_in),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= beat;
   end
 
   // Completed heads wait one cycle before the queue

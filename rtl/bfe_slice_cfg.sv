@@ -46,16 +46,46 @@ module bfe_slice_cfg (
 
   localparam int STAGE_WORDS = 9;
 
-  // Request decode
-  logic [9:0] word;
-  logic       take;
-  logic       stage_select;
-  logic       command_select;
+  // Request register
+  // A request is carried out in the cycle after it transfers. The clock gates of the staging register
+  // are reached well before its flip-flops, so their enables come from this register and not from the
+  // ports, which arrive late from the top.
+  logic        take;
+  logic        request_valid;
+  logic        request_write;
+  logic [9:0]  request_word;
+  logic [31:0] request_wdata;
 
-  assign word = cfg_addr[11:2];
   assign take = cfg_valid && cfg_ready;
-  assign stage_select = word < 10'(STAGE_WORDS);
-  assign command_select = word[9:2] == 8'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_word <= cfg_addr[11:2];
+    request_wdata <= cfg_wdata;
+  end
+
+  // Request decode
+  logic write_request;
+  logic read_request;
+  logic stage_select;
+  logic command_select;
+  logic take_waits;
+
+  assign write_request = request_valid && request_write;
+  assign read_request = request_valid && !request_write;
+  assign stage_select = request_word < 10'(STAGE_WORDS);
+  assign command_select = request_word[9:2] == 8'd4;
+
+  // A command or a read holds cfg_ready low from the cycle after it transfers
+  assign take_waits = take && (!cfg_write || cfg_addr[11:4] == 8'd4);
 
   // Command state
   logic       command_valid;
@@ -66,7 +96,7 @@ module bfe_slice_cfg (
   logic       capture_next;
 
   assign issue = command_valid && (command[1] ? neighbor_free : bift_free);
-  assign command_next = take && cfg_write && command_select || command_valid && !issue;
+  assign command_next = write_request && command_select || command_valid && !issue;
   assign capture_next = issue && (command == BIFT_READ || command == NBR_READ);
 
   always_ff @(posedge clk) begin
@@ -78,15 +108,15 @@ module bfe_slice_cfg (
     end else begin
       command_valid <= command_next;
       capture <= capture_next;
-      cfg_ready <= !(command_next || capture_next || take && !cfg_write);
-      cfg_rvalid <= take && !cfg_write;
+      cfg_ready <= !(take_waits || command_next || capture_next || read_request);
+      cfg_rvalid <= read_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && cfg_write && command_select) begin
-      command <= word[1:0];
-      command_row <= cfg_wdata[7:0];
+    if (write_request && command_select) begin
+      command <= request_word[1:0];
+      command_row <= request_wdata[7:0];
     end
   end
 
@@ -108,10 +138,10 @@ module bfe_slice_cfg (
 
     if (index < 8) begin : gen_row_word
       assign captured = (command == BIFT_READ) ? bift_mask[32*index +: 32] : neighbor_data[32*index +: 32];
-      assign load = reset || take && cfg_write && word == 10'(index) || capture;
+      assign load = reset || write_request && request_word == 10'(index) || capture;
     end else begin : gen_entry_word
       assign captured = {valid_bit, bift_entry};
-      assign load = reset || take && cfg_write && word == 10'(index) || capture && command == BIFT_READ;
+      assign load = reset || write_request && request_word == 10'(index) || capture && command == BIFT_READ;
     end
 
     bfe_clock_gate u_gate (
@@ -129,7 +159,7 @@ module bfe_slice_cfg (
       end else if (capture) begin
         stored <= captured;
       end else begin
-        stored <= cfg_wdata;
+        stored <= request_wdata;
       end
     end
 
@@ -139,8 +169,8 @@ module bfe_slice_cfg (
 
   // Read data, zero outside the staging register
   always_ff @(posedge clk) begin
-    if (take && !cfg_write) begin
-      cfg_rdata <= stage_select ? stage[word[3:0]] : 32'd0;
+    if (read_request) begin
+      cfg_rdata <= stage_select ? stage[request_word[3:0]] : 32'd0;
     end
   end
 

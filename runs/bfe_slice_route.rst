@@ -137,14 +137,87 @@ The placement of run slice-4: the entry macro under ``fbm_lo`` at the west edge,
 (orange) filling the middle and south, the input stage and parser (grey) along the north edge, the
 replication engine (pink) in the engine column.
 
-Run slice-4 reached global routing before the session ended. Its tree left one enable missing setup
-(-46.0 ps, the rewrite stage's gate) and took 3,547 hold buffers. The global route's overflow after 5
-rounds fell from 522 cells (slice-3c) to 127, none of them over the entry macro, which now stands at the
-west edge, and to 2 cells after 10 rounds, against 17 for slice-3c. Its timing repair and detailed routing were not reached.
+Run slice-4 (commit d6c9ec6)
+---------------------------
 
-Not run
--------
+The tree of slice-4 left one enable missing setup (-46.0 ps, the rewrite stage's gate) and took 3,547
+hold buffers. Its global route converged after 11 extra rounds with no overflow, in 10 minutes:
 
-No routed slice exists yet, so the slice's GDS, its final views, ``signoff run`` in full, IR drop and the
-own checks on the routed design (flat timing, clock insertion and skew, utilization, scan shift) have not
-run on it.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+   * - M2
+     - 42.7%
+   * - M3
+     - 60.0%
+   * - M4
+     - 36.1%
+   * - M5
+     - 47.3%
+   * - M6
+     - 22.4%
+   * - all, 887 mm of wire
+     - 42.5%
+
+Timing repair on the global route's parasitics took setup from -88.7 ps on 400 endpoints to -51.5 ps on
+one, the rewrite stage's gate, and hold from -42.3 ps on 1,509 endpoints to +6.6 ps. Both times the
+incremental route after the repair then ended the stage on congestion (GRT-0116) after 42 minutes, and no
+database was written, also with ``-allow_congestion``. The stage now skips that repair
+(``flow/bfe_slice/pre_global_route.tcl``), so the route keeps the clock tree stage's repair.
+
+RTL changes before the freeze
+-----------------------------
+
+The one setup miss that repair left in slice-4 is ``copy_ready``, which arrives 450 ps after the
+registers' mean clock, reaching the rewrite stage's clock gate through the output stage's ready and
+``token_advance``. A probe of the tree (placement estimates) shows it::
+
+    370.5            u_extract/word_shifted[90]$_DFF_P_/CLK     registers' mean clock
+    820.5            input external delay
+    866.2            input61/Y (BUFx6f_ASAP7_75t_SL)
+    887.1            u_copy_out/_2059_/Y (AO21x1_ASAP7_75t_SL)  item_ready
+    912.0            u_rewrite/_14011_/Y (AO21x2_ASAP7_75t_SL)  token_advance
+    954.5            u_rewrite/_23580_/Y (AND3x4_ASAP7_75t_SL)
+    986.2            u_rewrite/u_rewrite_gate/u_icg/ENA
+    1057.6           u_rewrite/u_rewrite_gate/u_icg/CLK         148.6 ps after the edge
+    -82.4            library setup time
+    -37.9            slack (VIOLATED)
+
+The gate's clock arrives 222 ps before the registers' mean, and with a slow enable the gate's own setup
+is 82 ps. The output stage now has a two-entry skid buffer, so its ready to the rewrite stage comes from
+flip-flops and ``copy_ready`` reaches only the output stage's own registers. The first version of it
+(run slice-5a) still gated the skid register with ``copy_ready`` and missed there by -16.0 ps on the same
+probe, behind a 40.6 ps hold buffer that repair had put on the port. Its clock gate now takes every
+incoming beat, since the skid register only counts while it holds a stalled beat. The same probe showed
+``cfg_addr`` and ``cfg_valid`` missing by up to -8.8 ps at the configuration stage's gates, so the slice's
+configuration port now registers each request and carries it out a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, probe on placement estimates
+     - slice-4 (d6c9ec6)
+     - slice-5a (skid gated by ``copy_ready``)
+     - slice-5 (frozen RTL)
+   * - worst clock-gate enable
+     - -37.9 ps, ``u_rewrite_gate``
+     - -16.0 ps, ``u_skid_gate``
+     - +1.9 ps, ``u_repl_engine/gen_seed[0].u_gate``
+   * - setup WNS in the flow's repair
+     - -46.0 ps
+     - +0.4 ps
+     - -4.1 ps, ``u_repl_engine/token_valid``
+   * - hold buffers
+     - 3,547
+     - 7,669
+     - 6,375
+   * - cells after synthesis
+     - 51,753
+     - not recorded
+     - 53,493
+
+The frozen RTL takes about twice the hold buffers of slice-4. The cause has not been read yet, and it is
+to be looked at in the next placement of the frozen RTL, together with the routing that the buffers cost.
+

@@ -1436,6 +1436,200 @@ module bfe_top_tb;
     check_counters(1'b1);
   endtask
 
+  // What holds the slave while a write and a read arrive, and the order in which they arrive
+  typedef enum {FREE, WRITE_RESPONSE_HELD, READ_RESPONSE_HELD, CORE_RESET} order_block_e;
+  typedef enum {ADDRESS_BESIDE_READ, READ_THEN_WRITE, ADDRESS_THEN_DATA, TOGETHER} order_offer_e;
+
+  localparam int ORDER_GAP = 3;
+
+  // Takes one transaction and leaves its response waiting on bready or rready
+  task automatic hold_response(bit write, logic [15:0] address, logic [31:0] data);
+    int waited;
+
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hf;
+    s_axil_araddr = address;
+    s_axil_awvalid = write;
+    s_axil_wvalid = write;
+    s_axil_arvalid = !write;
+    waited = 0;
+    do begin
+      axil_cycle();
+      waited++;
+    end while (!(write ? ax.awready === 1'b1 : ax.arready === 1'b1) && waited < AXIL_TIMEOUT);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    command_taken(write, address, data);
+
+    while (!(write ? ax.bvalid === 1'b1 : ax.rvalid === 1'b1) && waited < AXIL_TIMEOUT) begin
+      axil_cycle();
+      waited++;
+    end
+    if (waited >= AXIL_TIMEOUT) begin
+      fail($sformatf("AXI %s of 0x%04h got no response", write ? "write" : "read", address));
+    end
+  endtask
+
+  // A write and a read of one word offered while block holds the slave, then the slave is freed.
+  // The write goes first, except when the read waits beside a write address without its data.
+  task automatic order_case(order_block_e block, order_offer_e offer, logic [15:0] address);
+    string       name;
+    bit          write_first;
+    logic [31:0] data;
+    logic [31:0] previous;
+    int          free_step;
+    int          step;
+    bit          read_offered;
+    bit          address_offered;
+    bit          data_offered;
+    bit          held_write;
+    bit          held_read;
+    bit          write_taken;
+    bit          read_taken;
+    bit          write_answered;
+    bit          read_answered;
+
+    name = $sformatf("%s while %s at 0x%04h", offer.name(), block.name(), address);
+    write_first = (offer != ADDRESS_BESIDE_READ);
+    data = random_word();
+    previous = ~data;
+
+    // Hold the slave
+    axil_start();
+    if (block == WRITE_RESPONSE_HELD) begin
+      hold_response(1'b1, address, previous);
+    end else begin
+      write_register(address, previous);
+    end
+    if (block == READ_RESPONSE_HELD) begin
+      hold_response(1'b0, 16'h0000, 32'h0);
+    end
+    if (block == CORE_RESET) begin
+      rst_n = 1'b0;
+      while (!core_held_axil) begin
+        axil_cycle();
+      end
+    end
+
+    // Offers, then the slave is freed at free_step
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hf;
+    s_axil_araddr = address;
+    s_axil_bready = (block == FREE);
+    s_axil_rready = (block == FREE);
+    free_step = (block == FREE) ? 0 : (offer == TOGETHER) ? ORDER_GAP :
+                (offer == ADDRESS_THEN_DATA) ? 3 * ORDER_GAP : 2 * ORDER_GAP;
+    held_write = (block == WRITE_RESPONSE_HELD);
+    held_read = (block == READ_RESPONSE_HELD);
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    step = 0;
+    while (!(write_answered && read_answered) && step < AXIL_TIMEOUT) begin
+      read_offered = (offer != ADDRESS_BESIDE_READ) || step >= ORDER_GAP;
+      address_offered = (offer == ADDRESS_BESIDE_READ || offer == TOGETHER) || step >= ORDER_GAP;
+      data_offered = (offer == TOGETHER) || (offer == READ_THEN_WRITE && step >= ORDER_GAP) ||
+                     (offer == ADDRESS_THEN_DATA && step >= 2 * ORDER_GAP) ||
+                     (offer == ADDRESS_BESIDE_READ && read_taken);
+      s_axil_arvalid = read_offered && !read_taken;
+      s_axil_awvalid = address_offered && !write_taken;
+      s_axil_wvalid = data_offered && !write_taken;
+      if (step == free_step) begin
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        rst_n = 1'b1;
+      end
+      axil_cycle();
+      step++;
+
+      // Transfers
+      if (ax.awvalid && ax.awready === 1'b1 && ax.wvalid && ax.wready === 1'b1) begin
+        write_taken = 1'b1;
+        command_taken(1'b1, address, data);
+      end
+      if (ax.arvalid && ax.arready === 1'b1) begin
+        if (write_first && !write_taken) begin
+          fail($sformatf("%s: read taken ahead of the waiting write", name));
+        end
+        read_taken = 1'b1;
+        command_taken(1'b0, address, 32'h0);
+      end
+
+      // Responses, the held one first
+      if (ax.bvalid === 1'b1 && ax.bready) begin
+        if (held_write) begin
+          held_write = 1'b0;
+        end else if (write_taken && !write_answered) begin
+          write_answered = 1'b1;
+          if (ax.bresp !== OKAY) begin
+            fail($sformatf("%s: write answered %0d", name, ax.bresp));
+          end
+        end
+      end
+      if (ax.rvalid === 1'b1 && ax.rready) begin
+        if (held_read) begin
+          held_read = 1'b0;
+        end else if (read_taken && !read_answered) begin
+          read_answered = 1'b1;
+          sync_models_at(ax.cycle);
+          if (ax.rresp !== OKAY) begin
+            fail($sformatf("%s: read answered %0d", name, ax.rresp));
+            if (address[15]) begin
+              model[address[14:12]].pending_reads.delete();
+            end
+          end else if (address[15]) begin
+            model[address[14:12]].cfg_response(ax.rdata);
+          end else if (ax.rdata !== (write_first ? data : previous)) begin
+            fail($sformatf("%s: read data 0x%08h, expected 0x%08h", name, ax.rdata,
+                           write_first ? data : previous));
+          end
+        end
+      end
+    end
+
+    if (!read_taken) begin
+      fail($sformatf("%s: read not taken", name));
+    end else if (!(write_answered && read_answered)) begin
+      fail($sformatf("%s: write and read did not both complete", name));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (!address[15] && write_answered) begin
+      scratch_value = data;
+    end
+  endtask
+
+  // SCRATCH and a staging word, from idle and behind every cause that holds the slave
+  task automatic test_axil_order();
+    order_block_e blocks [3];
+    order_offer_e offers [4];
+    logic [15:0]  address;
+
+    for (int n = 0; n < 2; n++) begin
+      address = (n == 0) ? 16'h0004 : slice_address($urandom_range(SLICES - 1), CFG_STAGE8);
+      order_case(FREE, ADDRESS_BESIDE_READ, address);
+      order_case(FREE, TOGETHER, address);
+    end
+    blocks = '{WRITE_RESPONSE_HELD, READ_RESPONSE_HELD, CORE_RESET};
+    offers = '{ADDRESS_BESIDE_READ, READ_THEN_WRITE, ADDRESS_THEN_DATA, TOGETHER};
+    foreach (blocks[b]) begin
+      foreach (offers[o]) begin
+        order_case(blocks[b], offers[o], 16'h0004);
+        order_case(blocks[b], offers[o], slice_address($urandom_range(SLICES - 1), CFG_STAGE8));
+      end
+    end
+    read_register(16'h0004, scratch_value);
+  endtask
+
   // Random traffic with back-pressure and AXI activity beside it
   task automatic test_traffic(int heads);
     bitstring_t routed;
@@ -1780,6 +1974,7 @@ module bfe_top_tb;
       "virus_pairs": test_workload(1'b1);
       "latency": test_latency();
       "registers": test_registers();
+      "axil_order": test_axil_order();
       "traffic": test_traffic(60);
       "reset_core": test_reset_core();
       "reset_axil": test_reset_axil();

@@ -12,6 +12,6 @@ set_global_routing_layer_adjustment M6 0.10
 # The first route converges, but twice the incremental routes after timing
 # repair stopped the stage on a few overflowing cells after 42 minutes and
 # wrote no database (run slice-4), and -allow_congestion does not reach them.
-# Repair stays with the clock tree stage, and the routed database is repaired
-# by its own stage.
+# Repair stays with the clock tree stage, and what the route leaves open is
+# for a repair of the routed database.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1

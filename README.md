@@ -15,13 +15,16 @@ along the north edge, the rewrite stage (red) and output stage (green) in the so
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete and passes both benches, coverage and
-the mutant checks. The slice has its clock tree and a converged global route, and its detailed routing does
-not yet finish (39,080 violations after the first round, run slice-3c). The top has its scan chains, its
-own clock tree and its bump grid built and reaches the clock tree and global routing with views of the
-placed slice. No level has GDS yet, so the full `signoff run`, IR drop and the own checks on routed data
-have not run. RTL freeze is not declared: the slice's clock-gate enables fed by `copy_ready` and
-`cfg_addr` miss setup after the tree (below), which calls for an RTL change first.
+The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
+the mutant checks, and is frozen (below). The first routed pass (runs slice-4 and top-6) is built on the
+RTL before the freeze, commit d6c9ec6, and its results are in [runs/](runs/index.rst).
+
+RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
+request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
+synthesis (run slice-5) has 53,493 cells, 8,029.1 um2 of cells with flip-flops at scan size and 7,828.4
+um2 of macros, so the slice core at 54% is 140.508 x 211.680 um (29,743 um2) and its die 142.668 x 216.000
+um (30,816 um2). The top die that follows is 629.802 x 474.660 um (298,942 um2). The derivation and the
+changes that the routing runs called for are in the specification (Sizes, RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,11 +50,9 @@ have not run. RTL freeze is not declared: the slice's clock-gate enables fed by 
   the west edge. Its global route had 127 overflowing cells after 5 rounds against 522 before, and 2 after 10,
   and its timing repair and detailed routing were not reached.
 - Slice clock: insertion is about 370 ps at SS against the 200 ps budget inside the slice, because the
-  26 clock gates sit three levels down and have three or four levels below them. The clock gates are reached
-  about 190 ps before their flops, so the enables that come from input ports (`copy_ready` into the rewrite
-  stage's gate, `cfg_addr` into the configuration stages' gates) miss setup by up to 70 ps. Registering
-  those enables, or taking `copy_ready` out of the rewrite gate's enable, is an RTL change that comes
-  before RTL freeze.
+  26 clock gates sit three levels down and have three or four levels below them. The gates are reached
+  about 220 ps before the registers' mean, which is why the enables fed by `copy_ready` and `cfg_addr`
+  missed setup before the freeze.
 - Slice hold at global route: `cfg_addr` into `u_slice_cfg/cfg_rdata` misses by 73.8 ps at FF, which
   repair left. With placement estimates the same path meets by 40.9 ps, so it has to be read again on
   extracted parasitics.
@@ -61,9 +62,6 @@ have not run. RTL freeze is not declared: the slice's clock-gate enables fed by 
   levels (`make signoff`), static IR drop under both power-virus orders (H, ~H and H, H, ~H, ~H, the worse
   of the two to be signed off), and the own checks on routed data (flat timing, clock insertion and skew,
   utilization, scan shift, IR maps). The scripts exist and each fails on its damaged inputs.
-- The AXI slave answers a read first when a read was already waiting for the core and a write arrives
-  afterwards, against the interface's "write first when both are waiting". The bench does not reach this
-  case.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutants: at the top, 29 of 30 and 15 of 20 were caught (commit 11b2684). Earlier survivors that change
