@@ -80,5 +80,6 @@ puts "Cells joined to fences: $joined"
 # Legalization reach
 # Global placement packs each retiming fence's flip-flops under their slice's
 # copy pins, and legalizing them moved cells up to 63 um (3_4 of top run 6),
-# beyond the default reach of 500 sites and 100 rows.
-set ::env(DETAIL_PLACEMENT_ARGS) "-max_displacement {1500 300}"
+# beyond the default reach of 500 sites and 100 rows (27 um). The reach is
+# given in um, 100 um each way.
+set ::env(DETAIL_PLACEMENT_ARGS) "-max_displacement {100 100}"
