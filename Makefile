@@ -140,7 +140,7 @@ check-cases: $(SLICE_CHECKED)
 	done
 
 # Sign-off's early checks on the placed slice
-slice-early: $(SLICE_CHECKED)
+slice-early: $(SLICE_CHECKED) power-libs
 	signoff run signoff/bfe_slice.toml --early $(SLICE_CHECKED) --out build/signoff/bfe_slice.early
 
 # The CI flow: the slice through global and detailed placement, then its
@@ -150,19 +150,26 @@ ci-flow:
 	$(MAKE) --no-print-directory slice-place
 	$(MAKE) --no-print-directory check-slice-vt check-cases slice-early
 
+# SRAM Liberty for sign-off, without internal power (signoff/bfe_*.toml)
+POWER_LIBS = build/power_libs
+power-libs: $(POWER_LIBS)/fakeram_256x128.lib
+
+$(POWER_LIBS)/fakeram_256x128.lib: scripts/macro_power_libs.py
+	python3 scripts/macro_power_libs.py --platform $(FLOW_HOME)/platforms/asap7 --out $(POWER_LIBS)
+
 # Function at both levels: lock, design, bench, coverage and mutants
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
-ci-function-slice:
+ci-function-slice: power-libs
 	signoff run signoff/bfe_slice.toml --only $(SIGNOFF_FUNCTION) -j 3 --out build/signoff/ci_bfe_slice
 
-ci-function-top:
+ci-function-top: power-libs
 	signoff run signoff/bfe_top.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/ci_bfe_top
 
 # The top in CI: synthesized against the slow view of the slice's floorplan,
 # which is all that synthesis reads, then held to its constraints
 CI_TOP_BUILD = $(CURDIR)/build/flow/bfe_top_ci
 CI_TOP_VIEWS = $(CI_TOP_BUILD)/views
-ci-early-top: $(SLICE_RESULTS)/2_floorplan.odb
+ci-early-top: $(SLICE_RESULTS)/2_floorplan.odb power-libs
 	mkdir -p $(CI_TOP_VIEWS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=slow VIEWS_DIR=$(CI_TOP_VIEWS) \
 	  SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_SDC=constraints/bfe_slice_func.sdc \
@@ -176,7 +183,7 @@ ci-early-top: $(SLICE_RESULTS)/2_floorplan.odb
 
 # The test command
 # The slice's floorplan comes first, because both layout branches read it.
-.PHONY: slice-gp check-slice-vt check-cases ci ci-layout ci-function-slice ci-function-top ci-early-top FORCE
+.PHONY: slice-gp check-slice-vt check-cases ci ci-layout ci-function-slice ci-function-top ci-early-top power-libs FORCE
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-slice ci-function-top ci-layout
 
@@ -212,10 +219,10 @@ signoff-build:
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory top-final
 
-signoff-slice:
+signoff-slice: power-libs
 	signoff run signoff/bfe_slice.toml -j 4 --out build/signoff/bfe_slice
 
-signoff-top:
+signoff-top: power-libs
 	signoff run signoff/bfe_top.toml -j 4 --out build/signoff/bfe_top
 include scripts/sim.mk
 

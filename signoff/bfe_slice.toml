@@ -45,12 +45,27 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# The SRAMs' Liberty without its internal power (scripts/macro_power_libs.py),
+# so that each macro draws the specification's power at full read rate alone
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = "build/power_libs/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/power_libs/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/power_libs/fakeram7_256x32.lib"
+
+# Power virus, in the order given by virus (test=workload: H, ~H; test=virus_pairs: H, H, ~H, ~H)
+[vars]
+virus = "test=workload"
+
+[power]
+workload = "$virus"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+macro_mw = { fakeram_256x128 = 2.4, fakeram7_64x256 = 2.0, fakeram7_256x32 = 0.8 }

@@ -29,6 +29,7 @@ lib = { slow = "build/flow/bfe_top/views/bfe_slice_slow.lib", typical = "build/f
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = "build/power_libs/fakeram7_64x256.lib"
 
 # The top's own flip-flops join the scan chains at layout
 [[inserted]]
@@ -39,6 +40,18 @@ reason = "the top's flip-flops are swapped for scan flip-flops and stitched into
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/power_libs/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/power_libs/fakeram7_256x32.lib"
+
+# Power virus, in the order given by virus (test=workload: H, ~H; test=virus_pairs: H, H, ~H, ~H). Each
+# slice draws its own run's power, which holds the SRAMs at the specification's figures.
+[vars]
+virus = "test=workload"
+
+[power]
+workload = "$virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
