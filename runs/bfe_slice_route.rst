@@ -218,6 +218,7 @@ configuration port now registers each request and carries it out a cycle later.
      - not recorded
      - 53,493
 
-The frozen RTL takes about twice the hold buffers of slice-4. The cause has not been read yet, and it is
-to be looked at in the next placement of the frozen RTL, together with the routing that the buffers cost.
+The frozen RTL takes more hold buffers than slice-4 but no more area: both repairs add 2.8% of the cell
+area, and slice-5 starts from fewer misses (2,380 endpoints, TNS -32.0 ns, against 2,872 and -44.1 ns).
+Repair chose smaller buffers, which has not been looked into further.
 

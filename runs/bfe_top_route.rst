@@ -131,6 +131,42 @@ the grid::
 It was still in its third extra round when this record was written, so no overflow or timing at global
 route is recorded for run 5.
 
+Run 6
+-----
+
+Run 6 is the top of the first routed pass, built on commit d6c9ec6 (the RTL before the freeze) from
+views of slice-4's clock-tree database, written without ``set_driving_cell``. Synthesis gave the same
+43,494 cells.
+
+Detailed placement stopped at the default reach of 500 sites and 100 rows::
+
+    [ERROR DPL-0017] cannot place instance u_retime_1.copy_main\[256\]$_DFF_P_.
+
+Every fence member lay inside its fence, and the fences are a third full, but global placement packs each
+retiming fence's flip-flops under the copy pins. A probe with a wider reach legalized every cell, with a
+largest move of 62.8 um and 7% more wire, so ``flow/bfe_top/pre_detail_place.tcl`` widens the reach.
+
+The tree reached the slice pins at 403.6 ps, and with the view's 340.3 ps inside the slice the top's
+registers aim at 743.9 ps. They arrive at 822.3 ps on average, 76 ps late, behind the retiming stages'
+gates. Setup repair after the tree took 2,296 failing endpoints to 75, worst -72.5 ps at
+``u_retime_7.copy_skid[94]/SI``, a scan link.
+
+Global routing did not converge. After 5 rounds the congestion report listed 20,000 overflowing cells
+(its limit), 18,878 of them with no capacity at all, most of them horizontal over slice column 0 and in the
+west strip. The nets there cross a slice sideways, where only M7 runs, for example::
+
+    net10312: _62382_/B @ (16.9, 274.3)    west strip
+              wire10313/Y @ (164.5, 273.2)  channel east of u_slice_4
+
+Repair's repeaters stand in the channels at the height of their loads, so the straight path runs over the
+slice, and 5 rounds did not move such nets to a detour through the middle channel. How full that channel
+is has not been read yet. The route was started again with ``-allow_congestion`` and 10 rounds, and detailed routing was
+bounded to 3 rounds, so that the pass reaches a GDS however dirty::
+
+    make top-grt TOP_THREADS=4 SKIP_INCREMENTAL_REPAIR=1 TNS_END_PERCENT=10 \
+      GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"
+    make top-route TOP_THREADS=4 DETAILED_ROUTE_END_ITERATION=3
+
 What failed or was not checked
 ------------------------------
 
