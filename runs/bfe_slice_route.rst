@@ -167,6 +167,37 @@ incremental route after the repair then ended the stage on congestion (GRT-0116)
 database was written, also with ``-allow_congestion``. The stage now skips that repair
 (``flow/bfe_slice/pre_global_route.tcl``), so the route keeps the clock tree stage's repair.
 
+Detailed routing of slice-4 was bounded to rounds 0 to 3 (``make slice-route NUM_CORES=12
+DETAILED_ROUTE_END_ITERATION=3``, not yet in the configuration), so that the pass would reach a GDS in the
+session. The spread placement routes much better than slice-3c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations
+     - Time
+   * - 0
+     - 31,646
+     - 29 min
+   * - 1
+     - 6,499
+     - 36 min
+   * - 2
+     - 5,157
+     - 25 min
+   * - 3
+     - 213
+     - 13 min
+
+The 213 left are on M1 to M4, 126 of them on M3 (61 spacing, 40 shorts) and 69 on M2. The routed slice has 772 mm
+of wire, 63,803 cells at 56.4% of the core with the macros (43.0% of the free area,
+``scripts/utilization.tcl``) and 21.2% SLVT cells (``scripts/check_vt_share.tcl``, limit 25%). Fill, the
+final report and the GDS took 7 minutes.
+
+.. image:: bfe_slice_4_routed.png
+   :width: 260
+
 RTL changes before the freeze
 -----------------------------
 

@@ -160,12 +160,26 @@ west strip. The nets there cross a slice sideways, where only M7 runs, for examp
 
 Repair's repeaters stand in the channels at the height of their loads, so the straight path runs over the
 slice, and 5 rounds did not move such nets to a detour through the middle channel. How full that channel
-is has not been read yet. The route was started again with ``-allow_congestion`` and 10 rounds, and detailed routing was
-bounded to 3 rounds, so that the pass reaches a GDS however dirty::
+is has not been read yet. The route was started again with ``-allow_congestion`` and 10 rounds, with detailed routing to follow,
+bounded to rounds 0 to 3, so that the pass would reach a GDS however dirty::
 
     make top-grt TOP_THREADS=4 SKIP_INCREMENTAL_REPAIR=1 TNS_END_PERCENT=10 \
       GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"
     make top-route TOP_THREADS=4 DETAILED_ROUTE_END_ITERATION=3
+
+After each set of 10 rounds the router gave up the clock trees' double-width rule on more nets and began
+another set::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_1
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_column_0_0
+
+By the third set it had dropped the rule on 26 clock nets, trunk and column nets among them, after 21
+rounds and about 1 hour 50 minutes, 17 minutes of it pin access. The run was stopped there to leave
+the machine to the slice's sign-off, so run 6 has no global route, no detailed route and no GDS. The
+top's congestion over the slices has to be removed in the floorplan and placement before another route:
+repeaters kept out of the rows that line up with slices, the horizontal legs of the west strip's and
+channels' nets kept in the strips and the middle channel, and the M7 straps' share of the gcells over
+the slices read from the router's capacities.
 
 What failed or was not checked
 ------------------------------

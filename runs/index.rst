@@ -69,13 +69,33 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_slice_route.rst
    * - slice-4
      - bfe_slice
-     - global route, first 10 rounds (entry macro at the west edge, density add-on 0.10)
-     - -46.0 (after the tree)
+     - detailed route bounded to rounds 0 to 3, RTL before the freeze (d6c9ec6)
+     - -51.5 (global route, before the stage was lost)
      - not kept
-     - +15 margin met after the tree (3,547 buffers)
-     - 2 cells after 10 rounds
+     - +6.6 (FF, global route, before the stage was lost)
+     - 0 cells after 11 extra rounds
+     - 31,646 after round 0 of detailed routing
+     - +2.8% in hold repair after the tree
+     - bfe_slice_route.rst
+   * - slice-5a
+     - bfe_slice
+     - clock tree (skid buffer gated by ``copy_ready``)
+     - +0.4 (flow), -16.0 (probe)
+     - not kept
+     - +15 margin met after the tree (7,669 buffers)
+     - not reached
      - not run
-     - not kept
+     - 7,991 um2 of cells at scan size
+     - bfe_slice_route.rst
+   * - slice-5
+     - bfe_slice
+     - clock tree, frozen RTL
+     - -4.1
+     - -0.004
+     - +15 margin met after the tree (6,375 buffers, +2.8%)
+     - not reached
+     - not run
+     - 53,493 cells after synthesis, 8,029 um2 at scan size
      - bfe_slice_route.rst
    * - top-1
      - bfe_top
@@ -127,3 +147,13 @@ Overflow is the global placer's density overflow until global routing has run.
      - not run
      - 43,494 own cells
      - bfe_top_route.rst (run 5)
+   * - top-6
+     - bfe_top
+     - global route with overflow allowed, stopped after 21 rounds without converging (no GDS)
+     - -72.5 (after the tree)
+     - not kept
+     - not repaired after the tree
+     - 20,000 cells listed after 5 rounds (the report's limit)
+     - not reached
+     - 43,494 own cells
+     - bfe_top_route.rst (run 6)

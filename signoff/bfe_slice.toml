@@ -69,3 +69,16 @@ workload = "$virus"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 macro_mw = { fakeram_256x128 = 2.4, fakeram7_64x256 = 2.0, fakeram7_256x32 = 0.8 }
+
+# Addresses are word aligned, so the configuration port never reads bits 1:0
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration addresses are word aligned and bits 1:0 are ignored (interface, slice configuration space)"
+
+# rst_n clears the reset synchronizer's first two flip-flops directly and leaves them on clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.capture"]
+reason = "asynchronous assertion, release synchronized by two flip-flops on clk (bfe_reset_sync)"

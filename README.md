@@ -28,45 +28,50 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice) | bench `workload`, commit 11b2684 |
-| Head rate | a head every 4 cycles | 4.00 cycles (slice and top) | bench `workload`, commit 11b2684 |
-| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit 11b2684 |
-| Coverage | 90% of lines and branches | top 99.74% lines, 99.04% branches | signoff coverage, commit 11b2684 |
-| Setup at SS, slice | closed in both modes | -70.3 ps at global route, two clock-gate enables | [runs/bfe_slice_route.rst](runs/bfe_slice_route.rst), slice-3c |
-| Hold at FF, slice | closed | -73.8 ps at global route (`cfg_addr` into `cfg_rdata`) | runs/bfe_slice_route.rst, slice-3c |
-| Setup and hold, top | closed in both modes | see [runs/bfe_top_route.rst](runs/bfe_top_route.rst) | |
-| SLVT share | at most 25% of cells | slice 20.2% at global route, top 0.0% placed | scripts/check_vt_share.tcl, slice-3c |
-| Clock insertion | at most 595 ps from the corner | slice alone about 370 ps at SS (estimated wires); flat not measured | runs/bfe_slice_route.rst |
+| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice) | bench `workload`, commit ad62239 |
+| Head rate | a head every 4 cycles | 4.00 cycles (slice and top) | bench `workload`, commit ad62239 |
+| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit ad62239 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.1% | signoff coverage, commit ad62239 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
+| Setup at SS, slice | closed in both modes | -159.4 ps (`output_pointer` into a head-buffer SRAM's `wd_in`), 499 endpoints | signoff timing, run slice-4 (routed) |
+| Hold, slice | closed | -39.0 ps at FF, -33.0 ps at SS, 499 endpoints at FF | signoff timing, run slice-4 (routed) |
+| Setup and hold, top | closed in both modes | not measured: run top-6 did not finish global routing | [runs/bfe_top_route.rst](runs/bfe_top_route.rst) |
+| SLVT share | at most 25% of cells | slice 21.2% routed, top 0.0% placed | scripts/check_vt_share.tcl, slice-4 |
+| Clock insertion | at most 595 ps from the corner | slice alone about 370 ps at SS (estimated wires); top tree 403.6 ps to the slice pins plus 340.3 ps in the slice view, 744 ps | runs/bfe_slice_route.rst, runs/bfe_top_route.rst (run 6) |
 | Clock skew | at most 100 ps | slice flops 340 to 401 ps at SS (estimated wires); flat not measured | runs/bfe_slice_route.rst |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | not measured | |
-| Slice starting utilization | 54% | 53.4% placed, 57.5% at global route | runs/bfe_slice_route.rst, slice-3c |
-| Slice cells | planned 52,000 | 51,753 after synthesis | runs/bfe_slice_place.rst |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | IRDROP | signoff ir, run slice-4 |
+| Slice starting utilization | 54% | 56.4% routed (cells and macros over the core) | scripts/utilization.tcl, slice-4 |
+| Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
 | Top cells of its own | planned 32,000 | 43,494 after synthesis | runs/bfe_top_route.rst |
 
 ## Open items
 
-- Slice routing: the first detailed route left 39,080 violations, most on M2 and M3 where the units'
-  cells are packed well above the slice's 53.4%. Run slice-4 spreads them and moves the BIFT entry macro to
-  the west edge. Its global route had 127 overflowing cells after 5 rounds against 522 before, and 2 after 10,
-  and its timing repair and detailed routing were not reached.
+The misses of the first pass are listed in [signoff/pending](signoff/pending) with their figures.
+
+- Slice-4 is the RTL before the freeze. Its detailed routing was bounded to four rounds and left 213
+  violations (126 on M3), which sign-off's LVS sees as 10 shorts. A route run to the end, and the
+  routed slice of the frozen RTL, come next.
+- Slice timing after routing: setup misses by 159.4 ps into a head-buffer SRAM's write data, and hold
+  by up to 39 ps, because the repair after global routing was lost twice to the incremental route's
+  congestion stop (GRT-0116) and is now skipped. A repair stage on the routed database is still to be
+  written. 270 pins exceed the 320 ps slew limit, and six scan ports meet logic without a buffer.
 - Slice clock: insertion is about 370 ps at SS against the 200 ps budget inside the slice, because the
   26 clock gates sit three levels down and have three or four levels below them. The gates are reached
   about 220 ps before the registers' mean, which is why the enables fed by `copy_ready` and `cfg_addr`
   missed setup before the freeze.
-- Slice hold at global route: `cfg_addr` into `u_slice_cfg/cfg_rdata` misses by 73.8 ps at FF, which
-  repair left. With placement estimates the same path meets by 40.9 ps, so it has to be read again on
-  extracted parasitics.
-- Top: see runs/bfe_top_route.rst. Its run used views of the placed slice, so it is to be run again from
-  the routed slice's views.
-- Not run yet: GDS of either level, the hand-off views (`make handoff`), the full `signoff run` at both
-  levels (`make signoff`), static IR drop under both power-virus orders (H, ~H and H, H, ~H, ~H, the worse
-  of the two to be signed off), and the own checks on routed data (flat timing, clock insertion and skew,
-  utilization, scan shift, IR maps). The scripts exist and each fails on its damaged inputs.
+- Top: run 6 did not converge in global routing. Repair's repeaters in the channels line up with the
+  slices, so their nets cross the slices sideways where only M7 runs, and the router gave up the clock
+  trees' double-width rule on 26 nets. So the top has no route, no GDS and no `signoff run` yet, and the
+  flat timing, flat insertion and skew, top scan shift and the hand-off views (`make handoff`) have not
+  run. Its tree reaches the slice pins at 403.6 ps, against 330 ps in the plan.
+- The top's sign-off configuration has no `[[crossing]]` entries yet for its two resets and for
+  `clk` to `axil_clk`.
+- `runs/signoff.csv` does not exist yet: the slice's sign-off ran in groups, so `record` had no figures.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
-- Mutants: at the top, 29 of 30 and 15 of 20 were caught (commit 11b2684). Earlier survivors that change
-  nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run takes about 21 minutes, just over its 20-minute aim.
+- Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
+- The CI run took 30 to 33 minutes on clean checkouts of ad62239 and ee1cdd7, with the machine also
+  routing, against its 20-minute aim.
 
 ## Using the repository
 
