@@ -198,6 +198,63 @@ final report and the GDS took 7 minutes.
 .. image:: bfe_slice_4_routed.png
    :width: 260
 
+Sign-off of slice-4
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` ran on the routed slice in groups side by side (``--only layout,bench,goals``, ``timing``,
+``decks``, ``logic``, ``gatesim,lock,rebuilt,levels,faults,record``), from a checkout of 146609e with the
+sign-off configuration of 29dccd2, so that the RTL is the one the slice was built from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict on slice-4
+   * - gatesim, size, equiv, rtl
+     - pass (24 of 24 gate-level runs; ``rtl`` rests on 20,000 random cycles for 6 of 34,594 points)
+   * - structure, crossings
+     - pass, once ``cfg_addr[1:0]`` was listed as unread and ``rst_n``'s synchronizer as a reset crossing
+   * - placement, grid, corners, parasitics
+     - pass
+   * - slack
+     - setup -159.4 ps at SS, ``u_head_in/output_pointer`` into ``u_head_buffer/u_bank_0/u_ram/wd_in[144]``,
+       499 endpoints and -12.19 ns; hold -39.0 ps at FF (``u_repl_engine/valid[149]`` into
+       ``u_rewrite/first_beat[75]/SI``) and -33.0 ps at SS (an SRAM's ``rd_out`` into
+       ``u_head_buffer/held_row``)
+   * - electrical
+     - 270 pins over the 320 ps slew limit at SS (worst 558 ps in the rewrite stage); six scan ports meet
+       logic without a buffer
+   * - lvs
+     - 10 shorts, from the 213 routing violations
+   * - routing, drc
+     - 186 router violations, 12 DRC markers on M4 and V3, at the same places
+   * - clocks
+     - one clock pin at 112.0 ps of slew at TT (limit 60 ps), ``u_rewrite/item_handle[0]``
+   * - power, ir, macros, bench, goals, sdc, constrained, exceptions
+     - pass: 41.3 mW and 1.739 mV (0.25%) for H, ~H; 40.0 mW and 1.739 mV for H, H, ~H, ~H (SRAMs at the
+       specification's power, typical-only models, so an estimate)
+   * - record
+     - no figures, because the run was split into groups
+   * - lock
+     - not applicable in that checkout, which has no lock folder beside it; it passes in the main checkout
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make scan-shift-slice``)
+     - 8 of 8 chains, 10,865 flops, pass
+   * - clock insertion (``make clock-insertion-slice``, SS, extracted)
+     - 139.7 to 482.0 ps over 10,873 sinks, mean 384.4 ps, so insertion 482.0 ps against 200 ps and skew
+       342.3 ps against 100 ps, fail. The earliest sinks are SRAM clock pins.
+   * - utilization, SLVT share
+     - 56.4% over the core with the macros, SLVT 21.2%
+   * - four-state reset (``make reset-sim``, RTL of the freeze)
+     - pass at both levels: 11 control outputs of the slice and 9 of the top, none unknown after reset
+
 RTL changes before the freeze
 -----------------------------
 

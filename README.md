@@ -39,7 +39,7 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | SLVT share | at most 25% of cells | slice 21.2% routed, top 0.0% placed | scripts/check_vt_share.tcl, slice-4 |
 | Clock insertion | at most 595 ps from the corner | slice alone about 370 ps at SS (estimated wires); top tree 403.6 ps to the slice pins plus 340.3 ps in the slice view, 744 ps | runs/bfe_slice_route.rst, runs/bfe_top_route.rst (run 6) |
 | Clock skew | at most 100 ps | slice flops 340 to 401 ps at SS (estimated wires); flat not measured | runs/bfe_slice_route.rst |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | IRDROP | signoff ir, run slice-4 |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.739 mV (0.25%, slice share 2.1 mV) at 41.3 mW (H, ~H) and 40.0 mW (H, H, ~H, ~H); top not measured | signoff power and ir, run slice-4 |
 | Slice starting utilization | 54% | 56.4% routed (cells and macros over the core) | scripts/utilization.tcl, slice-4 |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
 | Top cells of its own | planned 32,000 | 43,494 after synthesis | runs/bfe_top_route.rst |
@@ -49,7 +49,7 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 The misses of the first pass are listed in [signoff/pending](signoff/pending) with their figures.
 
 - Slice-4 is the RTL before the freeze. Its detailed routing was bounded to four rounds and left 213
-  violations (126 on M3), which sign-off's LVS sees as 10 shorts. A route run to the end, and the
+  violations (126 on M3), which sign-off's LVS sees as 10 shorts, its router check as 186 violations and DRC as 12 markers. A route run to the end, and the
   routed slice of the frozen RTL, come next.
 - Slice timing after routing: setup misses by 159.4 ps into a head-buffer SRAM's write data, and hold
   by up to 39 ps, because the repair after global routing was lost twice to the incremental route's
