@@ -88,12 +88,23 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
 	$(SLICE_FLOW) clean_route
 	$(SLICE_FLOW) do-5_1_grt
 
+# Detailed routing stops after five rounds. Run slice-4 took 103 minutes for
+# the first four on 12 threads (31,646 violations down to 213), and the
+# routed database is written only at the end. What is left goes to the repair
+# of the routed database.
+SLICE_ROUTE_ROUNDS ?= 4
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_FLOW) DETAILED_ROUTE_END_ITERATION=$(SLICE_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+# Repair of the routed database, then the flow's final report and GDS, which
+# read its 6_1_fill.odb
+$(SLICE_STAMPS)/repair: FORCE
+	@scripts/stamp.sh $@ flow/common/repair_routed.tcl
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
 	$(SLICE_FLOW) clean_finish
-	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(SLICE_FLOW) do-6_final.sdc do-6_report
 	$(SLICE_FLOW) do-gds
 
 # Constraints in both modes: every object named exists and no endpoint is unconstrained

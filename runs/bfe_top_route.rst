@@ -181,6 +181,55 @@ repeaters kept out of the rows that line up with slices, the horizontal legs of 
 channels' nets kept in the strips and the middle channel, and the M7 straps' share of the gcells over
 the slices read from the router's capacities.
 
+Run 7
+-----
+
+Run 7 is the top of the frozen RTL (commit ad62239 onwards), on views of the frozen slice's clock-tree
+database (run slice-5, 142.668 x 216.000 um). The die is 629.802 x 474.660 um.
+
+Why run 6 did not converge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 6's congestion report was read cell by cell. Of its 20,000 entries, 9,045 were horizontal and 9,646
+vertical over the slices, all at a capacity of 0. A vertical capacity of 0 over a slice means that the
+router had no M7 there either, although the slice's view obstructs only M1 to M6. Global routing of
+run 6's clock-tree database was then repeated in probes of one round each (52 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - M7 derated capacity
+     - Vertical cells at capacity 0 over the slices
+   * - as built
+     - 868,769
+     - 9,646
+   * - slice's M6 obstruction removed
+     - 868,769
+     - 9,646
+   * - slice's supply pins removed
+     - 868,769
+     - 9,646
+   * - M7 straps removed
+     - 945,514
+     - 9,670
+   * - slice master typed CORE
+     - 4,831,769
+     - 0 (M7 overflow 317,077 down to 21,356)
+
+The global router gives a block-type macro no capacity on any layer up to the top routing layer, so
+every head bus of the south row and every copy bus of the north row overflowed over the other row, and
+the layer assignment put them on M3 and M5 (943,818 and 507,894 of overflow). Detailed routing reads
+the real obstructions. ``flow/bfe_top/pre_global_route.tcl`` now types the slice master CORE once pin
+access is done, and ``post_global_route.tcl`` types it BLOCK again ahead of the database write. The
+repair of the routed database does the same around its incremental route (``ROUTE_OVER_MASTERS``).
+
+The horizontal entries over the slices were nets from the configuration bridge. Its column stages sat
+in the west-strip fence, and each drives about 80 pins at the foot of its slice's west edge, so their
+nets crossed the slices sideways. ``pre_global_place.tcl`` now gives the stages of columns 1 to 3 a
+fence of their own in the channel west of their slice, 40 um up from the slice's foot (105 to 168
+cells each, 5 to 8% of the fence).
+
 What failed or was not checked
 ------------------------------
 

@@ -38,6 +38,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the chains after placement"
 
+# Both resets clear their synchronizer's first two flip-flops directly. rst_n
+# also reaches each slice's pin, where the slice synchronizes it again.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.capture"]
+reason = "asynchronous assertion, release synchronized by two flip-flops on clk (bfe_reset_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset_sync.capture"]
+reason = "asynchronous assertion, release synchronized by two flip-flops on axil_clk (bfe_reset_sync)"
+
 [[macro]]
 name = "fakeram_256x128"
 lib = "build/power_libs/fakeram_256x128.lib"

@@ -42,7 +42,10 @@ export SYNTH_ARGS = -noabc
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export TOP_WEST_STRIP = 20
+# West strip: 40 um. At 20 um its 18,700 cells (counters, bridge, AXI slave)
+# overflowed the strip's vertical tracks by 109,000 after ten rounds of global
+# routing in run top-7, and the rest spilled onto M7 over the west column.
+export TOP_WEST_STRIP = 40
 export TOP_NORTH_STRIP = 8
 # South strip: the fences of pre_global_place.tcl give each column its two
 # retiming stages with their muxes, inverters and port buffers, 7,118 cells and
@@ -92,11 +95,22 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Setup repair after the tree works on the worst tenth of the failing
+# endpoints. A full pass over the scan links took most of an hour in run 5.
+export TNS_END_PERCENT = 10
 
 # Routing
 # Signals use M2 to M7, and M8 and M9 carry only the grid. Antennas are
 # repaired after global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+# A route with overflow left is still written, so that its congestion can be
+# read from the database and detailed routing can show what remains.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Repair of the routed database (flow/common/repair_routed.tcl) reroutes
+# over the slices as global routing does.
+export ROUTE_OVER_MASTERS = bfe_slice
 
 # Finishing
 # The slices' GDS is merged into the top's. With TOP_SLICE_GDS empty the

@@ -13,3 +13,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
+
+# Slices back to blocks, ahead of the database write
+[[ord::get_db] findMaster bfe_slice] setType BLOCK
+utl::info FLW 962 "bfe_slice typed BLOCK again."

@@ -132,10 +132,39 @@ foreach column {0 1 2 3} {
     [fence_members [list u_retime_$column.* u_retime_[expr {$column + 4}].*]]
 }
 
+# Configuration stages in the channels
+# The bridge passes each command along a row through one stage a column, and
+# each stage drives its slice's configuration pins, which sit at the foot of
+# the slice's west edge. Columns 1 to 3 get a fence in the channel west of
+# their slice, from the slice's foot up. Left in the west strip, their 80 or
+# so nets a slice crossed the slices sideways, where no layer runs that way
+# (run top-6).
+set channel_x [expr {[[[dict get $slices 1] getBBox] xMin] - [[[dict get $slices 0] getBBox] xMax]}]
+set stage_height [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+foreach index {1 2 3 5 6 7} {
+  set box [[dict get $slices $index] getBBox]
+  set row [expr {$index / 4}]
+  set column [expr {$index % 4}]
+  set members {}
+  set pattern [format {^u_cfg_bridge\.g_row\\?\[%d\\?\]\.g_column\\?\[%d\\?\]\.} $row $column]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  create_fence config_stage_$index \
+    [list [list [expr {[$box xMin] - $channel_x}] [$box yMin] [$box xMin] [expr {[$box yMin] + $stage_height}]]] \
+    $members
+}
+
 # Control fence in the west strip
-create_fence west_strip \
-  [list [list [$core xMin] [$core yMin] $west_strip_x [$core yMax]]] \
-  [fence_members {u_counters.* u_cfg_bridge.* u_axil_slave.* u_core_reset_sync.* u_axil_reset_sync.*}]
+set members {}
+foreach inst [fence_members {u_counters.* u_cfg_bridge.* u_axil_slave.* u_core_reset_sync.* u_axil_reset_sync.*}] {
+  if {[$inst getGroup] eq "NULL"} {
+    lappend members $inst
+  }
+}
+create_fence west_strip [list [list [$core xMin] [$core yMin] $west_strip_x [$core yMax]]] $members
 
 set joined [absorb_free_cells]
 
@@ -154,7 +183,8 @@ foreach group [$block getGroups] {
   set count [llength [$group getInsts]]
   puts [format "Fence %-16s %6d cells %8.1f um2, %4.1f%% of %8.1f um2" [$group getName] $count \
     [expr {$area / 1e6}] [expr {100 * $area / $fence_area}] [expr {$fence_area / 1e6}]]
-  if {$count < 1000} {
+  set least [expr {[string match config_stage_* [$group getName]] ? 40 : 1000}]
+  if {$count < $least} {
     utl::error FLW 907 "Fence [$group getName] holds only $count cells"
   }
 }

@@ -61,8 +61,9 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_SCRIPTS)/,outline.tcl floorplan.tcl pdn
   $(TOP_ROOT)/flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_SCRIPTS)/,layer_rc.tcl pre_global_place.tcl scan_stitch.tcl pre_resize.tcl trunk.tcl pre_detail_place.tcl)
 TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl) $(wildcard $(TOP_VIEWS)/bfe_slice_slow.latency)
-TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,post_global_route.tcl)
-TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl) $(wildcard $(TOP_SLICE_GDS))
+TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl)
+TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl) $(TOP_ROOT)/flow/common/repair_routed.tcl \
+  $(wildcard $(TOP_SLICE_GDS))
 
 $(TOP_STAMPS)/%: FORCE
 	@cd $(TOP_ROOT) && scripts/stamp.sh $@ $(patsubst $(TOP_ROOT)/%,%,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS))
@@ -96,14 +97,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt
 	$(TOP_FLOW) clean_route
 	$(TOP_FLOW) do-5_1_grt
 
+# Detailed routing stops after six rounds, and what is left goes to the
+# repair of the routed database.
+TOP_ROUTE_ROUNDS ?= 5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Fill, final report and the GDS with the slices' own merged in
+# Repair of the routed database, final report and the GDS with the slices'
+# own merged in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
 	$(TOP_FLOW) clean_finish
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(TOP_FLOW) do-6_final.sdc do-6_report
+	$(TOP_FLOW) do-gds
 
 # Bump feed points for sign-off, from the pads of the top's power grid
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
