@@ -97,14 +97,20 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) DETAILED_ROUTE_END_ITERATION=$(SLICE_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair of the routed database, then the flow's final report and GDS, which
-# read its 6_1_fill.odb
+# read its 6_1_fill.odb. The repair is off by default: on run slice-5 its
+# detailed route took up every net of the slice and was stopped.
+ROUTED_REPAIR ?= 0
 $(SLICE_STAMPS)/repair: FORCE
 	@scripts/stamp.sh $@ flow/common/repair_routed.tcl
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
 	$(SLICE_FLOW) clean_finish
+ifeq ($(ROUTED_REPAIR),1)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(SLICE_FLOW) do-6_final.sdc do-6_report
+else
+	$(SLICE_FLOW) do-finish
+endif
 	$(SLICE_FLOW) do-gds
 
 # Constraints in both modes: every object named exists and no endpoint is unconstrained

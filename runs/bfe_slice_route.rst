@@ -310,3 +310,117 @@ The frozen RTL takes more hold buffers than slice-4 but no more area: both repai
 area, and slice-5 starts from fewer misses (2,380 endpoints, TNS -32.0 ns, against 2,872 and -44.1 ns).
 Repair chose smaller buffers, which has not been looked into further.
 
+
+Run slice-5: the frozen RTL routed
+----------------------------------
+
+Run slice-5 took the frozen RTL from its clock-tree database through global routing, detailed routing
+(``make slice-route NUM_CORES=10``, five rounds) and the flow's final report and GDS. Global routing
+converged with no overflow in 21 minutes. The first detailed route was lost 37 minutes in, when a trial
+of the routed-database repair on slice-4 ran beside it and the kernel ended the larger process::
+
+    Out of memory: Killed process 31794 (openroad.bin) total-vm:25104420kB, anon-rss:24352620kB
+
+The second run took 2 hours 2 minutes on 10 threads, with 29 GB at its peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations
+     - Time
+   * - 0
+     - 32,709
+     - 30 min
+   * - 1
+     - 6,317
+     - 42 min
+   * - 2
+     - 4,585
+     - 27 min
+   * - 3
+     - 121
+     - 13 min
+   * - 4
+     - 28
+     - 2 min
+
+.. image:: bfe_slice_5_routed.png
+   :width: 260
+
+Repair of the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/repair_routed.tcl`` reads the routed database, extracts it, repairs slew, setup and hold
+on the global routes' parasitics, legalizes the new and resized cells with the others locked, strips the
+wires of the touched nets and routes them again. On slice-4 its extracted start matched sign-off exactly
+(setup -159.4 ps, hold -39.0 ps). On slice-5 it began at -291.6 ps and -54.5 ps extracted, but the
+global routes' parasitics gave -160.1 ps and -40.7 ps, so repair worked against a milder picture::
+
+    Repair start, extracted          worst slack max -291.6   min -54.5
+    Repair start, global routes      worst slack max -160.1   min -40.7
+    final | ... |  -17.656 | ... | u_repl_engine/token_valid$_SDFFE_PP0P_/D      (setup, 50 resized)
+    final | 0 | 544 | ... |  10.011 | ...                                      (hold, 544 buffers)
+    [INFO FLW-0970] 1519 nets to route again.
+
+Its detailed route then assigned tracks to every net of the slice (297,480 vertical wires), not to the
+1,519 that had lost their wires, and stood at 2,314,784 violations and 33 GB after 17 minutes, so it
+was stopped. The GDS and the sign-off below are of the route without repair. Why the router took up
+every net is not found yet. The route repeats the global route in a fresh session, and the guides of
+untouched nets may differ from their wires.
+
+Sign-off of slice-5
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bfe_slice.toml -j 6 --record`` ran in full on the routed slice and wrote
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict on slice-5
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl
+     - pass (24 of 24 gate-level runs)
+   * - structure, crossings, placement, grid, macros, corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - clocks, drc
+     - pass under their pending rows of slice-4, which are removed
+   * - power, ir, goals
+     - pass: 44.8 mW, VSS 1.785 mV (0.255%) and VDD 1.231 mV (0.176%) against the slice's 2.1 mV, with the
+       SRAMs at the specification's power on typical-only models, so an estimate
+   * - slack
+     - setup -291.6 ps at SS, ``u_head_in/u_parser/result_offset`` into ``u_extract/word_shifted``, 348
+       endpoints, TNS -18.33 ns; -30.5 ps at TT; hold -54.5 ps at FF (83 endpoints), -22.8 ps at SS
+   * - electrical
+     - 588 pins over the 320 ps slew limit at SS (worst 618.5 ps); five scan ports meet logic without a
+       buffer
+   * - routing, lvs
+     - 16 router violations on M2 to M4, most at SRAM pins, and one short on M2
+   * - record
+     - 18 figures written
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make scan-shift-slice``)
+     - 8 of 8 chains, 11,452 flops, pass
+   * - clock insertion (``make clock-insertion-slice``, SS, extracted)
+     - 357.9 to 496.5 ps over 11,460 sinks, mean 398.1 ps: insertion 496.5 ps against 200 ps and skew
+       138.6 ps against 100 ps, fail. The SRAM clock pins are no longer the earliest sinks.
+   * - utilization (``scripts/utilization.tcl``)
+     - 66,467 cells, 56.8% over the core with the macros, 43.9% over the free area
+   * - SLVT share (``scripts/check_vt_share.tcl``)
+     - 12,593 of 62,949 cells, 20.0%
+   * - IR maps (``scripts/ir_map.py``)
+     - worst VSS 1.785 mV at an SRAM clock buffer by ``u_bift/u_entry``, worst VDD 1.231 mV
+   * - four-state reset (``make reset-sim``)
+     - pass at both levels, 11 and 9 control outputs known after reset
+
+The global router gives a block-type macro no capacity on the layers above its obstructions as well
+(run top-7). Over the slice's SRAMs, whose obstructions end at M4, that may withhold M5 from the global
+route too. This has not been probed on the slice.

@@ -230,18 +230,99 @@ nets crossed the slices sideways. ``pre_global_place.tcl`` now gives the stages 
 fence of their own in the channel west of their slice, 40 um up from the slice's foot (105 to 168
 cells each, 5 to 8% of the fence).
 
+Placement and tree
+~~~~~~~~~~~~~~~~~~
+
+Run 7a placed the top with both changes on the 20 um west strip. The tree reached the slice pins at
+408.6 ps, and with the view's 357.8 ps the registers aim at 766.4 ps. They arrive at 885.6 ps, 119 ps
+late. Setup repair after the tree then ran 2,400 moves without passing -111.3 ps and was stopped. A
+timing report of that database shows why the last 100 ps do not move::
+
+    u_counters.events[63]$_DFF_P_/CLK                       902.3   clock network delay
+    ...
+    u_counters.g_count[4].g_drop[5].value[44]$_DFF_P_/D     1725.2  data arrival time
+    clock network delay (propagated)                        773.4   at the capture flop
+    slack (VIOLATED)                                         -62.0
+
+The drop counters' clock gates have their registers clocked 129 ps before the event register that
+launches into them, and the retiming stages' skid gates (``u_copy_skid_gate/ENA``, -111.4 ps) have the
+same fault. The tree balances a gate's branch only coarsely against its tap. ``post_cts.tcl`` now stops
+setup repair after 1,000 moves. In run 7b (below) the tree reached the slice pins at 418.8 ps and the
+registers at 891.9 ps, and repair ended at -105.0 ps on 2,648 endpoints (TNS -83.6 ns), again at a
+retiming skid gate (``u_retime_5.u_copy_skid_gate``).
+
+Global routing
+~~~~~~~~~~~~~~
+
+With the slices typed CORE, the router's M7 capacity rose from 868,769 to 4,900,142. After 5 and 10
+rounds overflow stood at 177,955 and 177,934, half of it in the west strip's vertical tracks (86,242 and
+109,056), where the counters, bridge and AXI slave sit at the strip's middle height, 18,700 cells in a
+strip 20.7 um wide. The route was stopped, and the strip widened to 40 um (41.472 um on the grid, die
+650.538 x 474.660 um). Run 7b placed and built the tree again on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow after
+     - Run 7a (20 um strip)
+     - Run 7b (40 um strip)
+   * - 5 rounds
+     - 177,955, west strip 86,242
+     - 84,971, west strip 22,216
+   * - 10 rounds
+     - 177,934, west strip 109,056
+     - 95,084, west strip 27,041
+   * - horizontal, over the slices (5 rounds)
+     - 45,204
+     - 58,305
+
+The west strip now holds its own, but run 7b does not converge either, and it was stopped after 10
+rounds to leave the machine to the slice's sign-off. The nets that still cross the slices sideways are
+the top's own trees and repeater chains, whose cells stand in the channels at the height of their
+loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - From
+     - To
+   * - ``clock_branch_south_1_1``
+     - (189, 120) channel west of ``u_slice_5``
+     - (340, 120) channel west of ``u_slice_6``
+   * - ``net9319`` (scan enable tree)
+     - (340, 141)
+     - (191, 141)
+   * - ``net10390`` (repeater chain)
+     - (39, 174) west strip
+     - (186, 101)
+   * - ``net8930`` (``test_mode``, 12 pins, no buffer)
+     - (1, 324) west edge
+     - every slice's ``test_mode`` pin
+
+The tree's column branches run from channel to channel at the height of the slices' clock pins, the
+scan enable and reset trees cluster their buffers across columns, and repair's repeaters follow straight
+lines. Each of them has to keep its horizontal legs in the middle channel or the strips. The top still
+has no global route, detailed route, GDS or routed sign-off.
+
 What failed or was not checked
 ------------------------------
 
-- The top's registers are about 63 ps later than the slices' registers on the estimate, against the
-  25 ps of the skew budget. The gated retiming registers set that, and tapping them earlier than their
-  column's node would give up common clock path with the slices.
-- The trunk's 413 ps exceed the 330 ps budget on the estimate, which takes M6 at single width for the
-  trunk. Its real wires are double width on M6 and M7.
-- The slice view's ``scan_en`` pin carries 13.3 pF, because the slice's own scan enable is not buffered
-  in its database yet.
-- Detailed routing, fill, the GDS and ``signoff run --only timing,layout`` were not reached in runs 4 and
-  5, so the antenna hook (``repair_antennas -ratio_margin 20``), the GDS merge with the slices' GDS and the
-  bump pads' spacing at DRC are untried.
-- Hold after the tree was repaired only in the first tree run of run 4. Hold is now repaired once, after
-  global routing, which run 5 skips.
+- The top's registers arrive 115 to 119 ps after the slices' registers on the estimate (run 7), against
+  the 25 ps of the skew budget. The gated retiming and counter registers set that.
+- The tree reaches the slice pins at 408.6 to 418.8 ps on the estimate, against the 330 ps budget, and
+  the slice itself takes 496.5 ps on its routed wires (run slice-5), so insertion from the corner is far
+  over 595 ps.
+- The top's hold is repaired nowhere yet: setup only after the tree, and the routed-database repair has
+  not run at the top.
+- The top's views were written from the slice's clock-tree database, not its routed one.
+- ``signoff run`` on the top ran in full (``-j 4``) without a routed database: lock, design, size,
+  bench, coverage and mutants pass, and every layout and timing check stops on the missing
+  ``6_final.odb``. Each stands in ``signoff/pending``.
+- Detailed routing, the antenna hook, the GDS merge with the slices' GDS and the bump pads' spacing at
+  DRC are untried at the top.
+- The two ``[[crossing]]`` entries for ``rst_n`` and ``axil_rst_n`` are untried, because the crossings
+  check reads the routed database.
+- The counters' event hops (one register stage a slice column) sit in the west-strip fence rather than
+  in the channels they were meant for. Their names after synthesis do not give each register's stage, so
+  a fence by name was dropped.

@@ -89,14 +89,14 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_slice_route.rst
    * - slice-5
      - bfe_slice
-     - clock tree, frozen RTL
-     - -4.1
-     - -0.004
-     - +15 margin met after the tree (6,375 buffers, +2.8%)
-     - not reached
-     - not run
-     - 53,493 cells after synthesis, 8,029 um2 at scan size
-     - bfe_slice_route.rst
+     - routed with GDS, frozen RTL; detailed route bounded to five rounds; full sign-off run
+     - -291.6 (sign-off, extracted; -4.1 after the tree)
+     - -18.33
+     - -54.5 (FF, sign-off)
+     - 0 after global routing
+     - 28 router violations; 16 at sign-off, 1 short
+     - 66,467 cells, 56.8% of the core with the macros; SLVT 20.0%
+     - bfe_slice_route.rst (run slice-5)
    * - top-1
      - bfe_top
      - global placement, detailed placement failed
@@ -157,3 +157,23 @@ Overflow is the global placer's density overflow until global routing has run.
      - not reached
      - 43,494 own cells
      - bfe_top_route.rst (run 6)
+   * - top-7a
+     - bfe_top
+     - global route, 10 rounds, not converged (20 um west strip)
+     - -111.3 (after the tree, repair stopped)
+     - -101.5
+     - not repaired after the tree
+     - 177,934 after 10 rounds
+     - not reached
+     - 20 um west strip, die 629.802 x 474.660 um
+     - bfe_top_route.rst (run 7)
+   * - top-7b
+     - bfe_top
+     - global route, 10 rounds, not converged (40 um west strip)
+     - -105.0 (after the tree, 1,000 moves)
+     - -83.6
+     - not repaired after the tree
+     - 95,084 after 10 rounds
+     - not reached
+     - die 650.538 x 474.660 um
+     - bfe_top_route.rst (run 7)

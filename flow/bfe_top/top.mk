@@ -103,12 +103,16 @@ TOP_ROUTE_ROUNDS ?= 5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair of the routed database, final report and the GDS with the slices'
-# own merged in
+# Repair of the routed database (ROUTED_REPAIR = 1, off by default), final
+# report and the GDS with the slices' own merged in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
 	$(TOP_FLOW) clean_finish
+ifeq ($(ROUTED_REPAIR),1)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(TOP_FLOW) do-6_final.sdc do-6_report
+else
+	$(TOP_FLOW) do-finish
+endif
 	$(TOP_FLOW) do-gds
 
 # Bump feed points for sign-off, from the pads of the top's power grid

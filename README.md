@@ -7,17 +7,18 @@ the BitString reaches. The top level (`bfe_top`) places eight slices in two rows
 AXI4-Lite configuration port, a retiming stage on every copy and release bus, and per-slice counters.
 The design targets ASAP7 at 1.1 GHz.
 
-<img src="runs/bfe_slice_placed.png" width="260" alt="placed bfe_slice">
+<img src="runs/bfe_slice_5_routed.png" width="260" alt="routed bfe_slice">
 
-The placed slice (139 x 210 um core): BIFT macros in the west column with the replication engine (grey)
-between them, head-buffer and neighbor-table macros at the east edge, the input stage and parser (brown)
-along the north edge, the rewrite stage (red) and output stage (green) in the south.
+The routed slice (run slice-5, 142.7 x 216.0 um die): BIFT macros in the west column with the
+replication engine between them, head-buffer and neighbor-table macros at the east edge, the input stage
+and parser along the north edge, the rewrite and output stages in the south.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
-the mutant checks, and is frozen (below). The first routed pass (runs slice-4 and top-6) is built on the
-RTL before the freeze, commit d6c9ec6, and its results are in [runs/](runs/index.rst).
+the mutant checks, and is frozen (below). The frozen slice is routed with a GDS and has a full sign-off
+run (run slice-5). The top does not converge in global routing yet (run top-7), so it has no route, GDS
+or routed sign-off. Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
@@ -33,45 +34,43 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit ad62239 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.1% | signoff coverage, commit ad62239 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
-| Setup at SS, slice | closed in both modes | -159.4 ps (`output_pointer` into a head-buffer SRAM's `wd_in`), 499 endpoints | signoff timing, run slice-4 (routed) |
-| Hold, slice | closed | -39.0 ps at FF, -33.0 ps at SS, 499 endpoints at FF | signoff timing, run slice-4 (routed) |
-| Setup and hold, top | closed in both modes | not measured: run top-6 did not finish global routing | [runs/bfe_top_route.rst](runs/bfe_top_route.rst) |
-| SLVT share | at most 25% of cells | slice 21.2% routed, top 0.0% placed | scripts/check_vt_share.tcl, slice-4 |
-| Clock insertion | at most 595 ps from the corner | slice alone about 370 ps at SS (estimated wires); top tree 403.6 ps to the slice pins plus 340.3 ps in the slice view, 744 ps | runs/bfe_slice_route.rst, runs/bfe_top_route.rst (run 6) |
-| Clock skew | at most 100 ps | slice flops 340 to 401 ps at SS (estimated wires); flat not measured | runs/bfe_slice_route.rst |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.739 mV (0.25%, slice share 2.1 mV) at 41.3 mW (H, ~H) and 40.0 mW (H, H, ~H, ~H); top not measured | signoff power and ir, run slice-4 |
-| Slice starting utilization | 54% | 56.4% routed (cells and macros over the core) | scripts/utilization.tcl, slice-4 |
+| Setup at SS, slice | closed in both modes | -291.6 ps (`u_parser/result_offset` into `u_extract/word_shifted`), 348 endpoints, TNS -18.33 ns | signoff slack, run slice-5 (routed, not repaired) |
+| Hold, slice | closed | -54.5 ps at FF (83 endpoints), -22.8 ps at SS | signoff slack, run slice-5 |
+| Setup and hold, top | closed in both modes | not measured on a route: after the tree -105.0 ps setup on estimated wires, hold not repaired | runs/bfe_top_route.rst, run top-7b |
+| SLVT share | at most 25% of cells | slice 20.0% routed, top 0.0% placed | scripts/check_vt_share.tcl, slice-5 |
+| Clock insertion | at most 595 ps from the corner | slice alone 496.5 ps at SS (routed); top tree 418.8 ps to the slice pins on the estimate | clock-insertion-slice, slice-5; run top-7b |
+| Clock skew | at most 100 ps | slice 138.6 ps (routed); flat not measured | clock-insertion-slice, slice-5 |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.785 mV VSS, 1.231 mV VDD (slice share 2.1 mV) at 44.8 mW, an estimate (typical-only SRAM models); top not measured | signoff power and ir, run slice-5 |
+| Slice starting utilization | 54% | 56.8% routed (cells and macros over the core) | scripts/utilization.tcl, slice-5 |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
 | Top cells of its own | planned 32,000 | 43,494 after synthesis | runs/bfe_top_route.rst |
 
 ## Open items
 
-The misses of the first pass are listed in [signoff/pending](signoff/pending) with their figures.
+The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Slice-4 is the RTL before the freeze. Its detailed routing was bounded to four rounds and left 213
-  violations (126 on M3), which sign-off's LVS sees as 10 shorts, its router check as 186 violations and DRC as 12 markers. A route run to the end, and the
-  routed slice of the frozen RTL, come next.
-- Slice timing after routing: setup misses by 159.4 ps into a head-buffer SRAM's write data, and hold
-  by up to 39 ps, because the repair after global routing was lost twice to the incremental route's
-  congestion stop (GRT-0116) and is now skipped. A repair stage on the routed database is still to be
-  written. 270 pins exceed the 320 ps slew limit, and six scan ports meet logic without a buffer.
-- Slice clock: insertion is about 370 ps at SS against the 200 ps budget inside the slice, because the
-  26 clock gates sit three levels down and have three or four levels below them. The gates are reached
-  about 220 ps before the registers' mean, which is why the enables fed by `copy_ready` and `cfg_addr`
-  missed setup before the freeze.
-- Top: run 6 did not converge in global routing. Repair's repeaters in the channels line up with the
-  slices, so their nets cross the slices sideways where only M7 runs, and the router gave up the clock
-  trees' double-width rule on 26 nets. So the top has no route, no GDS and no `signoff run` yet, and the
-  flat timing, flat insertion and skew, top scan shift and the hand-off views (`make handoff`) have not
-  run. Its tree reaches the slice pins at 403.6 ps, against 330 ps in the plan.
-- The top's sign-off configuration has no `[[crossing]]` entries yet for its two resets and for
-  `clk` to `axil_clk`.
-- `runs/signoff.csv` does not exist yet: the slice's sign-off ran in groups, so `record` had no figures.
+- Top routing: with the slices typed CORE for the global router (which otherwise gives a block no M7) and
+  a 40 um west strip, global routing of run top-7b still ends its tenth round with 95,084 of overflow.
+  The top's own buffer trees and repeater chains cross the slices sideways at the height of their loads,
+  and must keep their horizontal legs in the middle channel and the strips. Until then the top has no
+  route, GDS, routed sign-off, flat timing, flat insertion and skew, top scan shift, top IR maps or
+  hand-off views (`make handoff`).
+- The repair of the routed database (`flow/common/repair_routed.tcl`) repairs on global-route
+  parasitics, which read 130 ps milder than the extracted wires on slice-5, and its detailed route took up
+  every net instead of the 1,519 it had stripped. It was stopped, so slice-5 carries the route's own
+  timing: setup -291.6 ps in the extract shifter, hold -54.5 ps, 588 slew pins.
+- Slice-5's detailed routing was bounded to five rounds and left 28 violations, which sign-off sees as 16
+  router violations and one short.
+- Clock: the slice takes 496.5 ps and 138.6 ps of skew against its 200 ps and 30 ps budgets, and the
+  top's tree 418.8 ps against 330 ps. At the top the registers behind the counters' and retiming stages'
+  clock gates are clocked up to 129 ps before the registers that launch into them.
+- The top's `[[crossing]]` entries for `rst_n` and `axil_rst_n` are untried, as crossings reads the
+  routed top.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run took 30 to 33 minutes on clean checkouts of ad62239 and ee1cdd7, with the machine also
-  routing, against its 20-minute aim.
+- The CI run took 23 to 33 minutes on clean checkouts, with the machine also routing, against its
+  20-minute aim.
 
 ## Using the repository
 
@@ -96,7 +95,9 @@ Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, 
 and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final` for the top. A stage is
 redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
 thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
-checks, listing every step that failed; `make handoff` collects the hand-off views.
+checks, listing every step that failed; `make handoff` collects the hand-off views. `ROUTED_REPAIR=1` adds
+the repair of the routed database ahead of the final report, which is off until its detailed route
+keeps to the nets it has stripped (runs/bfe_slice_route.rst, run slice-5).
 
 Own checks, each with damaged inputs in `tests/cases/` that it must reject:
 
