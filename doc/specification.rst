@@ -416,11 +416,13 @@ The synthesis before the freeze (51,753 cells) gave a core of 139.104 x 209.520 
 The top outline is four slice widths and three channels plus the west strip, and two slice heights and
 one channel plus the north and south strips. Slice origins, channels and strips sit on the top's track grid
 (1.728 um across, 8.64 um up), which pin access on the slices' pins needs. With the frozen slice
-(``flow/bfe_top/outline.tcl`` on a die of 142.668 x 216.000 um) and a west strip of 40 um (41.472 um on the
-grid) the top die is 650.538 x 474.660 um, 308,784 um2. The west strip was 20 um in the plan, but its
+(``flow/bfe_top/outline.tcl`` on a die of 142.668 x 216.000 um) and a west strip of 60 um (60.480 um on the
+grid) the top die is 669.546 x 474.660 um, 317,807 um2. The west strip was 20 um in the plan, but its
 18,700 cells of counters, bridge and AXI slave overflowed its vertical tracks in global routing (run
-top-7), so it was doubled. With the 20 um strip the die was 629.802 x 474.660 um, and the slice before the
-freeze gave 623.214 x 472.500 um (top runs 5 and 6). The plan's first estimate was 557 by 408 um.
+top-7), so it was doubled, and at 40 um the wires across the middle of its cells still exceeded its
+vertical tracks by up to a quarter (run top-8b), so it was widened to 60 um. With the 40 um strip the die
+was 650.538 x 474.660 um, with the 20 um strip 629.802 x 474.660 um, and the slice before the freeze gave
+623.214 x 472.500 um (top runs 5 and 6). The plan's first estimate was 557 by 408 um.
 
 RTL freeze
 ----------

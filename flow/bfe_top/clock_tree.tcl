@@ -132,22 +132,34 @@ foreach half {0 1} {
 }
 
 # Register groups
-# The top's registers sit in the west strip and in the south strip under each
-# column. Each group takes a tap fed from its column's node, so that it shares
-# the trunk with the slices it talks to. Registers elsewhere join the nearest
-# group.
+# The top's registers sit in the west strip, in the south strip under each
+# column, in the channels beside the slices' configuration pins and in the
+# middle channel. Each group lies in one zone or one corridor
+# (corridors.tcl), so that the tree under its tap never crosses a slice
+# sideways. A group takes a tap fed from its column's node, which shares the
+# trunk with the slices it talks to; the branch runs down or up the column's
+# channel and then along the group's corridor. Registers in a zone with no
+# node (the east margin) join the nearest group.
+source $::env(TOP_FLOW_DIR)/corridors.tcl
+corridor_setup
 set groups [dict create]
 set pitch [expr {[lindex $column_x 1] - [lindex $column_x 0]}]
 set loose {}
 foreach iterm $register_sinks {
   lassign [iterm_location $iterm] x y
+  set corridor [corridor_of [to_dbu $y]]
+  set column [expr {max(0, min(3, int(floor(($x - [lindex $node_x 0]) / $pitch))))}]
   if {$x < $west_strip_x} {
     dict lappend groups [expr {$y >= $middle_y ? "west_north" : "west_south"}] $iterm
-  } elseif {$y < $south_row_y} {
-    set column [expr {max(0, min(3, int(floor(($x - [lindex $node_x 0]) / $pitch))))}]
-    dict lappend groups south_$column $iterm
+  } elseif {$corridor ne ""} {
+    dict lappend groups ${corridor}_$column $iterm
   } else {
-    lappend loose $iterm
+    set zone [corridor_nearest_zone [to_dbu $x]]
+    if {$zone >= 1 && $zone <= 3} {
+      dict lappend groups zone_${zone}_[expr {$y >= $middle_y ? "north" : "south"}] $iterm
+    } else {
+      lappend loose $iterm
+    }
   }
 }
 set group_centres [dict map {name members} $groups {centroid $members}]
@@ -168,7 +180,14 @@ foreach iterm $loose {
 set taps {}
 dict for {name members} $groups {
   lassign [centroid $members] tap_x tap_y
-  set column [expr {[string match west_* $name] ? 0 : [string index $name end]}]
+  if {[string match west_* $name]} {
+    set column 0
+  } elseif {[regexp {^zone_(\d)_} $name -> column]} {
+    # A channel's group hangs straight below or above its node
+    set tap_x [lindex $node_x $column]
+  } else {
+    set column [string index $name end]
+  }
   set x [lindex $node_x $column]
   set branch [buffer_path clock_branch_$name $branch_cell [dict get $column_inputs $column] [list \
     [list $x $middle_y] [list $x $middle_y] [list $x $tap_y] [list $tap_x $tap_y]] $branch_step]

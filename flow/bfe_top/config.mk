@@ -42,10 +42,14 @@ export SYNTH_ARGS = -noabc
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-# West strip: 40 um. At 20 um its 18,700 cells (counters, bridge, AXI slave)
+# West strip: 60 um. At 20 um its 18,700 cells (counters, bridge, AXI slave)
 # overflowed the strip's vertical tracks by 109,000 after ten rounds of global
-# routing in run top-7, and the rest spilled onto M7 over the west column.
-export TOP_WEST_STRIP = 40
+# routing in run top-7. At 40 um (run top-8b) the tracks across the middle of
+# the strip's cells still carried 28 to 34 wires a cell against 27, and the
+# router spilled the rest onto M7 over the west column, which it can reach
+# only sideways over the slices: 23,438 vertical overflow in the strip and
+# 16,614 horizontal over slice 4 after ten rounds.
+export TOP_WEST_STRIP = 60
 export TOP_NORTH_STRIP = 8
 # South strip: the fences of pre_global_place.tcl give each column its two
 # retiming stages with their muxes, inverters and port buffers, 7,118 cells and
@@ -106,7 +110,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 # A route with overflow left is still written, so that its congestion can be
 # read from the database and detailed routing can show what remains.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Run top-8c came down to about 800 overflow after 15 rounds and held there
+# to the 30th, most of it in the cells that hold the slices' edge pins.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Repair of the routed database (flow/common/repair_routed.tcl) reroutes
 # over the slices as global routing does.

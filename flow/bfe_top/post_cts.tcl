@@ -152,11 +152,17 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Setup only here. Hold, mostly on the scan shift paths, is repaired on the
-# routed database, where their wires are known, and would cost as much again
-# here. In run top-7 repair took WNS from -418 to -111 ps in 850 moves and
-# then made no progress in 1,500 more, so it stops at 1,000.
+# Setup first. In run top-7 repair took WNS from -418 to -111 ps in 850 moves
+# and then made no progress in 1,500 more, so it stops at 1,000.
 repair_timing_helper -setup -max_iterations 1000
+
+# Hold, at the fast corner with the flow's margin. The routed-database repair
+# (flow/common/repair_routed.tcl) is off, so this is the last hold repair.
+repair_timing_helper -hold
+
+# Corridor buffers for the nets that repair has strung across the slices
+source $::env(TOP_FLOW_DIR)/corridors.tcl
+corridor_buffers corridor_cts
 
 detailed_placement
 check_placement -verbose

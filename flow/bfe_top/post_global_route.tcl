@@ -14,6 +14,13 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
+# Non-default rules back on their nets, for detailed routing
+global held_rules
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
+}
+utl::info FLW 964 "[expr {[llength $held_rules] / 2}] non-default rules restored."
+
 # Slices back to blocks, ahead of the database write
 [[ord::get_db] findMaster bfe_slice] setType BLOCK
 utl::info FLW 962 "bfe_slice typed BLOCK again."

@@ -48,6 +48,13 @@ foreach inst [$block getInsts] {
 }
 puts "Cells moved off the slices: $moved"
 
+# Corridor buffers
+# Repair's repeaters and the scan enable and test mode trees join points in
+# one slice row across a slice, where no layer runs east to west. Each such
+# net gets buffers in the strips or the middle channel (corridors.tcl).
+source $::env(TOP_FLOW_DIR)/corridors.tcl
+corridor_buffers corridor_place
+
 # Cells into the fences
 # Repair and tree buffers join no group, nor do the tie cells, so the legalizer
 # would move every one of them out of the fences.

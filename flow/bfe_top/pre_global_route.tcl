@@ -9,6 +9,19 @@
 # in post_global_route.tcl. Pin access and detailed routing read them as
 # blocks with their real obstructions.
 global slice_master
+
+# Reserve on M5 and M7
+# The platform keeps 25% of every layer's tracks back. M5 and M7 carry no pin
+# access at the top, and the west strip's vertical tracks and M7 over the
+# slices are what bind (run top-8b), so they keep 10%, as the slice's M5 and
+# M6 do.
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# Nets that would have to cross a slice sideways, which the corridor buffers
+# of the placement and tree stages should have left at none
+source $::env(TOP_FLOW_DIR)/sideways.tcl
+report_sideways
 set slice_master [[ord::get_db] findMaster bfe_slice]
 if {$slice_master eq "NULL"} {
   utl::error FLW 960 "No bfe_slice master in the database"
@@ -21,6 +34,25 @@ proc pin_access {args} {
   $slice_master setType CORE
   utl::info FLW 961 "bfe_slice typed CORE for global routing."
 }
+
+# Non-default rules held back from global routing
+# With the clock trunk's double-width rule and the tree builder's on its root
+# nets, global routing of run top-8c left about 800 overflow after 30 rounds,
+# 200 of it in one cell beside u_slice_1's clock pin on clock_column_1_0, and
+# then began a new set of 30 rounds with the rule dropped from one clock net
+# after another. The rules are taken off here and put back in
+# post_global_route.tcl, so that detailed routing builds the nets with them
+# inside guides that were found without them.
+global held_rules
+set held_rules {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 963 "[expr {[llength $held_rules] / 2}] non-default rules held back from global routing."
 
 # No repair after the route
 # The incremental routes after repair stopped the slice's stage twice on a few

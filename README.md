@@ -24,7 +24,7 @@ RTL freeze: the RTL is frozen from the commit that added the slice's copy skid b
 request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
 synthesis (run slice-5) has 53,493 cells, 8,029.1 um2 of cells with flip-flops at scan size and 7,828.4
 um2 of macros, so the slice core at 54% is 140.508 x 211.680 um (29,743 um2) and its die 142.668 x 216.000
-um (30,816 um2). The top die that follows, with the west strip widened to 40 um after run top-7, is 650.538 x 474.660 um (308,784 um2). The derivation and the
+um (30,816 um2). The top die that follows, with the west strip widened to 60 um after runs top-7 and top-8b, is 669.546 x 474.660 um (317,807 um2). The derivation and the
 changes that the routing runs called for are in the specification (Sizes, RTL freeze).
 
 | Target | Specification | Measured | Run |
