@@ -424,3 +424,34 @@ The project's own checks on the same database:
 The global router gives a block-type macro no capacity on the layers above its obstructions as well
 (run top-7). Over the slice's SRAMs, whose obstructions end at M4, that may withhold M5 from the global
 route too. This has not been probed on the slice.
+
+Rebuild and probes of the routed-database repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice was rebuilt from the committed files on a new machine (``make slice-final NUM_CORES=10``).
+Detailed routing gave 32,709, 6,317, 4,585, 121 and 28 violations, the same as slice-5 in every round,
+in 53 minutes with 28 GB at its peak, and the sign-off's slack and electrical checks on the rebuilt
+database gave slice-5's figures again (setup -291.6 ps, hold -54.5 ps at FF).
+
+Why the repair stage's detailed route took up every net: a probe read the routed database
+(``5_route.odb``) and counted the nets with global-route guides. All 63,469 routed nets keep their
+guides in the database, and the detailed router routes every net that has guides. With the guides of
+every net but 30 stripped ones cleared after ``global_route -end_incremental``, track assignment took
+only those 30 nets (158 wires). The worker pass still covers the whole slice, though: its first round
+took 12.6 minutes with 26 GB and ended at 392 violations, and the second round stopped on a pin of an
+untouched net::
+
+    [ERROR DRT-1231] Pin u_head_in/gen_window\[0\].gen_beat\[1\].data\[297\]$_DFF_P_/SE does not have access point
+
+Stripping that pin's net as well and starting again stopped on another scan pin
+(``u_slice_cfg/gen_stage[5].stored[26]/SI``). The repair of the routed database therefore stays off; a
+route of every net from the repaired guides (about 55 minutes) is what is left to try.
+
+The hold misses at FF come from the routed clock tree: on the worst path the leaf buffer
+``clkbuf_leaf_54`` of a head-window gate's tree arrives 120 ps after its parent on a routed net of 75 fF,
+and the capture register is clocked 131 ps after the launch register. The worst setup path is badly
+sized on its routed loads: the offset register (SDFHx1, 20.6 fF, 178 ps slew), an AND2x4 with 57 loads
+(199 ps) and an AO21x1 on 33.6 fF (375 ps slew). A probe from the clock tree with a hold margin of 40 ps,
+a setup margin of 50 ps, ``repair_design`` at 30% slew and capacitance margin after the tree and the
+clock routed from M5 up could not repair hold within its margin (-45.5 ps on 17,013 endpoints after 305
+buffers, RSZ-0064) and read -182.9 ps setup at global route, so it was not adopted.

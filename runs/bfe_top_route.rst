@@ -305,6 +305,82 @@ scan enable and reset trees cluster their buffers across columns, and repair's r
 lines. Each of them has to keep its horizontal legs in the middle channel or the strips. The top still
 has no global route, detailed route, GDS or routed sign-off.
 
+Run 8
+-----
+
+Run 8 started from an empty build folder on a new machine, so every stage was rebuilt from the committed
+files. The slice rebuilt through detailed routing gave the same violation counts as run slice-5 in every
+round (32,709 down to 28), so slice-5's figures stand for the rebuilt slice. Run 8 has five parts: a
+check of where the top's nets cross the slices, then 8b to 8e.
+
+Sideways crossings
+~~~~~~~~~~~~~~~~~~
+
+``flow/bfe_top/sideways.tcl`` cuts every net into the edges of a minimum spanning tree over its pins and
+counts the edges that join two points of one slice row across a slice with no strip or middle channel
+between their heights, so that their route has to leave the edge's box. On an early placement with run
+7's scripts (views from the slice's floorplan) 108 edges needed such a detour, 15,192 um of them over the
+slices, driven by repair's repeaters (52), slice pins whose loads stood in the west strip (37), the
+``test_mode`` buffer (6) and logic of the west strip. ``flow/bfe_top/corridors.tcl`` now gives every such
+net a buffer in a corridor (the south strip, the middle channel or the north strip) for each zone and row
+of its far loads, at the x of that zone, after placement repair and again after the tree's repair. On
+the same placement 123 buffers on 108 nets left no edge that needed a detour. ``clock_tree.tcl`` groups
+the top's registers by zone and corridor in the same way, so that no tap's branch or subtree crosses a
+slice (the channels' configuration stages now hang straight below or above their column's node).
+
+The first run of the pass put buffers on ``clk`` itself, whose loads the tree step then did not find::
+
+    [ERROR FLW-0972] clk reaches 0 slice pins, not 8
+
+Nets with a register's, a clock gate's or a slice's clock pin are now left to the tree.
+
+Run 8b, 40 um west strip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On views of the rebuilt slice's clock-tree database, the tree reached the slice pins at 424.6 ps and the
+registers at 833.4 ps (target 782.4 ps). Setup repair ended at -93.4 ps on 78 endpoints (TNS -1.9 ns),
+and hold repair, now run after it, at -28.2 ps. Global routing overflow fell to 67,044 after 5 rounds and
+45,830 after 10, against 84,971 and 95,084 in run 7b. Read by region from the router's congestion
+report, 23,438 of the 45,830 were vertical in the west strip, in a band from 180 to 220 um up across the
+strip's whole width, where the gcells held 28 to 34 wires against a capacity of 27: the cut through the
+middle of the strip's 18,700 cells. Another 16,614 were horizontal over the western 20 um of ``u_slice_4``
+at the same height: the router spilled the strip's vertical wires onto M7 over the slice, which it can
+reach only sideways. The route was stopped, the west strip widened to 60 um (60.480 um on the grid, die
+669.546 x 474.660 um) and the reserve on M5 and M7 cut from 25% to 10%, since neither carries pin access
+at the top.
+
+Run 8c, 60 um west strip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 8c is on views of the routed slice (``6_final.odb``, rebuilt slice-5). Figures after the tree, at SS
+on the placement estimate::
+
+    [INFO FLW-0980] Slice pins at 433.5 ps, slice insertion 341.1 ps, register target 774.6 ps
+    [WARNING FLW-0983] Registers under a tap arrive at 842.1 ps, 67.4 ps after the target
+    [INFO FLW-0982] clk registers at 843.1 ps on average
+    setup repair  final  WNS -98.896  TNS -5033.6 (433 endpoints), worst u_retime_7.copy_skid[105]/SI
+    hold repair   final  WNS -33.185  TNS -319.8 after 802 buffers (8,155 endpoints before)
+
+The placement pass added 381 corridor buffers and the pass after the tree 56. The sideways report before
+global routing listed 16 edges, none with a detour over 4 um. Overflow after 5, 10, 20 and 25 rounds was
+1,514, 977, 835 and 801, of which 200 lay in one gcell beside ``u_slice_1``'s clock pin on the net
+``clock_column_1_0`` (usage 200 against a capacity of 0), the rest in the gcells that hold the slices'
+west-edge pins and in the west strip. After 30 rounds the router dropped the non-default rule of one
+clock net and began another set of rounds (GRT-0273), as in run 6. The run was stopped there.
+
+Run 8d and 8e, rules held back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pre_global_route.tcl`` now takes the non-default rules off their 282 nets (the trunk's and the tree
+builder's root nets) and ``post_global_route.tcl`` puts them back, so that detailed routing builds those
+nets at double width inside guides found without the rule. Run 8d converged to 461 overflow after 15
+rounds (M4 220, M6 148, M2 81), in 11 minutes. The stage then stopped without a database on the flow's
+incremental route around power recovery, which is off here::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The hook skips that incremental route now (run 8e).
+
 What failed or was not checked
 ------------------------------
 

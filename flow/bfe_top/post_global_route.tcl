@@ -3,6 +3,10 @@
 # The slices' abstract carries no antenna figures, so a margin of 20% on the
 # ratio covers the nets that cross its edge.
 repair_antennas -iterations 5 -ratio_margin 20
+
+# Slices back to blocks, ahead of the placement check and the database write
+[[ord::get_db] findMaster bfe_slice] setType BLOCK
+utl::info FLW 962 "bfe_slice typed BLOCK again."
 check_placement -verbose
 
 # Timing at global route
@@ -21,6 +25,3 @@ foreach {net rule} $held_rules {
 }
 utl::info FLW 964 "[expr {[llength $held_rules] / 2}] non-default rules restored."
 
-# Slices back to blocks, ahead of the database write
-[[ord::get_db] findMaster bfe_slice] setType BLOCK
-utl::info FLW 962 "bfe_slice typed BLOCK again."

@@ -54,6 +54,29 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 963 "[expr {[llength $held_rules] / 2}] non-default rules held back from global routing."
 
+# No incremental route after the first
+# The flow's stage ends with an incremental route around power recovery,
+# which is off here (RECOVER_POWER 0), so it changes nothing. With the
+# overflow that the first route leaves, that incremental route stops the
+# stage without a database (GRT-0116, run top-8d), so it is skipped.
+if {[info commands global_route_of_flow] eq ""} {
+  rename global_route global_route_of_flow
+}
+proc global_route {args} {
+  if {("-start_incremental" in $args || "-end_incremental" in $args) && !$::env(RECOVER_POWER)} {
+    utl::info FLW 965 "Incremental global route skipped: power recovery is off, so no net changed."
+    return
+  }
+  global_route_of_flow {*}$args
+}
+
+# Antenna repair in post_global_route.tcl only
+# The flow's own antenna step ends with check_placement, which fails while the
+# slices are typed CORE, since they stand in no row (DPL-0033, run top-8e).
+# post_global_route.tcl repairs antennas with the slices still CORE and types
+# them BLOCK again before it checks the placement.
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # No repair after the route
 # The incremental routes after repair stopped the slice's stage twice on a few
 # overflowing cells (GRT-0116) without writing a database. What the route
