@@ -379,7 +379,18 @@ incremental route around power recovery, which is off here::
 
     [ERROR GRT-0116] Global routing finished with congestion.
 
-The hook skips that incremental route now (run 8e).
+The hook skips that incremental route now. Run 8e then stopped in the flow's antenna step, whose
+placement check fails on the slices while they are typed CORE, since they stand in no row::
+
+    [WARNING DPL-0004] Placed in rows check failed (8).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Runs 8f and 8g stopped in ``post_global_route.tcl``: after ``repair_antennas``, which inserts nothing
+since the platform has no diode cell (GRT-0246), the global routes' parasitics could not be estimated
+(EST-0005). A probe showed that typing the slices BLOCK again keeps all 79,762 nets' guides. The hook
+now skips the flow's antenna step, leaves antenna repair out, prints the timing at global route, puts the
+rules back, types the slices BLOCK and only then checks the placement (run 8h). Each of these runs
+repeated the 17-minute global route, because the stage writes no database when a later step fails.
 
 What failed or was not checked
 ------------------------------

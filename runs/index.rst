@@ -177,3 +177,34 @@ Overflow is the global placer's density overflow until global routing has run.
      - not reached
      - die 650.538 x 474.660 um
      - bfe_top_route.rst (run 7)
+   * - top-8b
+     - bfe_top
+     - global route, 10 rounds, not converged (corridor buffers, 40 um west strip)
+     - -93.4 (after the tree)
+     - -1.9
+     - -28.2 (FF, after repair)
+     - 45,830 after 10 rounds (west strip 23,438)
+     - not reached
+     - die 650.538 x 474.660 um
+     - bfe_top_route.rst (run 8)
+   * - top-8c
+     - bfe_top
+     - global route, 30 rounds, then stopped as the router dropped non-default rules
+     - -98.9 (after the tree)
+     - -5.0
+     - -33.2 (FF, after repair)
+     - 801 after 25 rounds
+     - not reached
+     - 60 um west strip, die 669.546 x 474.660 um
+     - bfe_top_route.rst (run 8)
+   * - top-8d to 8h
+     - bfe_top
+     - global route with the rules held back: 461 overflow after 15 rounds; the stage's later steps
+       stopped 8d to 8g (see the record)
+     - as 8c
+     - as 8c
+     - as 8c
+     - 461 after 15 rounds
+     - see the record
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run 8)

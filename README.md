@@ -17,8 +17,9 @@ and parser along the north edge, the rewrite and output stages in the south.
 
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
 the mutant checks, and is frozen (below). The frozen slice is routed with a GDS and has a full sign-off
-run (run slice-5). The top does not converge in global routing yet (run top-7), so it has no route, GDS
-or routed sign-off. Results are in [runs/](runs/index.rst).
+run (run slice-5, rebuilt unchanged in this pass). The top now converges in global routing, to 461
+overflow after 15 rounds (run top-8h), since no net of its own crosses a slice sideways any more; its
+detailed route, GDS and routed sign-off are not done yet. Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
@@ -36,41 +37,50 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -291.6 ps (`u_parser/result_offset` into `u_extract/word_shifted`), 348 endpoints, TNS -18.33 ns | signoff slack, run slice-5 (routed, not repaired) |
 | Hold, slice | closed | -54.5 ps at FF (83 endpoints), -22.8 ps at SS | signoff slack, run slice-5 |
-| Setup and hold, top | closed in both modes | not measured on a route: after the tree -105.0 ps setup on estimated wires, hold not repaired | runs/bfe_top_route.rst, run top-7b |
+| Setup and hold, top | closed in both modes | not measured on a route: -701.6 ps setup (TNS -122.2 ns) and -109.7 ps hold at global route; -137.8 ps and -36.4 ps after the tree on the placement estimate | runs/bfe_top_route.rst, run top-8h |
 | SLVT share | at most 25% of cells | slice 20.0% routed, top 0.0% placed | scripts/check_vt_share.tcl, slice-5 |
-| Clock insertion | at most 595 ps from the corner | slice alone 496.5 ps at SS (routed); top tree 418.8 ps to the slice pins on the estimate | clock-insertion-slice, slice-5; run top-7b |
+| Clock insertion | at most 595 ps from the corner | slice alone 496.5 ps at SS (routed); top tree 433.5 ps to the slice pins on the estimate | clock-insertion-slice, slice-5; run top-8c |
 | Clock skew | at most 100 ps | slice 138.6 ps (routed); flat not measured | clock-insertion-slice, slice-5 |
 | Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.785 mV VSS, 1.231 mV VDD (slice share 2.1 mV) at 44.8 mW, an estimate (typical-only SRAM models); top not measured | signoff power and ir, run slice-5 |
 | Slice starting utilization | 54% | 56.8% routed (cells and macros over the core) | scripts/utilization.tcl, slice-5 |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
-| Top cells of its own | planned 32,000 | 43,494 after synthesis | runs/bfe_top_route.rst |
+| Top cells of its own | planned 32,000 | 43,820 after synthesis | run top-8c (views of the routed slice) |
 
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing: with the slices typed CORE for the global router (which otherwise gives a block no M7) and
-  a 40 um west strip, global routing of run top-7b still ends its tenth round with 95,084 of overflow.
-  The top's own buffer trees and repeater chains cross the slices sideways at the height of their loads,
-  and must keep their horizontal legs in the middle channel and the strips. Until then the top has no
-  route, GDS, routed sign-off, flat timing, flat insertion and skew, top scan shift, top IR maps or
-  hand-off views (`make handoff`).
-- The repair of the routed database (`flow/common/repair_routed.tcl`) repairs on global-route
-  parasitics, which read 130 ps milder than the extracted wires on slice-5, and its detailed route took up
-  every net instead of the 1,519 it had stripped. It was stopped, so slice-5 carries the route's own
-  timing: setup -291.6 ps in the extract shifter, hold -54.5 ps, 588 slew pins.
+- Top routing: global routing converges (run top-8h: 461 overflow, most of it in the gcells that hold
+  the slices' west-edge pins), after corridor buffers (`flow/bfe_top/corridors.tcl`) took every
+  sideways crossing of a slice off the top's nets and trees, the west strip grew to 60 um and the
+  non-default rules were held back from the global router. Detailed routing was started but had not
+  ended when this pass was landed, so the top still has no GDS, routed sign-off, flat timing, flat
+  insertion and skew, routed scan shift, IR maps or hand-off views (`make handoff`).
+- Top timing at global route: setup -701.6 ps (TNS -122.2 ns) and hold -109.7 ps, against -137.8 ps and
+  -36.4 ps on the placement estimate after the tree (run top-8h). The global routes' wires, detours
+  through the corridors included, cost far more than the estimate showed; their paths are not read yet.
+- Top scan shift passes on the clock-tree database (9 of 9 chains, 105,738 flops, run top-8c), not yet
+  on a routed one.
+- The repair of the routed database (`flow/common/repair_routed.tcl`) stays off. Every routed net keeps
+  its global-route guides in the database, so its detailed route took up every net; with the guides of
+  untouched nets cleared it routes only the stripped ones, but its rounds still cover the whole slice
+  (12.6 minutes, 26 GB) and stop on scan pins of untouched nets without access points (DRT-1231). So
+  slice-5 carries the route's own timing: setup -291.6 ps in the extract shifter, hold -54.5 ps, 588
+  slew pins. A probe with larger hold and setup margins after the tree did not repair hold.
 - Slice-5's detailed routing was bounded to five rounds and left 28 violations, which sign-off sees as 16
   router violations and one short.
 - Clock: the slice takes 496.5 ps and 138.6 ps of skew against its 200 ps and 30 ps budgets, and the
-  top's tree 418.8 ps against 330 ps. At the top the registers behind the counters' and retiming stages'
-  clock gates are clocked up to 129 ps before the registers that launch into them.
+  top's tree 433.5 ps against 330 ps. The top's registers arrive 67.4 ps after their target, behind the
+  counters' and retiming stages' clock gates (run top-8c).
+- The top's antennas are not repaired before detailed routing: the platform has no diode cell, and the
+  repair step left the global routes unreadable for the timing estimate (runs top-8f and 8g).
 - The top's `[[crossing]]` entries for `rst_n` and `axil_rst_n` are untried, as crossings reads the
   routed top.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run took 23 to 33 minutes on clean checkouts, with the machine also routing, against its
-  20-minute aim.
+- The CI run took 14 minutes on a clean checkout on this pass's machine (23 to 33 minutes on the
+  earlier one), against its 20-minute aim.
 
 ## Using the repository
 
