@@ -361,7 +361,9 @@ on the placement estimate::
     setup repair  final  WNS -98.896  TNS -5033.6 (433 endpoints), worst u_retime_7.copy_skid[105]/SI
     hold repair   final  WNS -33.185  TNS -319.8 after 802 buffers (8,155 endpoints before)
 
-The placement pass added 381 corridor buffers and the pass after the tree 56. The sideways report before
+``bfe_top_placed.png`` shows run 8c's placement: the west strip's cells in a block at mid-height, the
+retiming stages in the south strip and the configuration stages at the slices' feet in the channels. The
+placement pass added 381 corridor buffers and the pass after the tree 56. The sideways report before
 global routing listed 16 edges, none with a detour over 4 um. Overflow after 5, 10, 20 and 25 rounds was
 1,514, 977, 835 and 801, of which 200 lay in one gcell beside ``u_slice_1``'s clock pin on the net
 ``clock_column_1_0`` (usage 200 against a capacity of 0), the rest in the gcells that hold the slices'
@@ -392,22 +394,40 @@ now skips the flow's antenna step, leaves antenna repair out, prints the timing 
 rules back, types the slices BLOCK and only then checks the placement (run 8h). Each of these runs
 repeated the 17-minute global route, because the stage writes no database when a later step fails.
 
+Run 8h's detailed routing (``make top-route TOP_THREADS=14 TOP_ROUTE_ROUNDS=3``) ended its first round
+with 53,328 violations after about 29 minutes at 26 GB, and its second round stood at 42,969 at half way
+when this pass was landed. The route was still running then, so run 8h has no routed database, GDS or
+routed sign-off.
+
+Timing at global route, printed by ``post_global_route.tcl`` on the global routes' parasitics, is far
+worse than the estimate after the tree (-137.8 ps setup and -36.4 ps hold, read again from run 8c's
+tree database)::
+
+    worst slack max -701.6
+    worst slack min -109.7
+    tns max -122157.9
+
+The paths behind it have not been read yet.
+
 What failed or was not checked
 ------------------------------
 
-- The top's registers arrive 115 to 119 ps after the slices' registers on the estimate (run 7), against
-  the 25 ps of the skew budget. The gated retiming and counter registers set that.
+- Run 8h's detailed route had not ended when this pass was landed (53,328 violations after its first
+  round), and the top's timing at global route is -701.6 ps setup and -109.7 ps hold, not yet read.
+- The top's registers arrive 67 ps after their target on the estimate (run 8c; 115 to 119 ps in run 7),
+  against the 25 ps of the skew budget. The gated retiming and counter registers set that.
 - The tree reaches the slice pins at 408.6 to 418.8 ps on the estimate, against the 330 ps budget, and
   the slice itself takes 496.5 ps on its routed wires (run slice-5), so insertion from the corner is far
   over 595 ps.
-- The top's hold is repaired nowhere yet: setup only after the tree, and the routed-database repair has
-  not run at the top.
-- The top's views were written from the slice's clock-tree database, not its routed one.
+- The top's hold is repaired after the tree since run 8 (-33.2 ps left on the estimate), and the
+  routed-database repair stays off.
+- Run 8c onwards reads views of the routed slice; runs 4 to 8b read views of its clock-tree database.
 - ``signoff run`` on the top ran in full (``-j 4``) without a routed database: lock, design, size,
   bench, coverage and mutants pass, and every layout and timing check stops on the missing
   ``6_final.odb``. Each stands in ``signoff/pending``.
-- Detailed routing, the antenna hook, the GDS merge with the slices' GDS and the bump pads' spacing at
-  DRC are untried at the top.
+- The end of detailed routing, antenna repair (none before detailed routing, as the platform has no
+  diode cell), the GDS merge with the slices' GDS and the bump pads' spacing at DRC are untried at the
+  top.
 - The two ``[[crossing]]`` entries for ``rst_n`` and ``axil_rst_n`` are untried, because the crossings
   check reads the routed database.
 - The counters' event hops (one register stage a slice column) sit in the west-strip fence rather than

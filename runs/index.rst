@@ -205,6 +205,6 @@ Overflow is the global placer's density overflow until global routing has run.
      - as 8c
      - as 8c
      - 461 after 15 rounds
-     - see the record
+     - 8h: 53,328 after the first detailed round, route not ended
      - die 669.546 x 474.660 um
      - bfe_top_route.rst (run 8)

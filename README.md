@@ -53,8 +53,8 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - Top routing: global routing converges (run top-8h: 461 overflow, most of it in the gcells that hold
   the slices' west-edge pins), after corridor buffers (`flow/bfe_top/corridors.tcl`) took every
   sideways crossing of a slice off the top's nets and trees, the west strip grew to 60 um and the
-  non-default rules were held back from the global router. Detailed routing was started but had not
-  ended when this pass was landed, so the top still has no GDS, routed sign-off, flat timing, flat
+  non-default rules were held back from the global router. Detailed routing was started and had 53,328
+  violations after its first round (run top-8h) when this pass was landed, so the top still has no GDS, routed sign-off, flat timing, flat
   insertion and skew, routed scan shift, IR maps or hand-off views (`make handoff`).
 - Top timing at global route: setup -701.6 ps (TNS -122.2 ns) and hold -109.7 ps, against -137.8 ps and
   -36.4 ps on the placement estimate after the tree (run top-8h). The global routes' wires, detours
