@@ -394,20 +394,136 @@ now skips the flow's antenna step, leaves antenna repair out, prints the timing 
 rules back, types the slices BLOCK and only then checks the placement (run 8h). Each of these runs
 repeated the 17-minute global route, because the stage writes no database when a later step fails.
 
-Run 8h's detailed routing (``make top-route TOP_THREADS=14 TOP_ROUTE_ROUNDS=3``) ended its first round
-with 53,328 violations after about 29 minutes at 26 GB, and its second round stood at 42,969 at half way
-when this pass was landed. The route was still running then, so run 8h has no routed database, GDS or
-routed sign-off.
+Run 8h's first detailed route was lost with the machine after its first round (53,328 violations).
 
-Timing at global route, printed by ``post_global_route.tcl`` on the global routes' parasitics, is far
-worse than the estimate after the tree (-137.8 ps setup and -36.4 ps hold, read again from run 8c's
-tree database)::
+Run 8h routed
+-------------
 
-    worst slack max -701.6
-    worst slack min -109.7
-    tns max -122157.9
+The database of run 8h's global route was routed again from the start with
+``make top-route TOP_THREADS=13 TOP_ROUTE_ROUNDS=3``, in 2 hours 1 minute with 30.1 GB at its peak.
+The rounds left 53,328, 33,495, 35,103 and 29,081 violations, so the route does not converge. The
+router's report (``5_route_drc.rpt``) lists 26,456 of them, and
+``runs/bfe_top_routed.png`` (``make top-picture-routed``) draws each as a red square over the
+placement:
 
-The paths behind it have not been read yet.
+- 25,125 lie in the west strip beside slice 4, 21,000 of them in 40 by 40 um (x 20 to 60 um, y 180
+  to 220 um). The kinds are end-of-line keep-out (10,000), shorts (7,810), end-of-line spacing,
+  metal spacing and cut spacing, on M2 to M5.
+- 424 lie in the south strip and 276 in the north strip, most of them on the die's edge beside the
+  ports; 267 are over the slices and 74 in the middle channel.
+
+A count of the clock-tree database's cells in that box (x 20 to 60 um, y 175 to 222 um) found 6,193
+cells on 900 um2, 48% of the box, of which 4,668 are small gates (1,491 OA33x2, 561 AND4x1, 258
+OA22x2) and 755 the counters' flip-flops. Traced forward, the gates feed the counters' drop counts
+(``u_counters.g_count[*].g_drop[*].value``) and the read data register. The west strip's 18,713
+cells lie between y 120 and 280 um at 33 to 48% of the strip's area in each 20 um band, and the
+strip's two ends hold 1%: the fence spans the strip, but the placer's density target of 0.55 lets
+the cells crowd around the middle channel, where their nets lead. The global router does not see it
+(461 overflow left, none of it there): the misses come from the pins' density. Run top-10 below
+pads the cells.
+
+Timing at global route, read
+----------------------------
+
+A probe read run 8h's global-route database with the slices typed CORE, as the stage does, and
+estimated the global routes' parasitics: setup -744.3 ps (TNS -129.6 ns) and hold -68.3 ps. It
+counted 3,140 failing endpoints: 3 below -500 ps, 24 from -500 to -300 ps, 152 from -300 to -100 ps
+and 2,961 above -100 ps. By endpoint:
+
+- 1,570 slice ``head_data`` pins (worst -168.7 ps) and 69 ``head_handle`` pins, and 1,198 drop
+  counts (-113.0 ps): these make most of the TNS.
+- The worst, -744.3 ps, is a shift path: ``scan_in[7]`` with its 455 ps input delay, an input buffer
+  and two wire buffers, each wire taking 198 to 258 ps with slews of 593 to 777 ps, to the first
+  flop of chain 7, ``u_retime_7.copy_skid[105]``, in the south strip under slice 7.
+- The core reset synchronizer's output reaches the bridge's registers (``count_in``,
+  ``request_valid``) at -443 to -565 ps, and the retiming stages' valid flags at -324 to -402 ps.
+- ``rst_n`` reaches ``u_slice_3/rst_n`` along four column buffers in the south strip, each wire
+  taking 93 ps with a slew of 283 ps: -362.0 ps against the one-period bound, where the slice's view
+  takes 413.5 ps at that pin.
+- 1,943 pins break the slew limit (the stage's own report), the worst the inputs of six corridor
+  buffers of placement at 1.9 to 3.2 ns. Those buffers come after placement's repair, and nothing
+  repairs slew after them.
+
+The placement estimate puts every signal on M7 (``layer_rc.tcl``), which is right for the buses over
+the slices. In the strips the global router puts long nets on M2 to M5, whose resistance is 1.5 to
+3.7 times M7's, so the buffers that repair put in after the tree stand too far apart there.
+
+Repair on the global routes, probed (top-9)
+-------------------------------------------
+
+A copy of run 8h's clock-tree database went through global routing with the flow's repair on the
+global routes' parasitics (``SKIP_INCREMENTAL_REPAIR`` 0), incremental routes allowed to end with
+congestion, the slices typed BLOCK around each legalization and corridor buffers for what repair
+strung across a slice:
+
+- ``repair_design`` took 51 minutes: 1,146 buffers on 669 nets, 153 cells resized, 672 slew misses
+  found. Setup then stood at -537.3 ps.
+- The incremental route after it ran in 8 seconds with the congestion left, and nine nets took
+  corridor buffers.
+- Setup repair stopped at its 1,000 moves after 30 minutes: -298.8 ps, TNS -67.8 ns on 2,571
+  endpoints. The worst stayed the shift path into ``u_retime_7.copy_skid[105]``.
+- Hold repair began at -109.5 ps on 6,949 endpoints and took 12 minutes for its first 20 rounds. It
+  was stopped there.
+
+The repair halves the setup miss but costs well over 90 minutes a run, so it was not adopted. The
+causes above (where the chains start, the reset trees, the layer of the estimate) are left to fix at
+their source.
+
+Cell padding (runs top-10 and top-11)
+-------------------------------------
+
+Runs top-10 and top-11 started again from run 8h's floorplan, each in a build of its own, with cell
+padding in global placement and legalization (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``) and ``repair_design`` ahead of setup repair after the tree.
+The same count of cells in the hot box and of the west strip's 20 um bands gave, after placement's
+resizing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Padding (sites each side)
+     - Cells in the box
+     - Box area
+     - Densest band
+     - Overflow
+     - WNS / TNS at global route
+     - Hold at global route
+   * - top-8h
+     - none
+     - 5,853
+     - 44%
+     - 48%
+     - 461
+     - -701.6 ps / -122.2 ns
+     - -109.7 ps
+   * - top-10
+     - 2 and 1
+     - 4,112
+     - 30%
+     - 36%
+     - 225
+     - -444.4 ps / -182.0 ns
+     - -87.7 ps
+   * - top-11
+     - 4 and 2
+     - 3,529
+     - 28%
+     - 32%
+     - 220
+     - -523.0 ps / -233.7 ns
+     - -114.5 ps
+
+The spread lengthens the counters' nets, so TNS grows with the padding, while four sites gain little
+in the box over two. The flow keeps two and one (``config.mk``). Neither run has been routed, so
+whether the box now routes is open.
+
+In run top-10 the new ``repair_design`` after the tree found 22 slew misses on the placement
+estimate, and the six corridor buffers' inputs still read 2.0 to 3.3 ns at global route. Their net
+is ``test_mode``'s: one BUFx4 on the west edge drives the column-0 slices, three gates and six
+corridor buffers up to 517 um away. The SDC holds ``test_mode`` at 0, and repair leaves such a net
+alone, so ``post_cts.tcl`` now lifts the case for that repair and puts it back after it (run
+top-10b: 23 slew misses found, 48 buffers).
 
 What failed or was not checked
 ------------------------------

@@ -205,6 +205,46 @@ Overflow is the global placer's density overflow until global routing has run.
      - as 8c
      - as 8c
      - 461 after 15 rounds
-     - 8h: 53,328 after the first detailed round, route not ended
+     - 8h: routed in four rounds, 29,081 violations left (25,125 in the west strip), GDS
      - die 669.546 x 474.660 um
-     - bfe_top_route.rst (run 8)
+     - bfe_top_route.rst (run 8h routed)
+   * - top-8h signed
+     - bfe_top
+     - routed, GDS, sign-off without drc
+     - -528.4 (SS, signoff slack)
+     - -172.8
+     - -67.3 (FF)
+     - 461
+     - 29,081; lvs 178 shorts
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (sign-off of run 8h)
+   * - top-9
+     - bfe_top
+     - global route with repair on its parasitics (probe, stopped in hold repair)
+     - -298.8 (global route)
+     - -67.8
+     - -109.5 before hold repair
+     - as 8h
+     - not reached
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (top-9)
+   * - top-10
+     - bfe_top
+     - global route, cell padding 2 and 1, repair_design after the tree
+     - -444.4 (global route)
+     - -182.0
+     - -87.7
+     - 225 after 15 rounds
+     - not reached
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (runs top-10 and top-11)
+   * - top-11
+     - bfe_top
+     - global route, cell padding 4 and 2
+     - -523.0 (global route)
+     - -233.7
+     - -114.5
+     - 220 after 15 rounds
+     - not reached
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (runs top-10 and top-11)

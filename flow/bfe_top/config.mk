@@ -80,6 +80,22 @@ export DONT_BUFFER_PORTS = 1
 # overflowed, because only M7 crosses the slices, and six rounds of inflation
 # did not converge.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Cell padding
+# Run top-8h's detailed route left 25,125 of its 26,456 violations in 40 by
+# 40 um of the west strip beside slice 4 (x 20 to 60 um, y 180 to 220 um).
+# The strip's 18,700 cells stood in its middle 160 um at 45 to 48% of the
+# area, and 4,668 small gates of the counters' drop and read logic
+# (OA33x2, AND4x1, OA22x2) in that box alone, while the strip's ends held 1%.
+# Two sites each side in global placement spread the small gates more than
+# the flip-flops, and one each side in legalization keeps them apart. In
+# run top-10 the box then held 4,112 cells on 30% of its area (5,853 on 44%
+# before), the densest 20 um band of the strip 36%, and global routing left
+# 225 overflow; setup at global route read -444.4 ps with a TNS of -182.0 ns
+# (-701.6 ps and -122.2 ns in run top-8h), since the spread lengthens the
+# counters' nets. Four and two sites (run top-11) took the box only to 28%
+# and cost more: -523.0 ps, TNS -233.7 ns. Neither has been routed yet.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # Scan chains, stitched by location once the cells have their places

@@ -1,15 +1,19 @@
-"""Picture of the placed bfe_top: die, slices, retiming stages and other cells."""
+"""Picture of bfe_top: die, slices, retiming stages and other cells, and the
+detailed router's violations when its report is given as a third argument."""
 
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 boxes_list, picture = sys.argv[1], sys.argv[2]
+violations = sys.argv[3] if len(sys.argv) > 3 else None
 
-# One layer each for the die, the slices, the retiming stages and other cells
-layers = {"die": 1, "slice": 2, "retime": 3, "cell": 4}
+# One layer each for the die, the slices, the retiming stages, other cells
+# and the router's violations
+layers = {"die": 1, "slice": 2, "retime": 3, "cell": 4, "violation": 5}
 picture_layout = db.Layout()
 picture_layout.dbu = 0.001
 canvas = picture_layout.create_cell("bfe_top")
@@ -19,6 +23,22 @@ with open(boxes_list) as boxes:
         layer = picture_layout.layer(layers[kind], 0)
         canvas.shapes(layer).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
 
+# Each violation of the router's report as a square of 2 um around its centre
+if violations:
+    bbox = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    layer = picture_layout.layer(layers["violation"], 0)
+    count = 0
+    with open(violations) as report:
+        for line in report:
+            match = bbox.search(line)
+            if match:
+                x0, y0, x1, y1 = (float(value) * 1000 for value in match.groups())
+                x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                canvas.shapes(layer).insert(db.Box(int(x - 1000), int(y - 1000), int(x + 1000), int(y + 1000)))
+                count += 1
+    if not count:
+        sys.exit(f"No violation box read from {violations}")
+
 # The view takes its layer list from a file, so the boxes go through one
 boxes_file = picture + ".oas"
 picture_layout.write(boxes_file)
@@ -26,7 +46,7 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(boxes_file, True)
-styles = {1: (0x000000, 1), 2: (0x9ab0d0, 0), 3: (0xd06030, 0), 4: (0x30a050, 0)}
+styles = {1: (0x000000, 1), 2: (0x9ab0d0, 0), 3: (0xd06030, 0), 4: (0x30a050, 0), 5: (0xe00000, 0)}
 entry = view.begin_layers()
 while not entry.at_end():
     properties = entry.current().dup()

@@ -152,7 +152,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Setup first. In run top-7 repair took WNS from -418 to -111 ps in 850 moves
+# Slew and capacitance first. The worst slews at global route (1.9 to
+# 3.2 ns, runs top-8h and top-10) are on test_mode's net, which runs from
+# its port on the west edge to both slices of column 0, three gates and six
+# corridor buffers up to 517 um away, behind one BUFx4. The SDC holds
+# test_mode at 0, and repair leaves a constant net alone, so the case is
+# lifted for this repair and put back after it.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
+# Setup next. In run top-7 repair took WNS from -418 to -111 ps in 850 moves
 # and then made no progress in 1,500 more, so it stops at 1,000.
 repair_timing_helper -setup -max_iterations 1000
 

@@ -30,7 +30,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 TOP_SCRIPTS := $(TOP_ROOT)/flow/bfe_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-picture
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-picture top-picture-routed
 
 # Slice views, one corner per session
 # The views are rewritten only on request, so that the top never starts the
@@ -119,6 +119,14 @@ endif
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	DATABASE=$(TOP_RESULTS)/2_floorplan.odb OUTPUT=$(TOP_ROOT)/signoff/bfe_top.bumps.toml \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/bump_sources.tcl
+
+# Picture of the routed top with the detailed router's violations
+top-picture-routed:
+	mkdir -p $(TOP_ROOT)/runs
+	DATABASE=$(TOP_RESULTS)/5_route.odb BOXES=$(TOP_BUILD)/5_route.boxes \
+	  openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/bfe_top/picture_boxes.tcl
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/bfe_top/picture.py $(TOP_BUILD)/5_route.boxes $(TOP_ROOT)/runs/bfe_top_routed.png \
+	  $(TOP_BUILD)/reports/asap7/bfe_top/base/5_route_drc.rpt
 
 # Picture of the placed top
 top-picture:
