@@ -469,6 +469,95 @@ The repair halves the setup miss but costs well over 90 minutes a run, so it was
 causes above (where the chains start, the reset trees, the layer of the estimate) are left to fix at
 their source.
 
+Sign-off of run 8h
+------------------
+
+The top's final stage (``make top-final TOP_THREADS=8``) took 5_route.odb to ``6_final.odb`` and a GDS
+with the slices' GDS merged in. ``signoff run signoff/bfe_top.toml -j 4 --record`` was then started in
+full. Its drc check cuts the top's GDS into 644 windows, and each took about 3.5 minutes with two at a
+time, about 19 hours in all, so that run was stopped after 27 minutes. Every check but drc was run
+again (``--only`` all other checks, ``-j 10``, 2 hours 8 minutes, ``--record``), and equiv and rtl
+once more in a folder of their own after the configuration changes below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict on run top-8h
+   * - lock, size, design, structure, placement, crossings, bench, grid, coverage, macros, gatesim,
+       parasitics, corners, power, mutants, ir
+     - pass
+   * - equiv, rtl
+     - pass, with the slices' scan inputs held at 0 (below)
+   * - antenna, frozen, rebuilt
+     - N/A: the kit has no antenna rules; nothing frozen or rebuilt is listed
+   * - slack
+     - setup -528.4 ps at SS (``u_core_reset_sync.reset_q`` into the bridge's ``request_valid``), 3,007
+       endpoints, TNS -172.8 ns; -379.2 ps at TT and -324.2 ps at FF on ``scan_in[7]`` into
+       ``u_retime_7.copy_skid[105]``; hold -67.3 ps at FF (611 endpoints); removal -105.2 ps in
+       shift at SS on ``rst_n`` into ``u_core_reset_sync.capture``
+   * - electrical
+     - 5,621 pins over the slew limit at SS, the worst the corridor buffers on ``test_mode``'s net
+       (2.549 ns); one pin over the capacitance limit by 0.6 fF
+   * - routing
+     - 39 of 43 items fail, from the router's violations in the west strip (3,939 end-of-line
+       keep-out on M2, 3,076 on M3, 887 cut spacing on V3 and so on)
+   * - lvs
+     - 178 shorts; 4,440 n-wells that reach no tap. The five printed lie inside ``u_slice_3``, whose own
+       sign-off passed its wells; the rest of the list was not read
+   * - drc
+     - not judged (above)
+   * - sdc, constrained, exceptions, goals, record
+     - pass; the timing audit behind the first three walks the top's 9,100 ports twice at each SS
+       corner and took about two hours. The record wrote the top's figures to ``runs/signoff.csv``
+   * - clocks
+     - port skew 90.0 ps at SS against 45.45 ps (``u_retime_1.release_handle[17]`` clocked at 746.3
+       ps against a mean of 836.2 ps), 160 of 4,567 port registers over; 64.6 ps at TT and 50.2 ps at FF
+   * - levels
+     - open: the slice has no sign-off run of its own on this build's slice GDS, and slice-5's run is
+       open, not passed
+
+Changes to ``signoff/bfe_top.toml`` that this run called for:
+
+- ``structure`` listed ten unread inputs: the AXI4-Lite protection and byte-strobe inputs, which the
+  interface says are ignored. They are listed under ``[[allow]]``.
+- ``crossings`` found ``rst_n`` reaching the slices' ``rst_n`` pins with no entry. Each slice releases
+  it through its own synchronizer, which sign-off does not search inside a macro, so the entry is of
+  scheme ``other`` with that reason.
+- ``equiv`` and ``rtl`` found 51 slice inputs differing from the synthesized netlist and the RTL, all
+  of them slice ``scan_in`` pins that the stitching after placement rewires; rtl then left the 48
+  ``u_counters.read_data`` registers undecided. Listing the pins under ``[[inserted]]`` ports is refused
+  (they are no ports of the top); holding them at 0 with ``scan_en`` under ``hold`` passes both checks,
+  since a slice ignores its scan inputs while ``scan_en`` is 0. Only equiv and rtl were run again
+  with that hold; gatesim passed on the run before it.
+
+The project's own checks on the same databases (run top-8h with slice-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make scan-shift-top`` on 6_final.odb of both levels)
+     - 9 of 9 chains, 105,738 flops, pass
+   * - flat timing (``make flat-timing``)
+     - func: setup -528.4 ps at SS (TNS -313.9 ns), -361.6 ps at TT; hold -61.3 ps at SS, -53.8 ps at
+       TT, -67.3 ps at FF. shift: setup met; hold -114.2 ps at SS, -94.5 ps at TT, -70.1 ps at FF
+   * - clock insertion (``make clock-insertion``, SS, extracted, from the corner)
+     - clk 796.4 to 1,019.8 ps over 105,658 sinks: insertion 1,019.8 ps against 595 ps and skew 223.4
+       ps against 100 ps, fail. The top's own 13,978 registers spread 796.4 to 969.9 ps, each slice's
+       138.6 ps; between slice pins 72.9 ps against 25 ps. axil_clk's 148 registers arrive at 894.7 to
+       907.1 ps, 110.7 ps from the clk top registers against 25 ps
+   * - utilization (``scripts/utilization.tcl``)
+     - 90,930 cells, 10,955.2 um2, 18.5% of the area outside the slices and their keep-out
+   * - SLVT share (``scripts/check_vt_share.tcl``)
+     - 0 of 71,040 cells
+   * - IR maps (``make ir-maps`` on sign-off's ir output; the slice's power and ir rerun first with
+       ``--only power,ir``: 44.846 mW, the same VSS 1.785 mV and VDD 1.231 mV as slice-5)
+     - VSS 5.926 mV (0.847%) at a leaf clock buffer of ``u_retime_7`` in the south strip, VDD 5.680 mV
+       (0.811%); an estimate, since the slices' SRAMs have typical-only models
+       (``runs/bfe_top_8h_ir_vss.png``)
+
 Cell padding (runs top-10 and top-11)
 -------------------------------------
 
@@ -515,15 +604,23 @@ resizing:
      - -114.5 ps
 
 The spread lengthens the counters' nets, so TNS grows with the padding, while four sites gain little
-in the box over two. The flow keeps two and one (``config.mk``). Neither run has been routed, so
-whether the box now routes is open.
+in the box over two. The flow keeps two and one (``config.mk``).
 
 In run top-10 the new ``repair_design`` after the tree found 22 slew misses on the placement
 estimate, and the six corridor buffers' inputs still read 2.0 to 3.3 ns at global route. Their net
 is ``test_mode``'s: one BUFx4 on the west edge drives the column-0 slices, three gates and six
 corridor buffers up to 517 um away. The SDC holds ``test_mode`` at 0, and repair leaves such a net
-alone, so ``post_cts.tcl`` now lifts the case for that repair and puts it back after it (run
-top-10b: 23 slew misses found, 48 buffers).
+alone, so ``post_cts.tcl`` now lifts the case for that repair and puts it back after it. Run top-10b
+repeated the tree and global route of top-10 with that change: repair found 23 slew misses and put in
+48 buffers, the worst slew at global route fell from 3.3 ns to 0.77 ns, and global routing left 223
+overflow, with setup at -507.1 ps (TNS -218.1 ns) and hold at -64.3 ps.
+
+Run top-10b's detailed route (``TOP_THREADS=12``) ended its first round with 35,242 violations,
+against 53,328 for run 8h, so the padding removed about a third of them but far from all. The
+route was then killed by the kernel at the start of its second round (signal 9, 29.4 GB at its peak),
+when the hand-off views and CI checks were run beside it, so its violations were never written out
+and where they lie is not known. The next step is to spread the west strip's logic over the strip's
+whole height, which padding did not do (the strip's ends still hold 1%).
 
 What failed or was not checked
 ------------------------------

@@ -238,6 +238,16 @@ Overflow is the global placer's density overflow until global routing has run.
      - not reached
      - die 669.546 x 474.660 um
      - bfe_top_route.rst (runs top-10 and top-11)
+   * - top-10b
+     - bfe_top
+     - first detailed round, then killed for memory; top-10 with test_mode's net repaired
+     - -507.1 (global route)
+     - -218.1
+     - -64.3
+     - 223 after 15 rounds
+     - 35,242 after the first round
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (runs top-10 and top-11)
    * - top-11
      - bfe_top
      - global route, cell padding 4 and 2

@@ -33,10 +33,10 @@ lib = "build/power_libs/fakeram7_64x256.lib"
 
 # The top's own flip-flops join the scan chains at layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the chains after placement"
+reason = "the top's flip-flops are swapped for scan flip-flops and stitched into the chains after placement, which rewires the slices' scan inputs as well; with scan_en at 0 a slice ignores them, so they are held at 0 for the functional comparison"
 
 # Both resets clear their synchronizer's first two flip-flops directly. rst_n
 # also reaches each slice's pin, where the slice synchronizes it again.
@@ -51,6 +51,21 @@ scheme = "reset"
 from = ["axil_rst_n"]
 to = ["u_axil_reset_sync.capture"]
 reason = "asynchronous assertion, release synchronized by two flip-flops on axil_clk (bfe_reset_sync)"
+
+# Each slice synchronizes rst_n itself, by the reset synchronizer that its
+# own sign-off lists. The inside of a macro is not searched at the top, so
+# the entry rests on its reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice_*.rst_n"]
+reason = "each slice releases rst_n through its own two-flip-flop synchronizer on clk (bfe_reset_sync as u_reset_sync, listed in the slice's sign-off)"
+
+# AXI4-Lite inputs that the slave ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
+reason = "the AXI4-Lite slave ignores protection and byte strobes: every write is a whole word (interface, AXI4-Lite slave)"
 
 [[macro]]
 name = "fakeram_256x128"

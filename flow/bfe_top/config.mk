@@ -93,7 +93,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # 225 overflow; setup at global route read -444.4 ps with a TNS of -182.0 ns
 # (-701.6 ps and -122.2 ns in run top-8h), since the spread lengthens the
 # counters' nets. Four and two sites (run top-11) took the box only to 28%
-# and cost more: -523.0 ps, TNS -233.7 ns. Neither has been routed yet.
+# and cost more: -523.0 ps, TNS -233.7 ns. The first detailed round of run
+# top-10b left 35,242 violations against run top-8h's 53,328: padding alone
+# does not spread the logic along the strip, whose ends stay empty.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl

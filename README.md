@@ -16,10 +16,10 @@ and parser along the north edge, the rewrite and output stages in the south.
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
-the mutant checks, and is frozen (below). The frozen slice is routed with a GDS and has a full sign-off
-run (run slice-5, rebuilt unchanged in this pass). The top now converges in global routing, to 461
-overflow after 15 rounds (run top-8h), since no net of its own crosses a slice sideways any more; its
-detailed route, GDS and routed sign-off are not done yet. Results are in [runs/](runs/index.rst).
+the mutant checks, and is frozen (below). Both levels are routed with a GDS. The frozen slice has a full
+sign-off run (run slice-5). The top (run top-8h) is routed with 29,081 router violations left, 25,125 of
+them in one 40 by 40 um spot of the west strip where the placer crowded the counters' logic, and has a
+sign-off run of every check but drc (below). Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
@@ -37,30 +37,36 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -291.6 ps (`u_parser/result_offset` into `u_extract/word_shifted`), 348 endpoints, TNS -18.33 ns | signoff slack, run slice-5 (routed, not repaired) |
 | Hold, slice | closed | -54.5 ps at FF (83 endpoints), -22.8 ps at SS | signoff slack, run slice-5 |
-| Setup and hold, top | closed in both modes | not measured on a route: -701.6 ps setup (TNS -122.2 ns) and -109.7 ps hold at global route; -137.8 ps and -36.4 ps after the tree on the placement estimate | runs/bfe_top_route.rst, run top-8h |
-| SLVT share | at most 25% of cells | slice 20.0% routed, top 0.0% placed | scripts/check_vt_share.tcl, slice-5 |
-| Clock insertion | at most 595 ps from the corner | slice alone 496.5 ps at SS (routed); top tree 433.5 ps to the slice pins on the estimate | clock-insertion-slice, slice-5; run top-8c |
-| Clock skew | at most 100 ps | slice 138.6 ps (routed); flat not measured | clock-insertion-slice, slice-5 |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.785 mV VSS, 1.231 mV VDD (slice share 2.1 mV) at 44.8 mW, an estimate (typical-only SRAM models); top not measured | signoff power and ir, run slice-5 |
-| Slice starting utilization | 54% | 56.8% routed (cells and macros over the core) | scripts/utilization.tcl, slice-5 |
+| Setup and hold, top | closed in both modes | -528.4 ps setup at SS (`u_core_reset_sync` into the bridge), 3,007 endpoints, TNS -172.8 ns; hold -67.3 ps at FF (611 endpoints) | signoff slack, run top-8h (routed, not repaired) |
+| Setup and hold, flat | closed | setup -528.4 ps at SS (TNS -313.9 ns); hold -114.2 ps in shift at SS, -67.3 ps in func at FF | `make flat-timing`, top-8h with slice-5 |
+| SLVT share | at most 25% of cells | slice 20.0%, top 0.0% (routed) | scripts/check_vt_share.tcl, slice-5 and top-8h |
+| Clock insertion | at most 595 ps from the corner | flat 1,019.8 ps at SS; slice alone 496.5 ps | make clock-insertion, top-8h with slice-5 |
+| Clock skew | at most 100 ps | flat 223.4 ps; slice alone 138.6 ps | make clock-insertion, top-8h with slice-5 |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.785 mV VSS, 1.231 mV VDD (slice share 2.1 mV) at 44.8 mW; top 5.926 mV VSS, 5.680 mV VDD; estimates (typical-only SRAM models) | signoff power and ir, runs slice-5 and top-8h; scripts/ir_map.py |
+| Slice starting utilization | 54% | 56.8% routed (cells and macros over the core); top cells 18.5% of the free area | scripts/utilization.tcl, slice-5 and top-8h |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
-| Top cells of its own | planned 32,000 | 43,820 after synthesis | run top-8c (views of the routed slice) |
+| Top cells of its own | planned 32,000 | 43,812 after synthesis | signoff size, run top-8h |
 
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing: global routing converges (run top-8h: 461 overflow, most of it in the gcells that hold
-  the slices' west-edge pins), after corridor buffers (`flow/bfe_top/corridors.tcl`) took every
-  sideways crossing of a slice off the top's nets and trees, the west strip grew to 60 um and the
-  non-default rules were held back from the global router. Detailed routing was started and had 53,328
-  violations after its first round (run top-8h) when this pass was landed, so the top still has no GDS, routed sign-off, flat timing, flat
-  insertion and skew, routed scan shift, IR maps or hand-off views (`make handoff`).
-- Top timing at global route: setup -701.6 ps (TNS -122.2 ns) and hold -109.7 ps, against -137.8 ps and
-  -36.4 ps on the placement estimate after the tree (run top-8h). The global routes' wires, detours
-  through the corridors included, cost far more than the estimate showed; their paths are not read yet.
-- Top scan shift passes on the clock-tree database (9 of 9 chains, 105,738 flops, run top-8c), not yet
-  on a routed one.
+- Top routing (run top-8h): detailed routing bounded to four rounds left 29,081 violations, 25,125 of
+  them in 40 by 40 um of the west strip beside slice 4, where 4,668 small gates of the counters' drop
+  and read logic stood at 44 to 48% of the area (`runs/bfe_top_routed.png`). Sign-off sees them as 39
+  routing rule items and 178 shorts at LVS. The flow now pads cells in placement (run top-10: 30% in
+  that box, 225 overflow at global route); its first detailed round left 35,242 violations against 53,328 (run top-10b), so padding alone is not enough.
+- Top sign-off of run top-8h, every check but drc: setup -528.4 ps at SS, hold -67.3 ps at FF, removal
+  -105.2 ps in shift on `rst_n` into the core reset synchronizer, port skew 90.0 ps at SS against
+  45.45 ps, 5,621 slew pins at SS, 178 shorts and 4,440 n-wells without a tap at LVS; levels stays open
+  until the slice passes a run of its own. The first full run was stopped in drc: its deck took about 3.5 minutes a
+  window, with 644 windows and two at a time, which comes to about 19 hours.
+  The top's drc is not judged yet.
+- Top timing, read at global route (runs/bfe_top_route.rst): the core reset synchronizer's fanout, the
+  retiming stages' valid flags, `rst_n` along the south strip to the slices, and the long scan input
+  wires. The placement estimate puts signals on M7, while the strips' long nets are routed on M2 to M5.
+  Repair on the global routes' parasitics (probe top-9) took setup to -298.8 ps but costs well over
+  90 minutes a run and was not adopted.
 - The repair of the routed database (`flow/common/repair_routed.tcl`) stays off. Every routed net keeps
   its global-route guides in the database, so its detailed route took up every net; with the guides of
   untouched nets cleared it routes only the stripped ones, but its rounds still cover the whole slice
@@ -69,13 +75,14 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   slew pins. A probe with larger hold and setup margins after the tree did not repair hold.
 - Slice-5's detailed routing was bounded to five rounds and left 28 violations, which sign-off sees as 16
   router violations and one short.
-- Clock: the slice takes 496.5 ps and 138.6 ps of skew against its 200 ps and 30 ps budgets, and the
-  top's tree 433.5 ps against 330 ps. The top's registers arrive 67.4 ps after their target, behind the
-  counters' and retiming stages' clock gates (run top-8c).
-- The top's antennas are not repaired before detailed routing: the platform has no diode cell, and the
-  repair step left the global routes unreadable for the timing estimate (runs top-8f and 8g).
-- The top's `[[crossing]]` entries for `rst_n` and `axil_rst_n` are untried, as crossings reads the
-  routed top.
+- Clock: flat from the corner, clk reaches its sinks at 796.4 to 1,019.8 ps (run top-8h with
+  slice-5), against 595 ps of insertion and 100 ps of skew. The slice takes 496.5 ps and 138.6 ps of
+  skew against its 200 ps and 30 ps budgets, and the top's tree 433.5 ps to the slice pins against 330
+  ps; the top's own registers spread over 173.5 ps.
+- The top's antennas are not repaired: the platform has no diode cell, and the kit has no antenna rules
+  (sign-off's antenna check is N/A at the top).
+- The `[[crossing]]` entry for `rst_n` into the slices is of scheme `other`, taken on its reason, since
+  sign-off does not search inside a macro; each slice's own synchronizer is checked at its level.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
@@ -105,7 +112,8 @@ Flow stages: `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, 
 and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final` for the top. A stage is
 redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
 thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
-checks, listing every step that failed; `make handoff` collects the hand-off views. `ROUTED_REPAIR=1` adds
+checks, listing every step that failed; `make handoff` collects the hand-off views. `make top-picture-routed` draws the routed top with the
+detailed router's violations (`runs/bfe_top_routed.png`). `ROUTED_REPAIR=1` adds
 the repair of the routed database ahead of the final report, which is off until its detailed route
 keeps to the nets it has stripped (runs/bfe_slice_route.rst, run slice-5).
 
