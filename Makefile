@@ -28,7 +28,7 @@ SLICE_PLACE_HOOKS = flow/common/scan_stitch.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+.PHONY: slice-repair slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
   check-slice-constraints check-slice-floorplan slice-early ci-flow
 
 # Each stage starts over when the content of its inputs or its own hooks
@@ -98,15 +98,32 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 
 # Repair of the routed database, then the flow's final report and GDS, which
 # read its 6_1_fill.odb. The repair is off by default: on run slice-5 its
-# detailed route took up every net of the slice and was stopped.
+# detailed route took up every net of the slice and was stopped. With it on,
+# every signal net of the slice is routed again from the repaired guides. On
+# slice-5 the global routes' parasitics read setup 131 ps and hold 14 ps
+# milder than the extracted wires, hence the margins.
 ROUTED_REPAIR ?= 0
+SLICE_REPAIR_SETTINGS = DETAILED_ROUTE_END_ITERATION=6 ROUTED_REPAIR_REROUTE=all ROUTED_REPAIR_SETUP_MARGIN=50 ROUTED_REPAIR_HOLD_MARGIN=20
 $(SLICE_STAMPS)/repair: FORCE
 	@scripts/stamp.sh $@ flow/common/repair_routed.tcl
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
+# The repair comes in two sessions: the first writes the repaired database
+# with its guides (5_4_repair.odb, make slice-repair), the second routes it.
+# The route takes 28 GB on the slice, so it can wait for memory.
+slice-repair: $(SLICE_RESULTS)/5_4_repair.odb
+$(SLICE_RESULTS)/5_4_repair.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
+	$(SLICE_FLOW) $(SLICE_REPAIR_SETTINGS) ROUTED_REPAIR_PART=repair run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
+
+SLICE_FINAL_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
+ifeq ($(ROUTED_REPAIR),1)
+SLICE_FINAL_INPUTS += $(SLICE_RESULTS)/5_4_repair.odb
+endif
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_FINAL_INPUTS)
 	$(SLICE_FLOW) clean_finish
 ifeq ($(ROUTED_REPAIR),1)
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(SLICE_FLOW) $(SLICE_REPAIR_SETTINGS) ROUTED_REPAIR_PART=route run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair_route
 	$(SLICE_FLOW) do-6_final.sdc do-6_report
 else
 	$(SLICE_FLOW) do-finish

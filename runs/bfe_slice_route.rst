@@ -455,3 +455,30 @@ sized on its routed loads: the offset register (SDFHx1, 20.6 fF, 178 ps slew), a
 a setup margin of 50 ps, ``repair_design`` at 30% slew and capacitance margin after the tree and the
 clock routed from M5 up could not repair hold within its margin (-45.5 ps on 17,013 endpoints after 305
 buffers, RSZ-0064) and read -182.9 ps setup at global route, so it was not adopted.
+
+Routed-database repair with every net routed again (run slice-6, first part)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/repair_routed.tcl`` now takes ``ROUTED_REPAIR_REROUTE=all``: after the repair and the
+incremental global route, every signal net loses its wires and the detailed router routes all of them
+from the repaired guides, so that no old wire or stale access point stays behind. The stage is split in
+two sessions (``ROUTED_REPAIR_PART``): ``make slice-repair`` writes the repaired database with its guides
+(``5_4_repair.odb``), and ``make slice-final ROUTED_REPAIR=1`` routes it, since the route takes about
+28 GB and cannot run beside the top's detailed route. The slice's margins are raised
+(``SLICE_REPAIR_SETTINGS`` in the ``Makefile``): on slice-5 the global routes' parasitics read setup
+131 ps and hold 14 ps milder than the extracted wires, so setup is repaired to 50 ps and hold to 20 ps
+on the global routes. The first part ran (``NUM_CORES=4``)::
+
+    Repair start, extracted          worst slack max -291.6   min -54.5   TNS -18,333.0 ps
+    Repair start, global routes      worst slack max -160.1   min -40.7   TNS -2,815.8 ps
+    repair_design                    97 slew misses, 18 resized, 165 buffers in 96 nets
+    repair_timing -setup             533 endpoints, 283 resized, 16 buffers: -17.3 ps left (RSZ-0062)
+    repair_timing -hold              8,864 endpoints under the 20 ps margin, 8,227 buffers, +3.9% area
+    [INFO FLW-0970] 18634 nets to route again.
+    [INFO FLW-0972] Wires of all 54031 routed signal nets removed
+
+The 20 ps hold margin took 8,227 buffers, against 544 for 10 ps in the earlier attempt; most stand on
+scan inputs, whose shift paths are short. The second part, the detailed route of every net, has not run
+yet: an earlier start of the whole stage at four threads stood at 25,407 violations and 24 GB after
+22 minutes of its first round and was stopped, to leave the memory to the top's route. slice-5 stays
+the slice's routed database and GDS.

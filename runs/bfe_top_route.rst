@@ -622,6 +622,213 @@ when the hand-off views and CI checks were run beside it, so its violations were
 and where they lie is not known. The next step is to spread the west strip's logic over the strip's
 whole height, which padding did not do (the strip's ends still hold 1%).
 
+Counter bands in the west strip (runs top-12 and top-12b)
+--------------------------------------------------------
+
+With one fence over the whole west strip, global placement had packed the counters of all eight slices
+into the strip's middle 180 um (y 120 to 300 um) at a third of the area, while its ends held 1%.
+``pre_global_place.tcl`` now gives each slice's counters, event register and drop clock gates a band
+of the strip: slices 4 to 7 from the foot of the strip up to y 180 um, slices 0 to 3 from y 290 um to
+the top, and the bridge, the AXI slave, the reset synchronizers, the read registers and the read terms
+that join two slices in a control fence from 180 to 290 um, beside the AXI ports. A free cell joins a
+band when all its fenced neighbours are in it, and the control fence when they lie in several bands or
+in a band and the control fence. The fence report of run top-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Cells
+     - Share of its area
+   * - counter bands (each)
+     - 1,729 to 1,843
+     - 11.0 to 12.1% of 2,711 to 2,792 um2
+   * - control (west_strip)
+     - 4,605
+     - 9.5% of 6,646 um2
+
+The densest 40 by 40 um of the strip after the resize step held 25% of its area, and the densest 20 by
+20 um 42%; run top-8h's placement held 48% and 53% (``3_place.odb``, read by a probe in 10 um bins).
+
+Run top-12 then overflowed by 24,034 at global route, 17,136 of it on M6, over slice 7 and in the south
+strip beneath it. Its legalizer had emptied the middle of ``retime_column_3``: the fence's 7,000 cells
+moved 15 to 19 um on average and up to 57 um, where the other three columns' cells moved under 7 um.
+Scripted legalizations of the resize step's database found the cause: one scan-enable buffer of repair
+stood 0.18 um west of that fence, and with one member outside its fence the legalizer gives up on the
+group and lays it out from the fence's ends inward. Moved inside by hand, the same legalization moved no
+cell more than 6.9 um. ``pre_detail_place.tcl`` now pulls every fence member that overlaps its fence's
+edge to the nearest place inside it (46 cells in run top-12b). Run top-12b is run top-12 with that
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-10b
+     - top-12
+     - top-12b
+   * - overflow after 15 rounds
+     - 223
+     - 24,034
+     - 257 (M4 127, M6 111, M5 13, M7 6)
+   * - setup, TNS (SS)
+     - -507.1 ps, -218.1 ns
+     - -1,079.2 ps, -987.7 ns
+     - -660.9 ps, -311.3 ns
+   * - hold (FF)
+     - -64.3 ps
+     - -200.8 ps
+     - -63.9 ps
+
+Run top-12b's overflow lies mostly in the channel between columns 0 and 1 (x 200 to 240 um), where
+slices 1 and 5 have their edge pins, as before; 30 lie at x 40 to 80 um, on the strip's east edge. Setup at global route is worse than run top-10b's, and a probe of
+its global routes (``report_checks`` on the global routes' parasitics) counted the failing endpoints:
+11 below -500 ps, 54 from -500 to -300, 635 from -300 to -100 and 2,198 above. By kind:
+
+- 2,022 drop counter registers (worst -189.1 ps), 52 no-route counters (-179.9 ps) and 55 drop clock
+  gates (-317.3 ps): the drop selection and its 48-bit increment inside each band.
+- 48 read registers (-360.5 ps): the read terms now come from bands up to 180 um away.
+- 47 event hop registers (-590.5 ps): the hops of columns 1 to 3 stood in the bands, so that an event
+  crossed the whole way from its slice to the strip in one cycle. On the worst path, from
+  ``u_slice_3/stat_copy``, 1.27 ns go in wires and buffers, and the corridor buffers' inputs read 371 to
+  622 ps of slew: those nets were estimated on M7 for repair but run east and west on M2 to M6.
+- The bridge's ``request_valid`` of row 1, column 3 (-683.0 ps), from the core reset synchronizer
+  through logic in the strip and 500 um of wire, and the retiming valid flags (-315 to -428 ps).
+- 402 ``head_data`` and 61 ``head_handle`` inputs of the slices (-126.3 ps).
+
+Run top-12b went on to detailed routing; what that gave is below.
+
+Run top-12b routed
+~~~~~~~~~~~~~~~~~~
+
+Detailed routing of run top-12b (``TOP_THREADS=12``, six rounds) took 1 h 59 min at a peak of 34.1 GB.
+Its rounds left 36,046, 9,788, 9,412, 3,135, 2,072 and 1,749 violations; run top-8h had 53,328 after
+its first round and 29,081 after four. The 1,749 left (``5_route_drc.rpt``, binned by a probe script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Violations
+     - Kind
+   * - top pins on the north and south edges
+     - 563
+     - 297 shorts and 266 spacing on M5 and M7, each pin against a VDD or VSS strap
+   * - top pins on the west edge
+     - 402
+     - non-rectangular shapes (Rect Only) on M4, AXI and scan pins
+   * - west strip (x 1 to 80 um)
+     - 511
+     - 230 shorts, 147 end-of-line keep-out on M2 to M5, 51 Rect Only, the rest spacing; most at
+       y 180 um, the edge between the south bands and the control fence, and at y 289 um
+   * - slice pins in the channels
+     - 177
+     - 175 shorts where top wires meet slice pins at the slices' west edges
+   * - elsewhere
+     - 96
+     - 75 Rect Only on M5, spacing and shorts
+
+Both pin kinds come from ``pins.tcl``. The north and south pins lay under straps because the blocked
+spans were gathered with ``dict lappend blocked $edge $layer_name ...``, which appends the layer's name
+and the span as two values under the edge, so that each layer kept only one span and no track under a
+strap was refused: ``copy_data[2162]`` stood at x 97.632 to 97.656 um, on the edge of the VDD strap at
+97.632 to 97.752 um. The west pins were drawn 24 nm wide in x and 96 nm long in y, across M4's
+direction, so every wire that met one made a non-rectangular shape. Both are mended from run top-14 on.
+The picture of the routed top with the router's violations is ``runs/bfe_top_routed.png``.
+
+``signoff run`` on run top-12b (checks routing, lvs, placement, slack, electrical, parasitics and
+corners, ``-j 8``; the final database and GDS with slice-5's GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top-8h
+     - Run top-12b
+   * - routing
+     - 39 of 43 rule items fail (29,081 router violations)
+     - 33 of 37 items fail: 1,753 rule violations (441 Rect Only on M4, 366 shorts on M5, 146 spacing
+       on M5, 122 on M7, the rest under 111 each) and 829 shorts; no open net
+   * - lvs
+     - 178 shorts; 4,440 n-wells without a tap
+     - 50 shorts; 4,440 n-wells without a tap, as in run top-8h (the five printed lie inside
+       ``u_slice_3``; the rest were not read)
+   * - setup at SS
+     - -528.4 ps, 3,007 endpoints, TNS -172.8 ns
+     - -630.7 ps (``u_slice_3/stat_noroute[0]`` into the event hop
+       ``u_counters.g_event[3].g_far.hop[6]``), 3,259 endpoints, TNS -266.8 ns; -407.0 ps at TT,
+       -243.8 ps at FF on the same path
+   * - hold
+     - -67.3 ps at FF, 611 endpoints
+     - -50.7 ps at SS, -50.6 ps at TT, -46.5 ps at FF (619 endpoints), ``copy_ready[2]`` into
+       ``u_retime_2.release_skid_ahead[1]``
+   * - removal (shift)
+     - -105.2 ps at SS
+     - -128.7 ps at SS, ``axil_rst_n`` into ``u_axil_reset_sync.capture[0]``
+   * - output ports
+     - 
+     - setup -8.8 ps at SS into ``scan_out[8]``; hold -0.5 ps at FF into ``release_handle[159]``
+   * - slew at SS
+     - 5,621 pins over 320 ps
+     - 8,312 pins over, worst 1.003 ns on ``u_retime_3.copy_skid[538]/D``
+   * - placement, parasitics, corners
+     - pass
+     - pass
+
+The worst slews are the copy and release nets of the north-row slices, which end on the retiming
+registers in the south strip. The flow's extraction of ``u_retime_3.slice_copy_handle[18]`` holds
+52 fF and one resistor of 7,034 ohm: the net leaves slice 3's pin in the middle channel (x 521.4,
+y 250.5 um) and runs 225 um down to y 25.4 um on M3, whose extraction rule gives 31.3 ohm/um, in the
+11 um channel just west of slice 7, rather than on M7 over the slice (12.5 ohm/um), where the
+placement estimate put it. Global routing had already left 3,797 slew and capacitance misses
+(``5_1_grt.log``), and no stage repairs after the global route. The setup miss is the event hop of
+run top-12b's paths at global route (above).
+
+Run top-13: event hops free, horizontal wires estimated on M4 (global route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run top-13 took three changes from the paths of run top-12b to global route, beside its detailed route:
+
+- The event hops (``g_event`` and ``arrived``) join no fence and are not absorbed, so that the placer
+  strings them between their slice and the band.
+- The placement estimate of signal wires is M4 horizontally and M7 vertically (``layer_rc.tcl``): east
+  and west a net runs only in the strips and channels on M2, M4 and M6, where the M7 estimate hid the
+  corridor nets' slews.
+- ``post_cts.tcl`` repairs slew and capacitance once more after the tree step's corridor buffers (two
+  nets, two buffers in run top-13).
+
+Its first legalization then stopped on the flow's placement check (DPL-0033): a band member and a free
+cell met one site apart across the strip's edge, against one site of padding each. Legalization in run
+top-13 pads no cell (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0``); global placement keeps two sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-12b
+     - top-13
+   * - overflow after 15 rounds
+     - 257
+     - 481
+   * - setup, TNS (SS)
+     - -660.9 ps, -311.3 ns
+     - -515.7 ps, -333.6 ns
+   * - hold (FF)
+     - -63.9 ps
+     - -49.7 ps
+   * - endpoints below -500 / -300 / -100 / 0 ps
+     - 11 / 54 / 635 / 2,198
+     - 0 / 25 / 825 / 2,268
+
+No hop register fails in run top-13; the hops' last leg now ends on the band's event register
+(-413.0 ps, 58 endpoints). The bridge's ``request_valid`` rose from -683.0 to -201.6 ps. The drop
+counters (1,670 endpoints, -224.7 ps), the read registers (-436.3 ps) and the slices' ``head_data``
+inputs (986 endpoints, -136.1 ps) are what is left. On a drop counter's worst path at global route in
+run top-12b, the data took 974 ps from the event register through the drop selection and the increment,
+and the drop clock gate's branch clocked the capture register 108 ps before the launch register. The
+read registers' selects fan out through chains of BUFx2 with 10 loads each (288 ps of slew). Run
+top-13's changes are in the flow from this pass on; its tree and global route were not carried further.
+
 What failed or was not checked
 ------------------------------
 

@@ -258,3 +258,43 @@ Overflow is the global placer's density overflow until global routing has run.
      - not reached
      - die 669.546 x 474.660 um
      - bfe_top_route.rst (runs top-10 and top-11)
+   * - top-12
+     - bfe_top
+     - global route; counter bands in the west strip, one fence legalized from its ends
+     - -1,079.2 (global route)
+     - -987.7
+     - -200.8
+     - 24,034 after 15 rounds
+     - not reached
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (counter bands)
+   * - slice-6
+     - bfe_slice
+     - routed-database repair of slice-5 on the global routes, every net stripped; detailed route not run
+     - -17.3 (global routes, repair), -291.6 (extracted, before)
+     - -3.4 (global routes)
+     - +20.0 (global routes, 8,227 buffers)
+     - not applicable
+     - not reached
+     - +3.9% cell area
+     - bfe_slice_route.rst (run slice-6)
+   * - top-12b
+     - bfe_top
+     - routed and final GDS (slice-5's GDS); top-12 with fence members pulled inside before legalization; sign-off of every check but drc and the clock and constraint checks
+     - -630.7 (sign-off, SS)
+     - -266.8
+     - -50.7 (sign-off, SS)
+     - 257 after 15 rounds
+     - 1,749 after six rounds (965 at the top's pins)
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run top-12b routed)
+   * - top-13
+     - bfe_top
+     - global route; event hops free, horizontal wires estimated on M4, repair after the corridor buffers
+     - -515.7 (global route)
+     - -333.6
+     - -49.7
+     - 481 after 15 rounds
+     - not reached
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run top-13)

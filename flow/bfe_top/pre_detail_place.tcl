@@ -84,6 +84,49 @@ foreach inst [$block getInsts] {
 }
 puts "Cells joined to fences: $joined"
 
+# Members inside their fences
+# A member that overlaps its fence's edge makes the legalizer give up on the
+# whole group and lay it out from the fence's ends inward. In run top-12 one
+# scan enable buffer of repair stood 0.18 um west of retime_column_3, and the
+# legalizer emptied the middle of that fence, moving its 7,000 cells 15 to
+# 19 um on average and up to 57 um; global routing then overflowed by 24,034
+# over slice 7. Each such member is moved to the nearest place inside its
+# fence (the nearest box of a fence with several).
+set pulled 0
+foreach group [$block getGroups] {
+  set boxes [lmap box [[$group getRegion] getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  foreach inst [$group getInsts] {
+    if {[$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set inside 0
+    foreach fence $boxes {
+      lassign $fence x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set best ""
+    foreach fence $boxes {
+      lassign $fence x0 y0 x1 y1
+      set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+      set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr pulled
+  }
+}
+puts "Fence members pulled inside their fences: $pulled"
+
 # Legalization reach
 # Global placement packs each retiming fence's flip-flops under their slice's
 # copy pins, and legalizing them moved cells up to 63 um (3_4 of top run 6),

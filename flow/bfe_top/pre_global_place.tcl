@@ -1,7 +1,7 @@
 # Port buffers and fences of bfe_top, ahead of global placement
 
 # The flow sources this file inside a procedure
-global block neighbours_of
+global block neighbours_of core row_height
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
   dict set neighbours_of $inst [lsort -unique $neighbours]
 }
 
-proc absorb_free_cells {} {
+# A group named in the dictionary alias counts as the group it maps to.
+proc absorb_free_cells {{alias {}}} {
   global block neighbours_of
   set joined 0
   for {set pass 0} {$pass < 8} {incr pass} {
@@ -107,6 +108,9 @@ proc absorb_free_cells {} {
       set groups [lsort -unique [lmap other $neighbours {
         set group [$other getGroup]
         if {$group eq "NULL"} continue
+        if {[dict exists $alias $group]} {
+          set group [dict get $alias $group]
+        }
         set group
       }]]
       if {[llength $groups] == 1} {
@@ -157,16 +161,75 @@ foreach index {1 2 3 5 6 7} {
     $members
 }
 
-# Control fence in the west strip
+# Counter bands and control fence in the west strip
+# With one fence over the whole strip, global placement packed the counters
+# of all eight slices, with their incrementers, drop selection and read
+# terms, into the strip's middle 180 um at a third of the area, while the
+# strip's ends held 1%. Run top-8h's detailed route left 25,125 of its 26,456
+# violations in 40 by 40 um of that pack, and cell padding (runs top-10 and
+# top-11) did not spread it along the strip. Each slice's counters, event
+# stages and drop clock gates now get a band of the strip of their own, in
+# slice order from the foot of each part: slices 4 to 7, whose events enter
+# from the south corridor and slice 4's west edge, in the south part, and
+# slices 0 to 3, whose events enter from the middle channel and slice 0's
+# west edge, in the north part.
+# The bridge, the AXI slave, the reset synchronizers, the read registers and
+# selects, and the read terms that join two slices stand in the middle, beside
+# the AXI ports (y 121 to 319 um).
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc on_row {y} {
+  global row_height core
+  expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}
+}
+set control_y0 [on_row [expr {round(180.0 * $dbu)}]]
+set control_y1 [on_row [expr {round(290.0 * $dbu)}]]
+set band_order [dict create \
+  south [list 4 5 6 7 [$core yMin] $control_y0] \
+  north [list 0 1 2 3 $control_y1 [$core yMax]]]
+set band_members [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_counters\.g_(?:count|event)\\?\[(\d)\\?\]\.} $name -> slice]} {
+    dict lappend band_members $slice $inst
+  } elseif {[regexp {^u_counters\.(?:events|arrived)\\?\[(\d+)\\?\]} $name -> bit]} {
+    dict lappend band_members [expr {$bit / 15}] $inst
+  }
+}
+if {[lsort -integer [dict keys $band_members]] ne {0 1 2 3 4 5 6 7}} {
+  utl::error FLW 912 "Counter registers found for slices [lsort -integer [dict keys $band_members]] only"
+}
+set bands {}
+dict for {half layout} $band_order {
+  lassign $layout s0 s1 s2 s3 y0 y1
+  set step [expr {($y1 - $y0) / 4}]
+  set index 0
+  foreach slice [list $s0 $s1 $s2 $s3] {
+    set lo [expr {$index == 0 ? $y0 : [on_row [expr {$y0 + $index * $step}]]}]
+    set hi [expr {$index == 3 ? $y1 : [on_row [expr {$y0 + ($index + 1) * $step}]]}]
+    set group [create_fence counter_band_$slice \
+      [list [list [$core xMin] $lo $west_strip_x $hi]] [dict get $band_members $slice]]
+    lappend bands $group
+    incr index
+  }
+}
+
 set members {}
 foreach inst [fence_members {u_counters.* u_cfg_bridge.* u_axil_slave.* u_core_reset_sync.* u_axil_reset_sync.*}] {
   if {[$inst getGroup] eq "NULL"} {
     lappend members $inst
   }
 }
-create_fence west_strip [list [list [$core xMin] [$core yMin] $west_strip_x [$core yMax]]] $members
+set control [create_fence west_strip [list [list [$core xMin] $control_y0 $west_strip_x $control_y1]] $members]
+set band_alias [dict create]
+foreach group $bands {
+  dict set band_alias $group $control
+}
 
+# Cells of one band join it; cells between bands, or between a band and the
+# middle, join the middle.
 set joined [absorb_free_cells]
+incr joined [absorb_free_cells $band_alias]
 
 # Fence report
 # A fence that holds too few cells has lost its flip-flops to a rebuild.
@@ -183,7 +246,7 @@ foreach group [$block getGroups] {
   set count [llength [$group getInsts]]
   puts [format "Fence %-16s %6d cells %8.1f um2, %4.1f%% of %8.1f um2" [$group getName] $count \
     [expr {$area / 1e6}] [expr {100 * $area / $fence_area}] [expr {$fence_area / 1e6}]]
-  set least [expr {[string match config_stage_* [$group getName]] ? 40 : 1000}]
+  set least [expr {[string match config_stage_* [$group getName]] ? 40 : [string match counter_band_* [$group getName]] ? 500 : 1000}]
   if {$count < $least} {
     utl::error FLW 907 "Fence [$group getName] holds only $count cells"
   }

@@ -4,8 +4,20 @@
 # and slew that routing leaves open are repaired here. The result is written
 # as 6_1_fill.odb, which the flow's final report and GDS steps read.
 
+# ROUTED_REPAIR_PART splits the stage in two sessions: "repair" ends with
+# the repaired database and its guides in 5_4_repair.odb, and "route" takes
+# it from there, so that the detailed route can wait for memory. Left empty,
+# one session does both.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set part [expr {[env_var_exists_and_non_empty ROUTED_REPAIR_PART] ? $::env(ROUTED_REPAIR_PART) : "all"}]
+if {$part ni {all repair route}} {
+  utl::error FLW 973 "ROUTED_REPAIR_PART must be repair, route or empty, not $part"
+}
+if {$part eq "route"} {
+  load_design 5_4_repair.odb 5_route.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -27,87 +39,120 @@ proc read_extracted {name} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
-read_extracted 5_4_repair_start
-report_stage "start, extracted"
+if {$part ne "route"} {
+  read_extracted 5_4_repair_start
+  report_stage "start, extracted"
 
-# Repair works on the global routes, which it keeps up to date as it
-# changes nets.
-estimate_parasitics -global_routing
-report_stage "start, global routes"
+  # Repair works on the global routes, which it keeps up to date as it
+  # changes nets.
+  estimate_parasitics -global_routing
+  report_stage "start, global routes"
 
-# Cells and their pins before repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-# Repair
-# Fillers leave the rows first, so that new and resized cells find room.
-remove_fillers
-# Blocks named in ROUTE_OVER_MASTERS are typed CORE while the global routes
-# change, as in the top's global routing stage (pre_global_route.tcl there).
-set route_over {}
-if {[env_var_exists_and_non_empty ROUTE_OVER_MASTERS]} {
-  foreach name $::env(ROUTE_OVER_MASTERS) {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-      utl::error FLW 971 "No master $name to route over"
-    }
-    $master setType CORE
-    lappend route_over $master
+  # Cells and their pins before repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
   }
-}
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 10
 
-# Cells that repair left alone are locked while the new and resized ones are
-# legalized, so that their wires stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets of new, resized or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set state [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Repair
+  # Fillers leave the rows first, so that new and resized cells find room.
+  remove_fillers
+  # Blocks named in ROUTE_OVER_MASTERS are typed CORE while the global routes
+  # change, as in the top's global routing stage (pre_global_route.tcl there).
+  set route_over {}
+  if {[env_var_exists_and_non_empty ROUTE_OVER_MASTERS]} {
+    foreach name $::env(ROUTE_OVER_MASTERS) {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        utl::error FLW 971 "No master $name to route over"
+      }
+      $master setType CORE
+      lappend route_over $master
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Margins in ps. Where the global routes' parasitics read milder than the
+  # extracted wires, a level raises them (ROUTED_REPAIR_SETUP_MARGIN,
+  # ROUTED_REPAIR_HOLD_MARGIN).
+  set setup_margin [expr {[env_var_exists_and_non_empty ROUTED_REPAIR_SETUP_MARGIN] ? $::env(ROUTED_REPAIR_SETUP_MARGIN) : 5}]
+  set hold_margin [expr {[env_var_exists_and_non_empty ROUTED_REPAIR_HOLD_MARGIN] ? $::env(ROUTED_REPAIR_HOLD_MARGIN) : 10}]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Cells that repair left alone are locked while the new and resized ones are
+  # legalized, so that their wires stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets of new, resized or moved cells lose their wires and are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set state [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 970 "[dict size $touched] nets to route again."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  foreach master $route_over {
+    $master setType BLOCK
+  }
+
+  # Every net keeps its guides in the database, and detailed routing takes up
+  # every net that has guides, over its old wires (run slice-5: 2.3 million
+  # violations after 17 minutes). Stripping only the touched nets' wires, or
+  # those of the pins it then reported, stopped on pins of untouched nets
+  # without access points (DRT-1231). With ROUTED_REPAIR_REROUTE = all, every
+  # signal net loses its wires and is routed again from its guides.
+  if {[env_var_equals ROUTED_REPAIR_REROUTE all]} {
+    set stripped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
+    }
+    utl::info FLW 972 "Wires of all $stripped routed signal nets removed; they are routed again from their guides."
   }
 }
-utl::info FLW 970 "[dict size $touched] nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-foreach master $route_over {
-  $master setType BLOCK
+
+if {$part eq "repair"} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
+  exit
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]

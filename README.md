@@ -17,9 +17,10 @@ and parser along the north edge, the rewrite and output stages in the south.
 
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
 the mutant checks, and is frozen (below). Both levels are routed with a GDS. The frozen slice has a full
-sign-off run (run slice-5). The top (run top-8h) is routed with 29,081 router violations left, 25,125 of
-them in one 40 by 40 um spot of the west strip where the placer crowded the counters' logic, and has a
-sign-off run of every check but drc (below). Results are in [runs/](runs/index.rst).
+sign-off run (run slice-5). The top (run top-12b) is routed with 1,749 router violations left, 965 of
+them at the top's own edge pins from two errors of the pin script that the flow has mended since, and
+has a sign-off run of its routing, LVS, placement, timing and electrical checks (below). Results are in
+[runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
@@ -37,7 +38,7 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -291.6 ps (`u_parser/result_offset` into `u_extract/word_shifted`), 348 endpoints, TNS -18.33 ns | signoff slack, run slice-5 (routed, not repaired) |
 | Hold, slice | closed | -54.5 ps at FF (83 endpoints), -22.8 ps at SS | signoff slack, run slice-5 |
-| Setup and hold, top | closed in both modes | -528.4 ps setup at SS (`u_core_reset_sync` into the bridge), 3,007 endpoints, TNS -172.8 ns; hold -67.3 ps at FF (611 endpoints) | signoff slack, run top-8h (routed, not repaired) |
+| Setup and hold, top | closed in both modes | -630.7 ps setup at SS (`u_slice_3/stat_noroute[0]` into an event hop of the counters), 3,259 endpoints, TNS -266.8 ns; hold -50.7 ps at SS, -46.5 ps at FF (619 endpoints) | signoff slack, run top-12b (routed, not repaired) |
 | Setup and hold, flat | closed | setup -528.4 ps at SS (TNS -313.9 ns); hold -114.2 ps in shift at SS, -67.3 ps in func at FF | `make flat-timing`, top-8h with slice-5 |
 | SLVT share | at most 25% of cells | slice 20.0%, top 0.0% (routed) | scripts/check_vt_share.tcl, slice-5 and top-8h |
 | Clock insertion | at most 595 ps from the corner | flat 1,019.8 ps at SS; slice alone 496.5 ps | make clock-insertion, top-8h with slice-5 |
@@ -51,20 +52,23 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing (run top-8h): detailed routing bounded to four rounds left 29,081 violations, 25,125 of
-  them in 40 by 40 um of the west strip beside slice 4, where 4,668 small gates of the counters' drop
-  and read logic stood at 44 to 48% of the area (`runs/bfe_top_routed.png`). Sign-off sees them as 39
-  routing rule items and 178 shorts at LVS. The flow now pads cells in placement (run top-10: 30% in
-  that box, 225 overflow at global route); its first detailed round left 35,242 violations against 53,328 (run top-10b), so padding alone is not enough.
-- Top sign-off of run top-8h, every check but drc: setup -528.4 ps at SS, hold -67.3 ps at FF, removal
-  -105.2 ps in shift on `rst_n` into the core reset synchronizer, port skew 90.0 ps at SS against
-  45.45 ps, 5,621 slew pins at SS, 178 shorts and 4,440 n-wells without a tap at LVS; levels stays open
-  until the slice passes a run of its own. The first full run was stopped in drc: its deck took about 3.5 minutes a
-  window, with 644 windows and two at a time, which comes to about 19 hours.
-  The top's drc is not judged yet.
-- Top timing, read at global route (runs/bfe_top_route.rst): the core reset synchronizer's fanout, the
-  retiming stages' valid flags, `rst_n` along the south strip to the slices, and the long scan input
-  wires. The placement estimate puts signals on M7, while the strips' long nets are routed on M2 to M5.
+- Top routing (run top-12b): each slice's counters stand in a band of the west strip, and detailed
+  routing in six rounds left 1,749 violations (`runs/bfe_top_routed.png`): 563 where north and south
+  pins lie on the M5 and M7 straps, 402 where the west pins were drawn across M4's direction, 511 in the
+  west strip (most at the band edges at y 180 and 289 um) and 177 at slice pins in the channels.
+  Sign-off sees 1,753 rule violations in 33 items and 829 shorts, and 50 shorts at LVS. The pin script
+  is mended in the flow; a route with it is not yet landed.
+- Top sign-off of run top-12b, routing, lvs, placement, slack, electrical, parasitics and corners:
+  setup -630.7 ps at SS, hold -50.7 ps at SS and -46.5 ps at FF, removal -128.7 ps in shift on
+  `axil_rst_n` into the AXI reset synchronizer, 8,312 slew pins at SS (worst 1.003 ns, copy nets of the
+  north-row slices routed 225 um on M3 in a channel), 50 shorts and 4,440 n-wells without a tap at LVS.
+  The clock, constraint and drc checks were not run on it; run top-8h's port skew (90.0 ps at SS
+  against 45.45 ps) is the last figure. levels stays open until the slice passes a run of its own. The
+  first full run (top-8h) was stopped in drc: its deck took about 3.5 minutes a window, with 644 windows
+  and two at a time, which comes to about 19 hours. The top's drc is not judged yet.
+- Top timing, read at global route (runs/bfe_top_route.rst, runs top-12b and top-13): the counters'
+  drop selection and 48-bit increments inside each band, the read registers whose terms come from bands
+  up to 180 um away, the event hops from the slices to the bands, and the slices' `head_data` inputs.
   Repair on the global routes' parasitics (probe top-9) took setup to -298.8 ps but costs well over
   90 minutes a run and was not adopted.
 - The repair of the routed database (`flow/common/repair_routed.tcl`) stays off. Every routed net keeps
