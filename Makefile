@@ -97,12 +97,13 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) DETAILED_ROUTE_END_ITERATION=$(SLICE_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair of the routed database, then the flow's final report and GDS, which
-# read its 6_1_fill.odb. The repair is off by default: on run slice-5 its
-# detailed route took up every net of the slice and was stopped. With it on,
-# every signal net of the slice is routed again from the repaired guides. On
-# slice-5 the global routes' parasitics read setup 131 ps and hold 14 ps
-# milder than the extracted wires, hence the margins.
-ROUTED_REPAIR ?= 0
+# read its 6_1_fill.odb. Every signal net of the slice is routed again from
+# the repaired guides. On slice-5 the global routes' parasitics read setup
+# 131 ps and hold 14 ps milder than the extracted wires, hence the margins.
+# Run slice-6 took setup from -291.6 to -66.0 ps and hold from -54.5 ps to
+# met, and left 11 router violations. SLICE_ROUTED_REPAIR=0 skips the
+# repair. The top's own repair (ROUTED_REPAIR, flow/bfe_top/top.mk) stays off.
+SLICE_ROUTED_REPAIR ?= 1
 SLICE_REPAIR_SETTINGS = DETAILED_ROUTE_END_ITERATION=6 ROUTED_REPAIR_REROUTE=all ROUTED_REPAIR_SETUP_MARGIN=50 ROUTED_REPAIR_HOLD_MARGIN=20
 $(SLICE_STAMPS)/repair: FORCE
 	@scripts/stamp.sh $@ flow/common/repair_routed.tcl
@@ -116,12 +117,12 @@ $(SLICE_RESULTS)/5_4_repair.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/re
 	  RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 SLICE_FINAL_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
-ifeq ($(ROUTED_REPAIR),1)
+ifeq ($(SLICE_ROUTED_REPAIR),1)
 SLICE_FINAL_INPUTS += $(SLICE_RESULTS)/5_4_repair.odb
 endif
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_FINAL_INPUTS)
 	$(SLICE_FLOW) clean_finish
-ifeq ($(ROUTED_REPAIR),1)
+ifeq ($(SLICE_ROUTED_REPAIR),1)
 	$(SLICE_FLOW) $(SLICE_REPAIR_SETTINGS) ROUTED_REPAIR_PART=route run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair_route
 	$(SLICE_FLOW) do-6_final.sdc do-6_report

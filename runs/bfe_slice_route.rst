@@ -480,5 +480,98 @@ on the global routes. The first part ran (``NUM_CORES=4``)::
 The 20 ps hold margin took 8,227 buffers, against 544 for 10 ps in the earlier attempt; most stand on
 scan inputs, whose shift paths are short. The second part, the detailed route of every net, has not run
 yet: an earlier start of the whole stage at four threads stood at 25,407 violations and 24 GB after
-22 minutes of its first round and was stopped, to leave the memory to the top's route. slice-5 stays
-the slice's routed database and GDS.
+22 minutes of its first round and was stopped, to leave the memory to the top's route.
+
+Run slice-6, second part: every net routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route of ``5_4_repair.odb`` (``make slice-final ROUTED_REPAIR=1``, ten threads) took 1 h 02 min of
+detailed routing at a peak of 28.7 GB; its seven rounds left 37,349, 8,030, 5,666, 235, 13, 11 and 11
+violations. A first start at eight threads was killed by the kernel for memory 14 minutes into its
+first round, beside the top's sign-off. The stage's own report on the extracted wires:
+
+    Repair end, extracted            worst slack max -66.0   min 1.7   TNS -964.0 ps
+
+``signoff run`` on it (every layout, timing and power check, ``-j 3``; the function checks were not run,
+as the RTL and synthesis did not change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run slice-5
+     - Run slice-6
+   * - slack
+     - setup -291.6 ps at SS (348 endpoints, TNS -18.33 ns); hold -54.5 ps at FF
+     - 38 of 39 items pass: setup -66.0 ps at SS, ``u_bift/u_entry/u_ram/rd_out[31]`` into
+       ``u_repl_engine/token_valid``, 49 of 24,037 endpoints, TNS -0.964 ns; hold met at every corner
+       in both modes (+1.7 ps)
+   * - electrical
+     - 588 slew pins at SS (worst 618.5 ps); five scan ports without a buffer
+     - 170 slew pins at SS (worst 389.7 ps, ``scan_en_tree_1_519/A``), 69 at TT, 144 at FF;
+       ``scan_out[0]`` to ``scan_out[2]`` without a buffer
+   * - clocks
+     - pass
+     - fail: port skew 45.6 ps at SS against 45.45 ps (``u_head_in/beat_data[390]`` at 416.5 ps
+       against a mean of 370.9 ps), 3 of 1,211 port registers over
+   * - routing
+     - 16 router violations
+     - 13 of 18 items fail: 19,404 M2, 2,107 M4, 1,354 M3 and 527 M5 wires under the minimum area,
+       8,848 corner spacings on M2 to M6, 59 other spacings; no short and no open net
+   * - drc
+     - pass
+     - fail: 13,429 V1 enclosures on M2, 1,406 and 234 corner spacings on M3 and M2, 8 V1 and 2 M2
+       spacings; 12 M2 shapes of the database missing from the GDS
+   * - lvs
+     - 1 short
+     - 12 M2 shapes of the database missing from the GDS
+   * - size, placement, structure, crossings, grid, parasitics, corners, power, macros, ir,
+       exceptions, constrained, sdc
+     - pass
+     - pass; 45.8 mW
+
+Sign-off's routing check names the cause: no wire of the database has a patch. The repair script wrote
+``6_1_fill.odb`` after extracting the new wires for its closing report, and the extraction drops the
+detailed router's patches (its min-area and end-cap fills) from the wires in memory. The script now
+writes the database first. The route part was run again with that change.
+
+Run slice-6b: the route part again, database written before the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route part was run again from the same ``5_4_repair.odb`` with the mended script, by the flow's
+``run`` target with the Makefile's settings and ten threads (the stage's stamp would have repeated the
+repair part too). The seven rounds left the same 37,349 to 11 violations, and the extracted timing is
+the same (setup -66.0 ps, hold +1.7 ps, TNS -0.964 ns). ``signoff run`` on it (routing, drc, lvs, slack,
+electrical, clocks and parasitics, ``-j 6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run slice-6b
+   * - drc
+     - pass
+   * - lvs
+     - every item passes; the check fails only because the pending row of slice-5's short stands,
+       which is removed
+   * - routing
+     - 11 spacing violations where wires meet SRAM pins: 8 on M2 (``u_head_buffer`` banks), 2 on M4
+       (``u_bift/u_fbm_hi``), 1 on M3 against VSS; no short, no open net
+   * - slack
+     - setup -66.0 ps at SS (49 endpoints, TNS -0.964 ns); every hold, removal and recovery item met
+   * - electrical
+     - 170 slew pins at SS (worst 389.7 ps on the scan-enable tree), 69 at TT, 144 at FF;
+       ``scan_out[0]`` to ``scan_out[2]`` without a buffer
+   * - clocks
+     - fail: port skew 45.6 ps at SS against 45.45 ps, 3 of 1,211 port registers over
+   * - parasitics
+     - pass
+
+The other checks of run slice-6's sign-off (above) read databases that the second route did not
+change in their terms (placement, power, IR, constraints) and were not run again. Run slice-6b is the
+slice's routed database from this pass on; the top's runs 12b and 14 were built against slice-5's
+views and take slice-5's GDS.
+
+``make clock-insertion-slice`` on run slice-6b: 355.6 to 495.9 ps at SS over 11,460 sinks (mean
+396.9 ps), insertion 495.9 ps against 200 ps and skew 140.3 ps against 100 ps, fail; run slice-5 read
+357.9 to 496.5 ps. Scan shift, utilization, SLVT share and IR maps were not run on it.

@@ -298,3 +298,23 @@ Overflow is the global placer's density overflow until global routing has run.
      - not reached
      - die 669.546 x 474.660 um
      - bfe_top_route.rst (run top-13)
+   * - top-14
+     - bfe_top
+     - routed and final GDS (slice-5's GDS); top-13 with the pin script mended and a resistance-aware global route; sign-off of every check but drc and the clock and constraint checks
+     - -520.2 (sign-off, SS)
+     - -214.7
+     - -44.6 (sign-off, SS); -14.0 at FF
+     - 491 after 15 rounds
+     - 1,886 after six rounds
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run top-14)
+   * - slice-6b
+     - bfe_slice
+     - routed-database repair of slice-5, every net routed again, database written before the extraction; sign-off of its layout and timing checks
+     - -66.0 (sign-off, SS)
+     - -0.964
+     - +1.7 (sign-off)
+     - not applicable
+     - 11 after seven rounds; drc and LVS pass
+     - +3.9% cell area
+     - bfe_slice_route.rst (run slice-6b)

@@ -87,7 +87,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # area, and 4,668 small gates of the counters' drop and read logic
 # (OA33x2, AND4x1, OA22x2) in that box alone, while the strip's ends held 1%.
 # Two sites each side in global placement spread the small gates more than
-# the flip-flops, and one each side in legalization keeps them apart. In
+# the flip-flops; runs top-10 to top-12b also padded one site each side in
+# legalization. In
 # run top-10 the box then held 4,112 cells on 30% of its area (5,853 on 44%
 # before), the densest 20 um band of the strip 36%, and global routing left
 # 225 overflow; setup at global route read -444.4 ps with a TNS of -182.0 ns
@@ -97,7 +98,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # top-10b left 35,242 violations against run top-8h's 53,328: padding alone
 # does not spread the logic along the strip, whose ends stay empty.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Legalization pads no cell. With one site, a fence's member and a free cell
+# met across the fence's edge one site apart in run top-13, and the flow's
+# placement check stopped on the padding (DPL-0033); the counter bands now
+# spread the strip's gates.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # Scan chains, stitched by location once the cells have their places
@@ -130,7 +135,14 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 # read from the database and detailed routing can show what remains.
 # Run top-8c came down to about 800 overflow after 15 rounds and held there
 # to the 30th, most of it in the cells that hold the slices' edge pins.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Layers are assigned with the wires' resistance in view. In run top-12b the
+# north-row slices' copy nets ran 225 um down a column channel on M3
+# (31.3 ohm/um in the extraction rules) rather than over the slices on M7
+# (12.5 ohm/um), and their slews at sign-off reached 1.0 ns. On run top-14's
+# tree, -resistance_aware took setup at global route from -524.4 to -377.5 ps
+# (TNS -306.0 to -159.0 ns) and hold from -58.5 to -24.0 ps, for 491
+# overflow against 487.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose -resistance_aware
 
 # Repair of the routed database (flow/common/repair_routed.tcl) reroutes
 # over the slices as global routing does.

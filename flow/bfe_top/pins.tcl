@@ -21,7 +21,12 @@ foreach inst [$block getInsts] {
 
 # Supply shapes near each edge
 # A pin track is blocked where a supply wire of its layer comes within 2 um of
-# the edge, widened by one track on each side.
+# the edge, widened by two tracks on each side: at one track, run top-14's pins
+# stood 48 nm from M5 and M7 straps, under the spacing that a strap's width
+# asks (339 spacing violations). The spans are kept under one key
+# for the edge and layer together: with the two as nested keys, dict lappend
+# kept only one span a layer, and run top-12b's pins on M5 and M7 lay under
+# the straps (563 shorts and spacings at the north and south edges).
 set blocked [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -30,16 +35,16 @@ foreach net_name {VDD VSS} {
         continue
       }
       set layer_name [[$box getTechLayer] getName]
-      set margin [[$box getTechLayer] getPitch]
+      set margin [expr {2 * [[$box getTechLayer] getPitch]}]
       set reach [expr {2 * $dbu}]
       if {[$box yMax] > $die_y1 - $reach} {
-        dict lappend blocked north $layer_name [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        dict lappend blocked "north $layer_name" [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
       }
       if {[$box yMin] < $die_y0 + $reach} {
-        dict lappend blocked south $layer_name [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        dict lappend blocked "south $layer_name" [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
       }
       if {[$box xMin] < $die_x0 + $reach} {
-        dict lappend blocked west $layer_name [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        dict lappend blocked "west $layer_name" [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
       }
     }
   }
@@ -47,10 +52,10 @@ foreach net_name {VDD VSS} {
 
 proc under_supply {edge layer_name position} {
   global blocked
-  if {![dict exists $blocked $edge $layer_name]} {
+  if {![dict exists $blocked "$edge $layer_name"]} {
     return 0
   }
-  foreach span [dict get $blocked $edge $layer_name] {
+  foreach span [dict get $blocked "$edge $layer_name"] {
     if {$position >= [lindex $span 0] && $position <= [lindex $span 1]} {
       return 1
     }
@@ -90,12 +95,15 @@ proc place_edge_pin {port layer_name edge position} {
   set width [expr {double([[$tech findLayer $layer_name] getWidth]) / $dbu}]
   set length [expr {4 * $width}]
   set along [expr {double($position) / $dbu}]
+  # The pin runs into the die along its layer: upright on the north and south
+  # edges, east and west on the west edge. Drawn upright on the west edge's M4,
+  # run top-12b's pins met their wires in 402 non-rectangular shapes.
   switch $edge {
-    north {set location [list $along [expr {double($die_y1) / $dbu - $length / 2}]]}
-    south {set location [list $along [expr {double($die_y0) / $dbu + $length / 2}]]}
-    west {set location [list [expr {double($die_x0) / $dbu + $length / 2}] $along]}
+    north {set location [list $along [expr {double($die_y1) / $dbu - $length / 2}]]; set size [list $width $length]}
+    south {set location [list $along [expr {double($die_y0) / $dbu + $length / 2}]]; set size [list $width $length]}
+    west {set location [list [expr {double($die_x0) / $dbu + $length / 2}] $along]; set size [list $length $width]}
   }
-  place_pin -pin_name $port -layer $layer_name -location $location -pin_size [list $width $length]
+  place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size
 }
 
 # Heads, copies and releases over their slice pins

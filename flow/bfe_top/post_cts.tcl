@@ -175,6 +175,12 @@ repair_timing_helper -hold
 source $::env(TOP_FLOW_DIR)/corridors.tcl
 corridor_buffers corridor_cts
 
+# The corridor buffers split nets that repair had already buffered, and in
+# run top-12b their inputs read 370 to 620 ps of slew at global route. Slew
+# and capacitance are repaired once more on the split nets.
+estimate_parasitics -placement
+repair_design_helper
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,8 @@
 # Port buffers and fences of bfe_top, ahead of global placement
 
 # The flow sources this file inside a procedure
-global block neighbours_of core row_height
+global block neighbours_of core row_height keep_free
+set keep_free [dict create]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -96,13 +97,14 @@ foreach inst [$block getInsts] {
 }
 
 # A group named in the dictionary alias counts as the group it maps to.
+# Cells in the dictionary keep_free stay out of every fence.
 proc absorb_free_cells {{alias {}}} {
-  global block neighbours_of
+  global block neighbours_of keep_free
   set joined 0
   for {set pass 0} {$pass < 8} {incr pass} {
     set moves {}
     dict for {inst neighbours} $neighbours_of {
-      if {[$inst getGroup] ne "NULL"} {
+      if {[$inst getGroup] ne "NULL" || [dict exists $keep_free $inst]} {
         continue
       }
       set groups [lsort -unique [lmap other $neighbours {
@@ -168,7 +170,7 @@ foreach index {1 2 3 5 6 7} {
 # strip's ends held 1%. Run top-8h's detailed route left 25,125 of its 26,456
 # violations in 40 by 40 um of that pack, and cell padding (runs top-10 and
 # top-11) did not spread it along the strip. Each slice's counters, event
-# stages and drop clock gates now get a band of the strip of their own, in
+# register and drop clock gates now get a band of the strip of their own, in
 # slice order from the foot of each part: slices 4 to 7, whose events enter
 # from the south corridor and slice 4's west edge, in the south part, and
 # slices 0 to 3, whose events enter from the middle channel and slice 0's
@@ -187,13 +189,21 @@ set control_y1 [on_row [expr {round(290.0 * $dbu)}]]
 set band_order [dict create \
   south [list 4 5 6 7 [$core yMin] $control_y0] \
   north [list 0 1 2 3 $control_y1 [$core yMax]]]
+# The event hops of slices in columns 1 to 3 (g_event, and arrived, their
+# last stage) carry a slice's events one column a cycle. In a band they left
+# the whole way from the slice to the strip in one cycle (-590.5 ps at global
+# route in run top-12b), so they join no fence and the placer strings them
+# along the way.
 set band_members [dict create]
+set keep_free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_counters\.g_(?:count|event)\\?\[(\d)\\?\]\.} $name -> slice]} {
+  if {[regexp {^u_counters\.g_count\\?\[(\d)\\?\]\.} $name -> slice]} {
     dict lappend band_members $slice $inst
-  } elseif {[regexp {^u_counters\.(?:events|arrived)\\?\[(\d+)\\?\]} $name -> bit]} {
+  } elseif {[regexp {^u_counters\.events\\?\[(\d+)\\?\]} $name -> bit]} {
     dict lappend band_members [expr {$bit / 15}] $inst
+  } elseif {[regexp {^u_counters\.(?:g_event|arrived)} $name]} {
+    dict set keep_free $inst 1
   }
 }
 if {[lsort -integer [dict keys $band_members]] ne {0 1 2 3 4 5 6 7}} {
@@ -216,7 +226,7 @@ dict for {half layout} $band_order {
 
 set members {}
 foreach inst [fence_members {u_counters.* u_cfg_bridge.* u_axil_slave.* u_core_reset_sync.* u_axil_reset_sync.*}] {
-  if {[$inst getGroup] eq "NULL"} {
+  if {[$inst getGroup] eq "NULL" && ![dict exists $keep_free $inst]} {
     lappend members $inst
   }
 }

@@ -147,6 +147,10 @@ if {$part ne "route"} {
       }
     }
     utl::info FLW 972 "Wires of all $stripped routed signal nets removed; they are routed again from their guides."
+  } else {
+    # The extraction at the start has dropped the detailed router's patches
+    # from the wires in memory, so nets kept as routed come out without them.
+    utl::warn FLW 974 "Untouched nets keep wires without the router's patches; set ROUTED_REPAIR_REROUTE = all."
   }
 }
 
@@ -168,9 +172,13 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 global_connect
 check_placement
 
+# The database is written ahead of the extraction, which drops the detailed
+# router's patches from the wires. Run slice-6 wrote it after the extraction:
+# sign-off's routing check found 19,404 M2 wires under the minimum area, and
+# its drc 13,429 V1 enclosures on M2 too short.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Timing after repair, on wires extracted again
 read_extracted 5_4_repair_end
 report_stage "end, extracted"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -17,9 +17,9 @@ and parser along the north edge, the rewrite and output stages in the south.
 
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
 the mutant checks, and is frozen (below). Both levels are routed with a GDS. The frozen slice has a full
-sign-off run (run slice-5). The top (run top-12b) is routed with 1,749 router violations left, 965 of
-them at the top's own edge pins from two errors of the pin script that the flow has mended since, and
-has a sign-off run of its routing, LVS, placement, timing and electrical checks (below). Results are in
+sign-off run (run slice-5), and its routed-database repair (run slice-6b) a sign-off run of its layout and
+timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-14) is routed with 1,886 router violations left and has a
+sign-off run of its routing, LVS, placement, timing and electrical checks (below). Results are in
 [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
@@ -36,13 +36,13 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit ad62239 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.1% | signoff coverage, commit ad62239 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
-| Setup at SS, slice | closed in both modes | -291.6 ps (`u_parser/result_offset` into `u_extract/word_shifted`), 348 endpoints, TNS -18.33 ns | signoff slack, run slice-5 (routed, not repaired) |
-| Hold, slice | closed | -54.5 ps at FF (83 endpoints), -22.8 ps at SS | signoff slack, run slice-5 |
-| Setup and hold, top | closed in both modes | -630.7 ps setup at SS (`u_slice_3/stat_noroute[0]` into an event hop of the counters), 3,259 endpoints, TNS -266.8 ns; hold -50.7 ps at SS, -46.5 ps at FF (619 endpoints) | signoff slack, run top-12b (routed, not repaired) |
+| Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
+| Hold, slice | closed | met at every corner (+1.7 ps) | signoff slack, run slice-6b |
+| Setup and hold, top | closed in both modes | -520.2 ps setup at SS (`u_counters.counter_select[2]` into a read register), 2,714 endpoints, TNS -214.7 ns; hold -44.6 ps at SS, -14.0 ps at FF (21 endpoints), -55.7 ps in shift at SS | signoff slack, run top-14 (routed, not repaired) |
 | Setup and hold, flat | closed | setup -528.4 ps at SS (TNS -313.9 ns); hold -114.2 ps in shift at SS, -67.3 ps in func at FF | `make flat-timing`, top-8h with slice-5 |
 | SLVT share | at most 25% of cells | slice 20.0%, top 0.0% (routed) | scripts/check_vt_share.tcl, slice-5 and top-8h |
-| Clock insertion | at most 595 ps from the corner | flat 1,019.8 ps at SS; slice alone 496.5 ps | make clock-insertion, top-8h with slice-5 |
-| Clock skew | at most 100 ps | flat 223.4 ps; slice alone 138.6 ps | make clock-insertion, top-8h with slice-5 |
+| Clock insertion | at most 595 ps from the corner | flat 1,019.8 ps at SS (top-8h with slice-5); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 223.4 ps (top-8h with slice-5); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
 | Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.785 mV VSS, 1.231 mV VDD (slice share 2.1 mV) at 44.8 mW; top 5.926 mV VSS, 5.680 mV VDD; estimates (typical-only SRAM models) | signoff power and ir, runs slice-5 and top-8h; scripts/ir_map.py |
 | Slice starting utilization | 54% | 56.8% routed (cells and macros over the core); top cells 18.5% of the free area | scripts/utilization.tcl, slice-5 and top-8h |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
@@ -52,33 +52,32 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing (run top-12b): each slice's counters stand in a band of the west strip, and detailed
-  routing in six rounds left 1,749 violations (`runs/bfe_top_routed.png`): 563 where north and south
-  pins lie on the M5 and M7 straps, 402 where the west pins were drawn across M4's direction, 511 in the
-  west strip (most at the band edges at y 180 and 289 um) and 177 at slice pins in the channels.
-  Sign-off sees 1,753 rule violations in 33 items and 829 shorts, and 50 shorts at LVS. The pin script
-  is mended in the flow; a route with it is not yet landed.
-- Top sign-off of run top-12b, routing, lvs, placement, slack, electrical, parasitics and corners:
-  setup -630.7 ps at SS, hold -50.7 ps at SS and -46.5 ps at FF, removal -128.7 ps in shift on
-  `axil_rst_n` into the AXI reset synchronizer, 8,312 slew pins at SS (worst 1.003 ns, copy nets of the
-  north-row slices routed 225 um on M3 in a channel), 50 shorts and 4,440 n-wells without a tap at LVS.
-  The clock, constraint and drc checks were not run on it; run top-8h's port skew (90.0 ps at SS
-  against 45.45 ps) is the last figure. levels stays open until the slice passes a run of its own. The
-  first full run (top-8h) was stopped in drc: its deck took about 3.5 minutes a window, with 644 windows
-  and two at a time, which comes to about 19 hours. The top's drc is not judged yet.
+- Top routing (run top-14): each slice's counters stand in a band of the west strip, global routing
+  assigns layers by resistance, and detailed routing in six rounds left 1,886 violations
+  (`runs/bfe_top_routed.png`): 884 in the west strip (most at the band edges at y 180 and 289 um), 339
+  where north and south pins stand one track from the M5 and M7 straps, 233 at slice pins in the
+  channels, 153 in the middle channel and about 260 on one repair net routed across slice 5 on M6.
+  Sign-off sees 1,948 rule violations in 31 items and 174 shorts, and 76 shorts at LVS. `pins.tcl` now keeps two tracks
+  from a strap (checked on a floorplan, not yet routed); the net across slice 5 is not mended.
+- Top sign-off of run top-14, routing, lvs, placement, slack, electrical, parasitics and corners:
+  setup -520.2 ps at SS, hold -44.6 ps at SS and -14.0 ps at FF, -55.7 ps in shift, removal -182.6 ps
+  in shift on `axil_rst_n` into the AXI reset synchronizer, 7,871 slew pins at SS (worst 1.022 ns on
+  the copy nets of the north-row slices). The clock, constraint and drc checks were not run on it;
+  run top-8h's port skew (90.0 ps at SS against 45.45 ps) is the last figure. levels stays open until
+  the slice passes a run of its own. The first full run (top-8h) was stopped in drc: its deck took
+  about 3.5 minutes a window, with 644 windows and two at a time, which comes to about 19 hours. The
+  top's drc is not judged yet.
 - Top timing, read at global route (runs/bfe_top_route.rst, runs top-12b and top-13): the counters'
   drop selection and 48-bit increments inside each band, the read registers whose terms come from bands
   up to 180 um away, the event hops from the slices to the bands, and the slices' `head_data` inputs.
   Repair on the global routes' parasitics (probe top-9) took setup to -298.8 ps but costs well over
   90 minutes a run and was not adopted.
-- The repair of the routed database (`flow/common/repair_routed.tcl`) stays off. Every routed net keeps
-  its global-route guides in the database, so its detailed route took up every net; with the guides of
-  untouched nets cleared it routes only the stripped ones, but its rounds still cover the whole slice
-  (12.6 minutes, 26 GB) and stop on scan pins of untouched nets without access points (DRT-1231). So
-  slice-5 carries the route's own timing: setup -291.6 ps in the extract shifter, hold -54.5 ps, 588
-  slew pins. A probe with larger hold and setup margins after the tree did not repair hold.
-- Slice-5's detailed routing was bounded to five rounds and left 28 violations, which sign-off sees as 16
-  router violations and one short.
+- The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
+  from the repaired guides (run slice-6b): setup -66.0 ps at SS in 49 endpoints, 170 slew pins at SS,
+  port skew 45.6 ps against 45.45 ps, 11 spacing violations at SRAM pins, and three `scan_out` ports
+  without a buffer. Its first route (run slice-6) wrote the database after an extraction that had
+  dropped the router's patches; the script now writes it first. The top's runs still hold slice-5's
+  views and GDS, and the top's own routed-database repair stays off.
 - Clock: flat from the corner, clk reaches its sinks at 796.4 to 1,019.8 ps (run top-8h with
   slice-5), against 595 ps of insertion and 100 ps of skew. The slice takes 496.5 ps and 138.6 ps of
   skew against its 200 ps and 30 ps budgets, and the top's tree 433.5 ps to the slice pins against 330
@@ -117,9 +116,10 @@ and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final
 redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
 thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
 checks, listing every step that failed; `make handoff` collects the hand-off views. `make top-picture-routed` draws the routed top with the
-detailed router's violations (`runs/bfe_top_routed.png`). `ROUTED_REPAIR=1` adds
-the repair of the routed database ahead of the final report, which is off until its detailed route
-keeps to the nets it has stripped (runs/bfe_slice_route.rst, run slice-5).
+detailed router's violations (`runs/bfe_top_routed.png`). The slice's final stage
+repairs the routed database and routes every net again (`make slice-repair`, then `make slice-final`;
+`SLICE_ROUTED_REPAIR=0` skips it, runs/bfe_slice_route.rst, run slice-6b). The top's own repair
+(`ROUTED_REPAIR=1`) is off.
 
 Own checks, each with damaged inputs in `tests/cases/` that it must reject:
 
