@@ -1,7 +1,8 @@
 // Event counters of the eight slices, ten 48-bit counters each.
 // A slice's events cross one slice column per cycle on their way to the west strip, so slice
-// column k has k pipeline registers ahead of the common event register. A read copies
-// one counter into a register that holds it until the next read.
+// column k has k pipeline registers ahead of the common event register. A read takes two
+// stages: each slice's band copies the chosen one of its ten counters, and the read register
+// then takes the chosen slice's copy and holds it until the next read.
 
 module bfe_counters (
   input  logic        clk,
@@ -60,6 +61,15 @@ module bfe_counters (
   // Counter update
   logic [SLICES*COUNTERS-1:0][47:0] count;
 
+  // Counter read
+  logic [SLICES-1:0]         slice_select;
+  logic [COUNTERS-1:0]       counter_select;
+  logic [SLICES-1:0][47:0]   band_word;
+  logic [47:0]               selected;
+  logic                      read_pending;
+  logic                      read_staged;
+  logic                      read_clk;
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_count
     logic [47:0]       head_count;
     logic [47:0]       copy_count;
@@ -68,6 +78,9 @@ module bfe_counters (
     logic [7:1]        drop_hit;
     logic [47:0]       drop_selected;
     logic [47:0]       drop_next;
+    logic [47:0]       read_select;
+    logic [47:0]       read_word;
+    logic              band_clk;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -113,15 +126,32 @@ module bfe_counters (
     end
 
     assign count[COUNTERS*slice +: COUNTERS] = {drop_count, noroute_count, copy_count, head_count};
+
+    // First read stage, in the slice's band: the chosen counter of this slice
+    always_comb begin
+      read_select = '0;
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        read_select = read_select | (count[COUNTERS*slice + counter] & {48{counter_select[counter]}});
+      end
+    end
+
+    // Each band has its own gate, so that the 48 registers of its word hang on a tree inside the
+    // band, as the drop counters do.
+    bfe_clock_gate u_band_gate (
+      .clk       (clk),
+      .enable    (read_pending),
+      .scan_en   (scan_en),
+      .gated_clk (band_clk)
+    );
+
+    always_ff @(posedge band_clk) begin
+      read_word <= read_select;
+    end
+
+    assign band_word[slice] = read_word;
   end
 
   // Counter read
-  logic [SLICES-1:0]   slice_select;
-  logic [COUNTERS-1:0] counter_select;
-  logic [47:0]         selected;
-  logic                read_pending;
-  logic                read_clk;
-
   // The command fields hold still while a command runs, so the selects simply follow them
   always_ff @(posedge clk) begin
     slice_select   <= SLICES'(1) << read_slice;
@@ -131,25 +161,26 @@ module bfe_counters (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
+      read_staged  <= 1'b0;
       read_done    <= 1'b0;
     end else begin
       read_pending <= read_request;
-      read_done    <= read_pending;
+      read_staged  <= read_pending;
+      read_done    <= read_staged;
     end
   end
 
+  // Second read stage: the chosen slice's word
   always_comb begin
     selected = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      for (int counter = 0; counter < COUNTERS; counter++) begin
-        selected = selected | (count[COUNTERS*slice + counter] & {48{slice_select[slice] & counter_select[counter]}});
-      end
+      selected = selected | (band_word[slice] & {48{slice_select[slice]}});
     end
   end
 
   bfe_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_pending),
+    .enable    (read_staged),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -575,3 +575,16 @@ views and take slice-5's GDS.
 ``make clock-insertion-slice`` on run slice-6b: 355.6 to 495.9 ps at SS over 11,460 sinks (mean
 396.9 ps), insertion 495.9 ps against 200 ps and skew 140.3 ps against 100 ps, fail; run slice-5 read
 357.9 to 496.5 ps. Scan shift, utilization, SLVT share and IR maps were not run on it.
+
+The rest of the command's layout and timing checks on run slice-6b (``signoff run --only`` size,
+placement, structure, crossings, grid, parasitics, corners, macros, power, ir, exceptions,
+constrained, sdc, routing, slack, electrical, ``-j 3``) pass, but for the three that stay open on
+their pending rows (routing, slack, electrical, with the figures above). Its figures: 72,151 placed
+cells, 59.2% utilization of the core, 837,377 um of wire, power 45.79 mW (13.80 mW in the SRAMs,
+7.67 mW in the clock; the SRAMs' figures rest on their typical-only models and are estimates), static
+IR drop 0.256% (1.795 mV), and setup slack in shift +5.578 ns at SS.
+
+Run slice-6b is the slice that the top is built against from run top-15 on: ``make top-views`` wrote
+its LEF and its three Liberty views (each corner in a session of its own). The LEF is the same as
+slice-5's; the slice's insertion in the views went from 206.9, 341.1 and 255.5 ps (slice-5; fast,
+slow, typical) to 206.3, 340.7 and 254.9 ps.

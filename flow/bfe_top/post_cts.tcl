@@ -181,6 +181,13 @@ corridor_buffers corridor_cts
 estimate_parasitics -placement
 repair_design_helper
 
+# That repair's wire buffers stand on the straight line between a driver and
+# its loads, so a net cut at a slice's two sides crossed it sideways again:
+# in run top-14, net12959 between two wire buffers west and east of u_slice_5
+# was routed across the slice on M6 (about 260 router violations). The
+# corridor buffers are put in once more for the nets that repair split.
+corridor_buffers corridor_late
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

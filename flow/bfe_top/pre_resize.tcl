@@ -148,3 +148,75 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $reset_nets
 puts "Reset tree: [llength $reset_nets] buffers"
+
+# Head port buffers at their ports
+# Global placement left the input buffers of the south row's head ports beside
+# the slices' pins in the middle channel, so each port drove 220 um over the
+# north row: in run top-14, head_data[3043] took 235 ps to reach its buffer
+# (62 fF at a slew of 161 ps) and 578 head inputs of the slices missed setup
+# by up to 203 ps. Every head input's buffer is moved into the north strip
+# beside its port, where the architecture keeps the head port buffers, and
+# drives the long wire itself; repair then sizes it, and detailed placement
+# legalizes it.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match head_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 914 "Head port [$bterm getName] has no single port buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  lassign [$bterm getFirstPinLocation] status port_x port_y
+  $buffer setLocation [expr {$port_x - [[$buffer getMaster] getWidth] / 2}] [expr {[$core yMax] - 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+if {$moved < 4000} {
+  utl::error FLW 915 "Only $moved head port buffers found"
+}
+puts "Head port buffers moved beside their ports: $moved"
+
+# Copy and release buffers at the north row's pins
+# The north row's copy and release buses run 220 um down to the retiming
+# stages in the south strip, driven by the slices' output buffers. In run
+# top-14 part of them were routed down a column channel on M3, and 1,000
+# copy registers and their gates read slews up to 1.02 ns at sign-off
+# (u_retime_1.slice_copy_handle[12]: 222 um on M3). Each such pin gets a
+# buffer of the top's just below it in the middle channel, which drives the
+# long wire in its place; repair sizes it.
+set buffered 0
+foreach index {0 1 2 3} {
+  set inst [dict get $slices $index]
+  set foot [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(copy|release)_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set buffer_name bus_pin_${index}_$buffered
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $buffer_name]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {$foot - 3 * $row_height}]
+    $buffer setPlacementStatus PLACED
+    set long_net [odb::dbNet_create $block $buffer_name]
+    $long_net setSigType SIGNAL
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        $load disconnect
+        $load connect $long_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $long_net
+    incr buffered
+  }
+}
+if {$buffered < 2000} {
+  utl::error FLW 916 "Only $buffered copy and release pins of the north row buffered"
+}
+global_connect
+puts "Copy and release buffers below the north row's pins: $buffered"
