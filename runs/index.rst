@@ -318,3 +318,13 @@ Overflow is the global placer's density overflow until global routing has run.
      - 11 after seven rounds; drc and LVS pass
      - +3.9% cell area
      - bfe_slice_route.rst (run slice-6b)
+   * - top-15
+     - bfe_top
+     - routed and final GDS with slice-6b's views and GDS; counter read in two stages, head port buffers at their ports, north-row bus outputs buffered, two-track pin margin; sign-off of every check but drc
+     - -325.2 (sign-off, SS)
+     - -90.6
+     - -50.1 (sign-off, SS); -26.4 at FF
+     - 211 after 15 rounds
+     - 576 after six rounds
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run top-15)

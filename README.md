@@ -18,12 +18,15 @@ and parser along the north edge, the rewrite and output stages in the south.
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
 the mutant checks, and is frozen (below). Both levels are routed with a GDS. The frozen slice has a full
 sign-off run (run slice-5), and its routed-database repair (run slice-6b) a sign-off run of its layout and
-timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-14) is routed with 1,886 router violations left and has a
-sign-off run of its routing, LVS, placement, timing and electrical checks (below). Results are in
+timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-15, built
+against slice-6b) is routed with 576 router violations left and has a sign-off run of every check but
+drc and clocks' completion (below). Results are in
 [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
-request register. Later RTL changes need a reason from a report, a review or a failing test. The frozen
+request register. Later RTL changes need a reason from a report, a review or a failing test. The
+counter read of `bfe_counters` was split into two stages after run top-14's sign-off, whose worst path
+it was (runs/bfe_top_route.rst, run top-15); a counter read now ends a cycle later. The frozen
 synthesis (run slice-5) has 53,493 cells, 8,029.1 um2 of cells with flip-flops at scan size and 7,828.4
 um2 of macros, so the slice core at 54% is 140.508 x 211.680 um (29,743 um2) and its die 142.668 x 216.000
 um (30,816 um2). The top die that follows, with the west strip widened to 60 um after runs top-7 and top-8b, is 669.546 x 474.660 um (317,807 um2). The derivation and the
@@ -38,50 +41,45 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
 | Hold, slice | closed | met at every corner (+1.7 ps) | signoff slack, run slice-6b |
-| Setup and hold, top | closed in both modes | -520.2 ps setup at SS (`u_counters.counter_select[2]` into a read register), 2,714 endpoints, TNS -214.7 ns; hold -44.6 ps at SS, -14.0 ps at FF (21 endpoints), -55.7 ps in shift at SS | signoff slack, run top-14 (routed, not repaired) |
-| Setup and hold, flat | closed | setup -528.4 ps at SS (TNS -313.9 ns); hold -114.2 ps in shift at SS, -67.3 ps in func at FF | `make flat-timing`, top-8h with slice-5 |
-| SLVT share | at most 25% of cells | slice 20.0%, top 0.0% (routed) | scripts/check_vt_share.tcl, slice-5 and top-8h |
-| Clock insertion | at most 595 ps from the corner | flat 1,019.8 ps at SS (top-8h with slice-5); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 223.4 ps (top-8h with slice-5); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.785 mV VSS, 1.231 mV VDD (slice share 2.1 mV) at 44.8 mW; top 5.926 mV VSS, 5.680 mV VDD; estimates (typical-only SRAM models) | signoff power and ir, runs slice-5 and top-8h; scripts/ir_map.py |
-| Slice starting utilization | 54% | 56.8% routed (cells and macros over the core); top cells 18.5% of the free area | scripts/utilization.tcl, slice-5 and top-8h |
+| Setup and hold, top | closed in both modes | -325.2 ps setup at SS (`scan_in[7]` into the first flop of chain 7), 1,930 endpoints, TNS -90.6 ns; hold -50.1 ps at SS, -26.4 ps at FF (46 endpoints), -54.2 ps in shift at SS | signoff slack, run top-15 (routed, not repaired) |
+| Setup and hold, flat | closed | setup -402.0 ps at SS (TNS -209.0 ns); hold -111.3 ps in shift at SS, -34.0 ps in func at FF | `make flat-timing`, top-15 with slice-6b |
+| SLVT share | at most 25% of cells | slice 17.7%, top 0.0% (routed) | `make vt-share`, slice-6b and top-15 |
+| Clock insertion | at most 595 ps from the corner | flat 929.3 ps at SS (top-15 with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 209.8 ps (top-15 with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 8.551 mV VSS, 8.368 mV VDD (top-15); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-15; `make ir-maps` |
+| Slice starting utilization | 54% | 59.2% routed (cells and macros over the core); top cells 19.5% of the free area | `make utilization`, slice-6b and top-15 |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
-| Top cells of its own | planned 32,000 | 43,812 after synthesis | signoff size, run top-8h |
+| Top cells of its own | planned 32,000 | 44,115 after synthesis | flow synthesis report, run top-15 |
 
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing (run top-14): each slice's counters stand in a band of the west strip, global routing
-  assigns layers by resistance, and detailed routing in six rounds left 1,886 violations
-  (`runs/bfe_top_routed.png`): 884 in the west strip (most at the band edges at y 180 and 289 um), 339
-  where north and south pins stand one track from the M5 and M7 straps, 233 at slice pins in the
-  channels, 153 in the middle channel and about 260 on one repair net routed across slice 5 on M6.
-  Sign-off sees 1,948 rule violations in 31 items and 174 shorts, and 76 shorts at LVS. `pins.tcl` now keeps two tracks
-  from a strap (checked on a floorplan, not yet routed); the net across slice 5 is not mended.
-- Top sign-off of run top-14, routing, lvs, placement, slack, electrical, parasitics and corners:
-  setup -520.2 ps at SS, hold -44.6 ps at SS and -14.0 ps at FF, -55.7 ps in shift, removal -182.6 ps
-  in shift on `axil_rst_n` into the AXI reset synchronizer, 7,871 slew pins at SS (worst 1.022 ns on
-  the copy nets of the north-row slices). The clock, constraint and drc checks were not run on it;
-  run top-8h's port skew (90.0 ps at SS against 45.45 ps) is the last figure. levels stays open until
-  the slice passes a run of its own. The first full run (top-8h) was stopped in drc: its deck took
-  about 3.5 minutes a window, with 644 windows and two at a time, which comes to about 19 hours. The
-  top's drc is not judged yet.
-- Top timing, read at global route (runs/bfe_top_route.rst, runs top-12b and top-13): the counters'
-  drop selection and 48-bit increments inside each band, the read registers whose terms come from bands
-  up to 180 um away, the event hops from the slices to the bands, and the slices' `head_data` inputs.
-  Repair on the global routes' parasitics (probe top-9) took setup to -298.8 ps but costs well over
-  90 minutes a run and was not adopted.
+- Top routing (run top-15, `runs/bfe_top_routed.png`): detailed routing in six rounds left 576
+  violations, against 1,886 in run top-14: 381 Rect Only on the clock nets with the double-width rule,
+  and shorts where the bridge's `cfg_*` nets meet the pins at the feet of `u_slice_1` and `u_slice_5`.
+  LVS sees 11 shorts. The north and south pins, two tracks from the straps now, have none left.
+- Top timing (run top-15): setup -325.2 ps at SS on the scan input of chain 7, whose first flop stands
+  about 450 um east of its port; the core reset tree into the bridge's east stages and the retiming
+  stages; hold -50.1 ps at SS and -26.4 ps at FF on scan and bridge paths; removal -122.9 ps in shift
+  on `axil_rst_n`. No repair runs after global routing or on the routed top.
+- Top slew (run top-15): 3,593 pins at SS, worst 0.946 ns on the north row's copy nets, which detailed
+  routing takes 222 um down M3 in a channel or the east margin although each has a buffer of the top
+  below its pin.
+- Top gatesim (run top-15): `test=registers` fails with random initial register values, at both
+  netlists and in the RTL bench, since the counter read was split; the RTL before it passes. The cause
+  is not found (runs/bfe_top_route.rst).
+- Top clock checks: sign-off's clocks check on run top-15 is listed in runs/bfe_top_route.rst; the
+  project's own `make clock-insertion` reads 929.3 ps of insertion and 209.8 ps of skew (run top-15)
+  against 595 ps and 100 ps. The top's drc is not judged: the first full run (top-8h) was stopped in
+  drc, whose deck takes about 19 hours at the top.
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
   from the repaired guides (run slice-6b): setup -66.0 ps at SS in 49 endpoints, 170 slew pins at SS,
   port skew 45.6 ps against 45.45 ps, 11 spacing violations at SRAM pins, and three `scan_out` ports
-  without a buffer. Its first route (run slice-6) wrote the database after an extraction that had
-  dropped the router's patches; the script now writes it first. The top's runs still hold slice-5's
-  views and GDS, and the top's own routed-database repair stays off.
-- Clock: flat from the corner, clk reaches its sinks at 796.4 to 1,019.8 ps (run top-8h with
-  slice-5), against 595 ps of insertion and 100 ps of skew. The slice takes 496.5 ps and 138.6 ps of
-  skew against its 200 ps and 30 ps budgets, and the top's tree 433.5 ps to the slice pins against 330
-  ps; the top's own registers spread over 173.5 ps.
+  without a buffer. The top is built against slice-6b's views and takes its GDS from run top-15 on;
+  the top's own routed-database repair stays off.
+- Clock: the slice takes 495.9 ps and 140.3 ps of skew (slice-6b) against its 200 ps and 30 ps
+  budgets, which the flat figures above carry.
 - The top's antennas are not repaired: the platform has no diode cell, and the kit has no antenna rules
   (sign-off's antenna check is N/A at the top).
 - The `[[crossing]]` entry for `rst_n` into the slices is of scheme `other`, taken on its reason, since
