@@ -320,7 +320,7 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_slice_route.rst (run slice-6b)
    * - top-15
      - bfe_top
-     - routed and final GDS with slice-6b's views and GDS; counter read in two stages, head port buffers at their ports, north-row bus outputs buffered, two-track pin margin; sign-off of every check but drc
+     - routed and final GDS with slice-6b's views and GDS; counter read in two stages, head port buffers at their ports, north-row bus outputs buffered, two-track pin margin; sign-off of every check but drc, clocks, sdc, constrained and exceptions
      - -325.2 (sign-off, SS)
      - -90.6
      - -50.1 (sign-off, SS); -26.4 at FF

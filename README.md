@@ -20,7 +20,7 @@ the mutant checks, and is frozen (below). Both levels are routed with a GDS. The
 sign-off run (run slice-5), and its routed-database repair (run slice-6b) a sign-off run of its layout and
 timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-15, built
 against slice-6b) is routed with 576 router violations left and has a sign-off run of every check but
-drc and clocks' completion (below). Results are in
+drc and the clock and constraint checks, whose audits were stopped after over an hour (below). Results are in
 [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
@@ -58,7 +58,7 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - Top routing (run top-15, `runs/bfe_top_routed.png`): detailed routing in six rounds left 576
   violations, against 1,886 in run top-14: 381 Rect Only on the clock nets with the double-width rule,
   and shorts where the bridge's `cfg_*` nets meet the pins at the feet of `u_slice_1` and `u_slice_5`.
-  LVS sees 11 shorts. The north and south pins, two tracks from the straps now, have none left.
+  LVS sees 11 shorts. The north pins, two tracks from the straps now, have none left.
 - Top timing (run top-15): setup -325.2 ps at SS on the scan input of chain 7, whose first flop stands
   about 450 um east of its port; the core reset tree into the bridge's east stages and the retiming
   stages; hold -50.1 ps at SS and -26.4 ps at FF on scan and bridge paths; removal -122.9 ps in shift
@@ -69,8 +69,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - Top gatesim (run top-15): `test=registers` fails with random initial register values, at both
   netlists and in the RTL bench, since the counter read was split; the RTL before it passes. The cause
   is not found (runs/bfe_top_route.rst).
-- Top clock checks: sign-off's clocks check on run top-15 is listed in runs/bfe_top_route.rst; the
-  project's own `make clock-insertion` reads 929.3 ps of insertion and 209.8 ps of skew (run top-15)
+- Top clock checks: sign-off's clocks, sdc, constrained and exceptions checks on run top-15 were
+  stopped in their audits after over an hour, so run top-8h's port skew (90.0 ps at SS against
+  45.45 ps) is the last figure; the project's own `make clock-insertion` reads 929.3 ps of insertion and 209.8 ps of skew (run top-15)
   against 595 ps and 100 ps. The top's drc is not judged: the first full run (top-8h) was stopped in
   drc, whose deck takes about 19 hours at the top.
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
