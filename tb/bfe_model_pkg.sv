@@ -932,6 +932,12 @@ package bfe_model_pkg;
         copy.row = k;
         copy.bitstring = residue & mask;
         copy.neighbor = int'(bift_row(k).entry[5:0]);
+        // A neighbor row that was never written holds whatever the SRAM held at power-up, so no
+        // copy through it can be predicted: a test that sends one depends on initial contents.
+        if (!neighbor_row(copy.neighbor).known) begin
+          error($sformatf("stimulus: row %0d sends a copy through neighbor row %0d, which was never written",
+                          k, copy.neighbor));
+        end
         copy.port = neighbor_port(neighbor_row(copy.neighbor).row);
         copy.window = rewrite_copy(window, int'(parse.bitstring_offset), copy.bitstring,
                                    neighbor_address(neighbor_row(copy.neighbor).row), window_bytes);

@@ -1355,6 +1355,7 @@ module bfe_top_tb;
 
   // Register map and table access through every slice's window
   task automatic test_registers();
+    int          row17_neighbor;
     logic [15:0] unmapped [$];
     stage_t      stage;
     bitstring_t  routed;
@@ -1388,6 +1389,7 @@ module bfe_top_tb;
 
     // Staging words written through different slices' windows reach every slice
     stage = {random_word(), random_bitstring()};
+    row17_neighbor = int'(stage[261:256]);
     for (int i = 0; i < 9; i++) begin
       write_register(slice_address(i % SLICES, 12'(4 * i)), stage_word(stage, i));
     end
@@ -1428,6 +1430,10 @@ module bfe_top_tb;
     end
 
     // Counters after a little traffic on every slice
+    // Row 17 still holds the first staged entry, and its neighbor row may never have been written;
+    // the traffic may route through row 17, so that neighbor row gets contents first.
+    write_neighbor(row17_neighbor, make_neighbor_row(random_address(), 8'($urandom_range(255)),
+                                                     {random_word(), random_word(), random_word(), random_word()}));
     axil_jitter = 1'b0;
     program_random_tables(8, routed);
     queue_random_heads(6, routed);
