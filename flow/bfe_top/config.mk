@@ -142,6 +142,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 # tree, -resistance_aware took setup at global route from -524.4 to -377.5 ps
 # (TNS -306.0 to -159.0 ns) and hold from -58.5 to -24.0 ps, for 491
 # overflow against 487.
+# Repair on the global routes' parasitics (pre_global_route.tcl)
+export TOP_GRT_REPAIR ?= 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose -resistance_aware
 
 # Repair of the routed database (flow/common/repair_routed.tcl) reroutes

@@ -16,6 +16,29 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 # Non-default rules back on their nets, for detailed routing
+# The trunk's rule (clock_tree.tcl) doubles width and spacing on M4 to M7. In
+# run top-15, detailed routing left 381 Rect Only violations (LEF58_RECTONLY)
+# on M4 to M6, every one on a net of that rule (the trunk, halves, columns,
+# branches) and none on the tree builder's own rules, which double only the
+# spacing: a double-width wire meeting a via's enclosure leaves a notch. From
+# here the rule keeps double spacing on M4 to M7 and double width on M7 alone,
+# where the trunk's long runs lie; the tree's estimates take its wires at M6's
+# own width (layer_rc.tcl). Global routing saw no rule in either case.
+set tech [[ord::get_db] getTech]
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  utl::error FLW 969 "No clock_trunk rule in the database"
+}
+foreach layer_name {M4 M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    utl::error FLW 970 "The clock_trunk rule has no entry for $layer_name"
+  }
+  $layer_rule setWidth [$layer getWidth]
+}
+utl::info FLW 971 "clock_trunk: single width on M4 to M6, double spacing kept."
+
 global held_rules
 foreach {net rule} $held_rules {
   $net setNonDefaultRule $rule

@@ -54,20 +54,41 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 963 "[expr {[llength $held_rules] / 2}] non-default rules held back from global routing."
 
-# No incremental route after the first
+# Incremental routes
 # The flow's stage ends with an incremental route around power recovery,
 # which is off here (RECOVER_POWER 0), so it changes nothing. With the
-# overflow that the first route leaves, that incremental route stops the
-# stage without a database (GRT-0116, run top-8d), so it is skipped.
+# overflow that the first route leaves, an incremental route stops the stage
+# without a database (GRT-0116, run top-8d) unless it is allowed congestion,
+# and the flow passes it neither that nor the route's own arguments. With the
+# repair after the route (TOP_GRT_REPAIR, below), every incremental route gets
+# them; without it, they are skipped.
 if {[info commands global_route_of_flow] eq ""} {
   rename global_route global_route_of_flow
 }
 proc global_route {args} {
-  if {("-start_incremental" in $args || "-end_incremental" in $args) && !$::env(RECOVER_POWER)} {
-    utl::info FLW 965 "Incremental global route skipped: power recovery is off, so no net changed."
-    return
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    if {!$::env(TOP_GRT_REPAIR) && !$::env(RECOVER_POWER)} {
+      utl::info FLW 965 "Incremental global route skipped: power recovery is off, so no net changed."
+      return
+    }
+    lappend args -allow_congestion -congestion_iterations 15 -resistance_aware
   }
   global_route_of_flow {*}$args
+}
+
+# Legalization during the stage
+# The slices are typed CORE for the routes, but the detailed placer needs them
+# as blocks (DPL-0033, run top-8e), so each legalization of the repair's
+# buffers types them BLOCK for its duration.
+if {[info commands detailed_placement_of_flow] eq ""} {
+  rename detailed_placement detailed_placement_of_flow
+}
+proc detailed_placement {args} {
+  global slice_master
+  $slice_master setType BLOCK
+  set failed [catch {detailed_placement_of_flow {*}$args} message options]
+  $slice_master setType CORE
+  return -options $options $message
 }
 
 # Antenna repair in post_global_route.tcl only
@@ -77,8 +98,17 @@ proc global_route {args} {
 # them BLOCK again before it checks the placement.
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
-# No repair after the route
-# The incremental routes after repair stopped the slice's stage twice on a few
-# overflowing cells (GRT-0116) without writing a database. What the route
-# leaves open is for a repair of the routed database.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Repair after the route
+# The estimates of placement and the tree time a vertical wire on M7, but the
+# router takes the vertical wires in the channels and margins down M3 (31.3
+# against 12.5 ohm/um), and the input and corridor buffers sized for M7 then
+# drive them with 450 to 720 ps of slew (run top-15 at sign-off: the head input
+# buffers of the south row are BUFx2 into 55 fF, and u_counters.arrived into
+# events passes two BUFx4 with 580 and 720 ps at their inputs). With
+# TOP_GRT_REPAIR = 1 the flow's repair of slew, capacitance, setup and hold
+# runs on the global routes' parasitics, with the incremental routes above.
+# With 0 it is skipped, as up to run top-15: in the slice the incremental
+# routes had stopped the stage on a few overflowing cells (GRT-0116) before
+# they were allowed congestion.
+set ::env(SKIP_INCREMENTAL_REPAIR) [expr {$::env(TOP_GRT_REPAIR) ? 0 : 1}]
+utl::info FLW 968 "Repair after global routing: [expr {$::env(TOP_GRT_REPAIR) ? {on} : {off}}]."

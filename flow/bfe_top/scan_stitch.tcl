@@ -220,16 +220,52 @@ proc stitch {net flops} {
   return $net
 }
 
+# Head flops
+# The scan ports stand on the west edge, and the bands of the later chains lie
+# far east: in run top-15, scan_in[7] reached the first flop of its band about
+# 450 um away through two corridor buffers, on the input's share of the cycle
+# (-325.2 ps at sign-off, SS, functional mode). Each core chain therefore
+# starts at the core flop nearest its own scan_in port, and the long hop to its
+# band is a register-to-register link with the whole cycle.
+proc nearest_flop {flops bterm} {
+  lassign [lrange [$bterm getFirstPinLocation] 1 2] port_x port_y
+  set best_index -1
+  set best 1e15
+  set index 0
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance < $best && ![drives_one_flop $inst]} {
+      set best $distance
+      set best_index $index
+    }
+    incr index
+  }
+  if {$best_index < 0} {
+    utl::error FLW 965 "No head flop for [$bterm getName]"
+  }
+  return $best_index
+}
+
+set chain_count 8
+set head_flops [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set index [nearest_flop $core_flops [$block findBTerm "scan_in\[$chain\]"]]
+  dict set head_flops $chain [lindex $core_flops $index]
+  set core_flops [lreplace $core_flops $index $index]
+}
+
 # Core chains
-# The clk-domain flops are cut into eight bands of equal count along the path.
-# Chain i runs through band i, then chain i of every slice in snake order.
+# The other clk-domain flops are cut into eight bands of equal count along the
+# path. Chain i runs through its head flop and band i, then chain i of every
+# slice in snake order.
 set core_flops [path_order $core_flops]
 set flop_count [llength $core_flops]
-set chain_count 8
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set band [lrange $core_flops $first $last]
+  set head [dict get $head_flops $chain]
 
   # Nearest slice to the band's end
   lassign [[lindex $band end] getLocation] end_x end_y
@@ -255,7 +291,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last_slice [lindex $slice_order end]
   set chain_end [dict get $slice_out $last_slice]
 
-  set net [stitch [chain_input $chain] $band]
+  set net [stitch [chain_input $chain] [linsert $band 0 $head]]
   foreach index $slice_order {
     [[dict get $slices $index] findITerm "scan_in\[$chain\]"] connect $net
     set net [dict get $slice_out $index]
@@ -264,7 +300,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 962 "Chain $chain: [$chain_end getName] still feeds [[[lindex [net_loads $chain_end] 0] getInst] getName]"
   }
   drive_output $chain $chain_end
-  utl::info FLW 963 "Chain $chain: [llength $band] top flops, then slices $slice_order."
+  lassign [$head getLocation] head_x head_y
+  utl::info FLW 963 "Chain $chain: head flop [$head getName] at ([expr {$head_x / $dbu}], [expr {$head_y / $dbu}]) um, [llength $band] more top flops, then slices $slice_order."
 }
 
 # AXI chain
