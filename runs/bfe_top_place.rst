@@ -242,5 +242,5 @@ edge must cross the west strip and leave within 182 ps of the ``axil_clk`` edge 
 budget). Placement cannot give that. The fix is in the RTL: the AXI side should read the core's state
 from a register of its own clock and drive its ready outputs from flip-flops. The reset inputs of
 ``u_slice_6`` and ``u_slice_7`` miss their 338 ps bound by 32 and 49 ps, because the net crosses the
-whole die from the west edge. The picture ``bfe_top_placed.png`` was of this run; it now shows the
-placement of run top-8c (``bfe_top_route.rst``).
+whole die from the west edge. The picture ``bfe_top_placed.png`` was of this run; it later showed the
+placement of run top-8c, and now shows run top-16's (``bfe_top_route.rst``).

@@ -328,3 +328,23 @@ Overflow is the global placer's density overflow until global routing has run.
      - 576 after six rounds
      - die 669.546 x 474.660 um
      - bfe_top_route.rst (run top-15)
+   * - top-15r
+     - bfe_top
+     - global routes of top-15's tree database again, with the flow's repair on the global routes and the trunk rule single-width on M4 to M6; detailed routing, no GDS
+     - -149.9 (global route, SS)
+     - -33.4
+     - +14.8 (global route)
+     - 211 after 15 rounds
+     - 250 after six rounds (no Rect Only)
+     - +1,663 buffers over top-15's tree
+     - bfe_top_route.rst (runs top-15r and top-16)
+   * - top-16
+     - bfe_top
+     - global route: scan chains from the flop nearest their ports, repair on the global routes, trunk rule single-width on M4 to M6 for detailed routing
+     - -95.9 (global route, SS)
+     - -44.6
+     - +14.0 (global route)
+     - 211 after 15 rounds
+     - not routed
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (runs top-15r and top-16)

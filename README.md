@@ -55,25 +55,27 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing (run top-15, `runs/bfe_top_routed.png`): detailed routing in six rounds left 576
-  violations, against 1,886 in run top-14: 381 Rect Only on the clock nets with the double-width rule,
-  and shorts where the bridge's `cfg_*` nets meet the pins at the feet of `u_slice_1` and `u_slice_5`.
-  LVS sees 11 shorts. The north pins, two tracks from the straps now, have none left.
+- Top routing: run top-15r (run top-15's tree, global routes again with their repair, `runs/bfe_top_routed.png`)
+  left 250 violations after six rounds of detailed routing, against 576 in run top-15: no Rect Only
+  (381 before, gone with the trunk rule's single width on M4 to M6), and 231 shorts of the bridge's
+  `cfg_*` and other nets against `u_slice_1` and `u_slice_5` along the west edge of column 1. It is
+  not finished into a GDS nor signed off. LVS on run top-15 saw 11 shorts.
 - Top timing (run top-15): setup -325.2 ps at SS on the scan input of chain 7, whose first flop stands
   about 450 um east of its port; the core reset tree into the bridge's east stages and the retiming
   stages; hold -50.1 ps at SS and -26.4 ps at FF on scan and bridge paths; removal -122.9 ps in shift
-  on `axil_rst_n`. No repair runs after global routing or on the routed top.
+  on `axil_rst_n`. Each chain now starts at the flop nearest its port, and the flow repairs on the
+  global routes: run top-16 reads setup -95.9 ps, TNS -44.6 ns and hold +14.0 ps at the end of global
+  routing, but is not routed yet. No repair runs on the routed top.
 - Top slew (run top-15): 3,593 pins at SS, worst 0.946 ns on the north row's copy nets, which detailed
   routing takes 222 um down M3 in a channel or the east margin although each has a buffer of the top
-  below its pin.
-- Top gatesim (run top-15): `test=registers` fails with random initial register values, at both
-  netlists and in the RTL bench, since the counter read was split; the RTL before it passes. The cause
-  is not found (runs/bfe_top_route.rst).
-- Top clock checks: sign-off's clocks, sdc, constrained and exceptions checks on run top-15 were
-  stopped in their audits after over an hour, so run top-8h's port skew (90.0 ps at SS against
-  45.45 ps) is the last figure; the project's own `make clock-insertion` reads 929.3 ps of insertion and 209.8 ps of skew (run top-15)
-  against 595 ps and 100 ps. The top's drc is not judged: the first full run (top-8h) was stopped in
-  drc, whose deck takes about 19 hours at the top.
+  below its pin. The repair on the global routes leaves 30 slew pins at the end of run top-16's global
+  routing, against 1,141 in run top-15's.
+- Top clock checks (run top-15): sign-off's clocks check fails on port skew, 82.1 ps at SS and 57.6 ps
+  at TT against 45.45 ps (160 of 4,566 port registers); its sdc, constrained and exceptions checks
+  pass. The four took 3 h 03 min, run on the routed database alone. The project's own
+  `make clock-insertion` reads 929.3 ps of insertion and 209.8 ps of skew (run top-15) against 595 ps
+  and 100 ps. The top's drc is not judged: the first full run (top-8h) was stopped in drc, whose deck
+  takes about 19 hours at the top.
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
   from the repaired guides (run slice-6b): setup -66.0 ps at SS in 49 endpoints, 170 slew pins at SS,
   port skew 45.6 ps against 45.45 ps, 11 spacing violations at SRAM pins, and three `scan_out` ports
@@ -115,7 +117,7 @@ and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final
 redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
 thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
 checks, listing every step that failed; `make handoff` collects the hand-off views. `make top-picture-routed` draws the routed top with the
-detailed router's violations (`runs/bfe_top_routed.png`). The slice's final stage
+detailed router's violations (`runs/bfe_top_routed.png`, run top-15r). The slice's final stage
 repairs the routed database and routes every net again (`make slice-repair`, then `make slice-final`;
 `SLICE_ROUTED_REPAIR=0` skips it, runs/bfe_slice_route.rst, run slice-6b). The top's own repair
 (`ROUTED_REPAIR=1`) is off.
