@@ -8,9 +8,14 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test inputs
-# Shift mode holds scan enable and test mode high for the whole shift
+# The tester holds scan_en and test_mode at 1, and rst_n and axil_rst_n at 1,
+# for the whole shift, as for bfe_slice: every flip-flop takes SI and no reset
+# acts. With test_mode at 1 each reset synchronizer drives its tree from its
+# pin, so a reset that moved during shift would clear the chains. The reset
+# paths are timed in the functional mode.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_n axil_rst_n}]
 
 # Derates
 set_timing_derate -early 0.95

@@ -144,6 +144,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 # overflow against 487.
 # Repair on the global routes' parasitics (pre_global_route.tcl)
 export TOP_GRT_REPAIR ?= 1
+# Share of M3, M5 and M7 capacity that global routing leaves in the 2.28 um
+# strip at each slice's west edge, where its M4 pins are reached
+# (pre_global_route.tcl); 1.0 leaves the strips as they are.
+export TOP_PIN_STRIP_KEEP ?= 0.4
+# With 1, global routing takes no M5 or M7 in the routing cells that hold the
+# slices' west-edge pins, so that it reaches them on M4 (pre_global_route.tcl).
+export TOP_PIN_CELL_BLOCK ?= 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose -resistance_aware
 
 # Repair of the routed database (flow/common/repair_routed.tcl) reroutes

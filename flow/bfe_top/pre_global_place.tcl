@@ -192,8 +192,8 @@ set band_order [dict create \
 # The event hops of slices in columns 1 to 3 (g_event, and arrived, their
 # last stage) carry a slice's events one column a cycle. In a band they left
 # the whole way from the slice to the strip in one cycle (-590.5 ps at global
-# route in run top-12b), so they join no fence and the placer strings them
-# along the way.
+# route in run top-12b), so they join no band; each joins a configuration
+# stage fence below.
 set band_members [dict create]
 set keep_free [dict create]
 foreach inst [$block getInsts] {
@@ -206,6 +206,41 @@ foreach inst [$block getInsts] {
     dict set keep_free $inst 1
   }
 }
+# Event hops by column
+# Left free, the placer did not string them: in run top-16 the last hop of
+# slice 3 (arrived[45] to arrived[59]) stood in the channel beside slice 3, so
+# the hop into events crossed three columns in one cycle (-177.0 ps at SS,
+# u_counters.arrived[49] into events[49], the worst setup path at sign-off).
+# Hop t of a slice in column k now joins the configuration stage fence of its
+# row in column k - t, at the foot of the slices, so that each hop crosses one
+# column. Synthesis names a slice's last hop arrived[15 s + bit] in columns 2
+# and 3, and every other hop g_event[s].g_far.hop[15 t + bit].
+set hop_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_counters\.g_event\\?\[(\d)\\?\]\.g_far\.hop\\?\[(\d+)\\?\]} $name -> slice index]} {
+    set step [expr {$index / 15}]
+  } elseif {[regexp {^u_counters\.arrived\\?\[(\d+)\\?\]} $name -> bit]} {
+    set slice [expr {$bit / 15}]
+    set step [expr {$slice % 4 - 1}]
+  } else {
+    continue
+  }
+  set column [expr {$slice % 4 - $step}]
+  if {$slice % 4 == 0 || $column < 1} {
+    utl::error FLW 917 "Event hop $name of slice $slice lies in no channel"
+  }
+  set stage [$block findGroup config_stage_[expr {4 * ($slice / 4) + $column}]]
+  if {$stage eq "NULL"} {
+    utl::error FLW 918 "No configuration stage fence for event hop $name"
+  }
+  $stage addInst $inst
+  incr hop_count
+}
+if {$hop_count != 180} {
+  utl::error FLW 919 "Expected 180 event hop flip-flops, found $hop_count"
+}
+puts "Event hops: $hop_count flip-flops in the configuration stage fences"
 if {[lsort -integer [dict keys $band_members]] ne {0 1 2 3 4 5 6 7}} {
   utl::error FLW 912 "Counter registers found for slices [lsort -integer [dict keys $band_members]] only"
 }

@@ -18,6 +18,57 @@ global slice_master
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M7 0.10
 
+# Strips at the slices' west edges
+# Each slice has its configuration, statistics and scan pins on M4 at its west
+# edge, inside its M5 and M6 obstruction, so a clean wire reaches one only on
+# M4 from the west. In run top-15r the detailed router reached 231 of them with
+# via stacks from M6 or M7 through the obstruction (shorts), and in run top-16
+# the global routes of 57 of slice 1's 114 such pins, and 44 of slice 5's,
+# came down M7 in the routing cell that holds the pin, which straddles the
+# slice's edge. Nothing vertical is routed there (M5, M7: TOP_PIN_CELL_BLOCK).
+# The other row's head and copy nets nearest the edge (slice 5's handles,
+# valid, last and first data bits beside slice 1, 38 nets over the full 216 um
+# in run top-16) took the vertical tracks in front of the pins, so the 2.28 um
+# strip west of the edge keeps TOP_PIN_STRIP_KEEP of its M3, M5 and M7.
+set strip_keep [expr {[info exists ::env(TOP_PIN_STRIP_KEEP)] ? $::env(TOP_PIN_STRIP_KEEP) : 1.0}]
+set pin_cell_block [expr {[info exists ::env(TOP_PIN_CELL_BLOCK)] ? $::env(TOP_PIN_CELL_BLOCK) : 0}]
+if {$strip_keep < 1.0 || $pin_cell_block} {
+  set strip_block [ord::get_db_block]
+  set strip_dbu [$strip_block getDbUnitsPerMicron]
+  set strip_width 2.28
+  set strip_count 0
+  foreach inst [$strip_block getInsts] {
+    if {[[$inst getMaster] getName] ne "bfe_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {double([$box xMin]) / $strip_dbu}]
+    set bottom [expr {double([$box yMin]) / $strip_dbu}]
+    set top [expr {double([$box yMax]) / $strip_dbu}]
+    if {$strip_keep < 1.0} {
+      foreach layer {M3 M5 M7} {
+        set_global_routing_region_adjustment [list [expr {$edge - $strip_width}] $bottom $edge $top] \
+          -layer $layer -adjustment [expr {1.0 - $strip_keep}]
+      }
+    }
+    # The routing cells that hold the pins. The router adjusts only the cells
+    # that lie wholly inside a region (a region from 0.2 um west of the edge to
+    # the pins' inner end changed no capacity in probe 16b), so the region
+    # runs 0.9 um each way, which holds the pins' cell for cells up to 0.78 um.
+    if {$pin_cell_block} {
+      foreach layer {M5 M7} {
+        set_global_routing_region_adjustment [list [expr {$edge - 0.9}] $bottom [expr {$edge + 0.9}] $top] \
+          -layer $layer -adjustment 1.0
+      }
+    }
+    incr strip_count
+  }
+  if {$strip_count != 8} {
+    utl::error FLW 975 "Pin strips: expected 8 slices, found $strip_count"
+  }
+  utl::info FLW 976 "Slices' west edges: the $strip_width um strip keeps $strip_keep of M3, M5 and M7; pin cells without M5 and M7: [expr {$pin_cell_block ? {yes} : {no}}]."
+}
+
 # Nets that would have to cross a slice sideways, which the corridor buffers
 # of the placement and tree stages should have left at none
 source $::env(TOP_FLOW_DIR)/sideways.tcl

@@ -156,11 +156,14 @@ puts "Reset tree: [llength $reset_nets] buffers"
 # (62 fF at a slew of 161 ps) and 578 head inputs of the slices missed setup
 # by up to 203 ps. Every head input's buffer is moved into the north strip
 # beside its port, where the architecture keeps the head port buffers, and
-# drives the long wire itself; repair then sizes it, and detailed placement
-# legalizes it.
+# drives the long wire itself; repair sizes the north row's, the south row's
+# are BUFx8 (below), and detailed placement legalizes them.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
+set south_heads 0
+set long_buffers {}
+set long_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   if {![string match head_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
     continue
@@ -170,6 +173,19 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 914 "Head port [$bterm getName] has no single port buffer"
   }
   set buffer [[lindex $loads 0] getInst]
+  # The south row's head inputs cross the north row, 230 um of M7 that the
+  # extraction of run top-16 put at up to 74 fF, twice the estimate, since the
+  # buses run side by side. There a BUFx2 gave 611 ps of slew and 341 ps to
+  # the slice's pin (head_data[3557] into u_slice_6, -169.8 ps at SS), and
+  # repair on the global routes' estimates left it. Those buffers are BUFx8.
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [regexp {^u_slice_[4-7]$} [[$load getInst] getName]]} {
+      $buffer swapMaster $long_buffer_master
+      lappend long_buffers [$buffer getName]
+      incr south_heads
+      break
+    }
+  }
   lassign [$bterm getFirstPinLocation] status port_x port_y
   $buffer setLocation [expr {$port_x - [[$buffer getMaster] getWidth] / 2}] [expr {[$core yMax] - 2 * $row_height}]
   $buffer setPlacementStatus PLACED
@@ -178,7 +194,10 @@ foreach bterm [$block getBTerms] {
 if {$moved < 4000} {
   utl::error FLW 915 "Only $moved head port buffers found"
 }
-puts "Head port buffers moved beside their ports: $moved"
+if {$south_heads < 2000} {
+  utl::error FLW 921 "Only $south_heads head port buffers of the south row found"
+}
+puts "Head port buffers moved beside their ports: $moved, of which $south_heads BUFx8 for the south row"
 
 # Copy and release buffers at the north row's pins
 # The north row's copy and release buses run 220 um down to the retiming
@@ -187,7 +206,9 @@ puts "Head port buffers moved beside their ports: $moved"
 # copy registers and their gates read slews up to 1.02 ns at sign-off
 # (u_retime_1.slice_copy_handle[12]: 222 um on M3). Each such pin gets a
 # buffer of the top's just below it in the middle channel, which drives the
-# long wire in its place; repair sizes it.
+# long wire in its place. The extraction of run top-16 read up to 682 ps of
+# slew behind the BUFx4 that these were (u_retime_0.copy_skid[514]), where
+# the estimates had asked for no more, so they are BUFx8.
 set buffered 0
 foreach index {0 1 2 3} {
   set inst [dict get $slices $index]
@@ -199,8 +220,9 @@ foreach index {0 1 2 3} {
     }
     set pin_box [$iterm getBBox]
     set buffer_name bus_pin_${index}_$buffered
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $buffer_name]
+    set buffer [odb::dbInst_create $block $long_buffer_master $buffer_name]
     $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {$foot - 3 * $row_height}]
+    lappend long_buffers $buffer_name
     $buffer setPlacementStatus PLACED
     set long_net [odb::dbNet_create $block $buffer_name]
     $long_net setSigType SIGNAL
@@ -220,3 +242,8 @@ if {$buffered < 2000} {
 }
 global_connect
 puts "Copy and release buffers below the north row's pins: $buffered"
+
+# Repair sizes drivers by the estimates, which would take these buffers back
+# down, so they keep their size.
+set_dont_touch [get_cells $long_buffers]
+puts "Long-wire buffers held at BUFx8: [llength $long_buffers]"
