@@ -340,11 +340,41 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_top_route.rst (runs top-15r and top-16)
    * - top-16
      - bfe_top
-     - global route: scan chains from the flop nearest their ports, repair on the global routes, trunk rule single-width on M4 to M6 for detailed routing
-     - -95.9 (global route, SS)
-     - -44.6
-     - +14.0 (global route)
+     - routed and final GDS: scan chains from the flop nearest their ports, repair on the global routes, trunk rule single-width on M4 to M6 for detailed routing; sign-off of every check but drc
+     - -177.0 (sign-off, SS)
+     - -44.06
+     - -3.9 (sign-off, SS); -8.5 at FF; -22.0 in shift
      - 211 after 15 rounds
+     - 197 after six rounds (191 shorts at the slices' west-edge pins)
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (runs top-15r and top-16, run top-16 routed)
+   * - probes 16a to 16c
+     - bfe_top
+     - global routes of top-16's tree database without repair: strips at the slices' west edges, and the pins' routing cells without M5 and M7
+     - not read
+     - not read
+     - not read
+     - 211, 211, 233
+     - not routed
+     - as top-16
+     - bfe_top_route.rst (pin strips)
+   * - top-17
+     - bfe_top
+     - global routes of top-16's tree database again with the pin strips and the repair; detailed routing
+     - -101.7 (global route, SS)
+     - -43.4
+     - +13.9 (global route)
+     - 233 after 15 rounds
+     - 77 after six rounds (76 shorts at the west-edge pins of u_slice_1 and u_slice_5)
+     - +988 hold and 558 slew buffers on the global routes
+     - bfe_top_route.rst (pin strips)
+   * - top-18
+     - bfe_top
+     - from placement on top-16's synthesis and floorplan: pin strips, event hops one column apart, BUFx8 long-bus buffers, hold repair after the tree bounded at 30% (the first tree stage stopped at 20%, RSZ-0060)
+     - -95.8 (global route after its setup repair, SS; hold repair still running)
+     - -3.9
+     - not read
+     - 234 after 15 rounds
      - not routed
      - die 669.546 x 474.660 um
-     - bfe_top_route.rst (runs top-15r and top-16)
+     - bfe_top_route.rst (run top-18)

@@ -169,7 +169,11 @@ repair_timing_helper -setup -max_iterations 1000
 
 # Hold, at the fast corner with the flow's margin. The routed-database repair
 # (flow/common/repair_routed.tcl) is off, so this is the last hold repair.
-repair_timing_helper -hold
+# The repair puts about 14,400 buffers here (run top-16, 8,303 endpoints),
+# most on scan inputs; with 8,875 endpoints run top-18 stopped at the
+# repair's default bound of 20% of the instances (RSZ-0060, 15,917 buffers),
+# so the bound is 30%.
+repair_timing_helper -hold -max_buffer_percent 30
 
 # Corridor buffers for the nets that repair has strung across the slices
 source $::env(TOP_FLOW_DIR)/corridors.tcl

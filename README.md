@@ -41,13 +41,13 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
 | Hold, slice | closed | met at every corner (+1.7 ps) | signoff slack, run slice-6b |
-| Setup and hold, top | closed in both modes | -325.2 ps setup at SS (`scan_in[7]` into the first flop of chain 7), 1,930 endpoints, TNS -90.6 ns; hold -50.1 ps at SS, -26.4 ps at FF (46 endpoints), -54.2 ps in shift at SS | signoff slack, run top-15 (routed, not repaired) |
-| Setup and hold, flat | closed | setup -402.0 ps at SS (TNS -209.0 ns); hold -111.3 ps in shift at SS, -34.0 ps in func at FF | `make flat-timing`, top-15 with slice-6b |
-| SLVT share | at most 25% of cells | slice 17.7%, top 0.0% (routed) | `make vt-share`, slice-6b and top-15 |
-| Clock insertion | at most 595 ps from the corner | flat 929.3 ps at SS (top-15 with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 209.8 ps (top-15 with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 8.551 mV VSS, 8.368 mV VDD (top-15); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-15; `make ir-maps` |
-| Slice starting utilization | 54% | 59.2% routed (cells and macros over the core); top cells 19.5% of the free area | `make utilization`, slice-6b and top-15 |
+| Setup and hold, top | closed in both modes | -177.0 ps setup at SS (`u_counters.arrived[49]` into `events[49]`), 1,027 endpoints, TNS -44.06 ns, 715 of them the south row's head inputs; -30.9 ps at TT; hold -3.9 ps at SS, -8.5 ps at FF, -22.0 ps in shift at SS | signoff slack, run top-16 (repaired on the global routes, not on the routed database) |
+| Setup and hold, flat | closed | setup -309.7 ps at SS (TNS -160.6 ns); hold -30.1 ps in func at SS, -30.9 ps at FF, -26.1 ps in shift at FF | `make flat-timing`, top-16 with slice-6b |
+| SLVT share | at most 25% of cells | slice 17.7%, top 0.0% (routed) | `make vt-share`, slice-6b and top-16 |
+| Clock insertion | at most 595 ps from the corner | flat 918.4 ps at SS (top-16 with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 209.1 ps (top-16 with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 7.735 mV VSS, 8.061 mV VDD (top-16); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-16; `make ir-maps` |
+| Slice starting utilization | 54% | 59.2% routed (cells and macros over the core); top cells 19.8% of the free area | `make utilization`, slice-6b and top-16 |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
 | Top cells of its own | planned 32,000 | 44,115 after synthesis | flow synthesis report, run top-15 |
 
@@ -55,27 +55,32 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing: run top-15r (run top-15's tree, global routes again with their repair, `runs/bfe_top_routed.png`)
-  left 250 violations after six rounds of detailed routing, against 576 in run top-15: no Rect Only
-  (381 before, gone with the trunk rule's single width on M4 to M6), and 231 shorts of the bridge's
-  `cfg_*` and other nets against `u_slice_1` and `u_slice_5` along the west edge of column 1. It is
-  not finished into a GDS nor signed off. LVS on run top-15 saw 11 shorts.
-- Top timing (run top-15): setup -325.2 ps at SS on the scan input of chain 7, whose first flop stands
-  about 450 um east of its port; the core reset tree into the bridge's east stages and the retiming
-  stages; hold -50.1 ps at SS and -26.4 ps at FF on scan and bridge paths; removal -122.9 ps in shift
-  on `axil_rst_n`. Each chain now starts at the flop nearest its port, and the flow repairs on the
-  global routes: run top-16 reads setup -95.9 ps, TNS -44.6 ns and hold +14.0 ps at the end of global
-  routing, but is not routed yet. No repair runs on the routed top.
-- Top slew (run top-15): 3,593 pins at SS, worst 0.946 ns on the north row's copy nets, which detailed
-  routing takes 222 um down M3 in a channel or the east margin although each has a buffer of the top
-  below its pin. The repair on the global routes leaves 30 slew pins at the end of run top-16's global
-  routing, against 1,141 in run top-15's.
-- Top clock checks (run top-15): sign-off's clocks check fails on port skew, 82.1 ps at SS and 57.6 ps
-  at TT against 45.45 ps (160 of 4,566 port registers); its sdc, constrained and exceptions checks
-  pass. The four took 3 h 03 min, run on the routed database alone. The project's own
-  `make clock-insertion` reads 929.3 ps of insertion and 209.8 ps of skew (run top-15) against 595 ps
-  and 100 ps. The top's drc is not judged: the first full run (top-8h) was stopped in drc, whose deck
-  takes about 19 hours at the top.
+- Top routing: run top-16 (`runs/bfe_top_routed.png`) left 197 violations after six rounds of
+  detailed routing (250 in run top-15r, 576 in run top-15), 191 of them shorts of nets against a
+  slice at its west-edge pins, most at `u_slice_1` and `u_slice_5`. Their global routes came down M7
+  onto those pins through the slice's M5 and M6 obstruction. Global routing now keeps M5 and M7 out of
+  the routing cells that hold the pins and thins the vertical layers in front of them
+  (`TOP_PIN_STRIP_KEEP`, `TOP_PIN_CELL_BLOCK`, runs/bfe_top_route.rst). Run top-17, run top-16's tree
+  routed with them, left 77 violations (`runs/bfe_top_17_routed.png`): 76 shorts of 11 nets at the
+  west-edge pins of `u_slice_1` and `u_slice_5`, none at the other six slices; it is not finished into
+  a GDS. LVS on run top-16 sees 9 shorts.
+- Top timing (run top-16, repaired on the global routes): setup -177.0 ps at SS, TNS -44.06 ns, of
+  which the south row's head inputs give 715 endpoints and -36.3 ns (BUFx2 port buffers driving up to
+  74 fF of M7) and an event hop that crossed three columns the worst path; hold -3.9 ps at SS, -8.5 ps
+  at FF and -22.0 ps in shift at SS. The shift SDC now holds the resets at 1, as the slice's does, so
+  removal in shift is no longer timed. Run top-18 places the event hops one column apart and makes the
+  long-bus buffers BUFx8: after its setup repair on the global routes it reads -95.8 ps and a TNS of
+  -3.9 ns over 171 endpoints, against -95.9 ps, -44.5 ns and 2,602 in run top-16 at the same point;
+  it is not routed yet. No repair runs on the routed top.
+- Top slew (run top-16): 2,616 pins at SS, worst 0.682 ns, on the north row's copy nets behind BUFx4
+  buffers and the south row's head nets behind BUFx2 port buffers.
+- Top clock checks: on run top-15 sign-off's clocks check failed on port skew, 82.1 ps at SS and 57.6 ps
+  at TT against 45.45 ps (160 of 4,566 port registers), and its sdc, constrained and exceptions
+  checks passed (3 h 03 min, run on the routed database alone). On run top-16 the four had no verdict
+  yet when this was written (their run was still in its constraint audits after 3 h 15 min).
+  The project's own `make clock-insertion` reads 918.4 ps of insertion and 209.1 ps of skew (run
+  top-16) against 595 ps and 100 ps. The top's drc is not judged: the first full run (top-8h) was
+  stopped in drc, whose deck takes about 19 hours at the top.
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
   from the repaired guides (run slice-6b): setup -66.0 ps at SS in 49 endpoints, 170 slew pins at SS,
   port skew 45.6 ps against 45.45 ps, 11 spacing violations at SRAM pins, and three `scan_out` ports
@@ -90,8 +95,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run took 14 minutes on a clean checkout on this pass's machine (23 to 33 minutes on the
-  earlier one), against its 20-minute aim.
+- The CI run took 24 minutes on a clean checkout of commit bc24e20 at the lowest priority, beside a
+  detailed route, a global route and sign-off runs (14 minutes alone on an earlier commit), against
+  its 20-minute aim.
 
 ## Using the repository
 
@@ -117,7 +123,7 @@ and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final
 redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
 thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
 checks, listing every step that failed; `make handoff` collects the hand-off views. `make top-picture-routed` draws the routed top with the
-detailed router's violations (`runs/bfe_top_routed.png`, run top-15r). The slice's final stage
+detailed router's violations (`runs/bfe_top_routed.png`, run top-16). The slice's final stage
 repairs the routed database and routes every net again (`make slice-repair`, then `make slice-final`;
 `SLICE_ROUTED_REPAIR=0` skips it, runs/bfe_slice_route.rst, run slice-6b). The top's own repair
 (`ROUTED_REPAIR=1`) is off.
