@@ -8,3 +8,16 @@ source $::env(TOP_FUNC_SDC_FILE)
 # With scan_en free the shift paths into SI are timed on clk too, so the flow
 # repairs their hold. Sign-off holds scan_en by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
+
+# AXI inputs against the shift mode's reference (flow only)
+# In shift the scan clock enters on clk and axil_clk, and the shift SDC counts
+# every input from the register nearest the mean arrival of all the top's
+# registers, which is a clk register. The functional SDC counts the AXI inputs
+# from an axil_clk register, whose clock path the capture register shares, so
+# that the early derate on the reference's path is given back there and not in
+# shift. Run top-16 met the functional hold of s_axil_wdata and missed its
+# shift hold by 22.0 ps at SS (into u_axil_slave.command_wdata), since the
+# flow saw only the functional check. Here the AXI inputs also get a minimum
+# delay of 0 from the clk reference, a check of the shift mode's kind, so
+# that the flow's hold repair covers both. No maximum delay is added.
+set_input_delay {*}$core_outside -min 0 -add_delay $axil_inputs

@@ -151,6 +151,11 @@ export TOP_PIN_STRIP_KEEP ?= 0.4
 # With 1, global routing takes no M5 or M7 in the routing cells that hold the
 # slices' west-edge pins, so that it reaches them on M4 (pre_global_route.tcl).
 export TOP_PIN_CELL_BLOCK ?= 1
+# How far that block runs into the slice, in um. At 0.9 the global routes of
+# nine west-edge pins of u_slice_1 and u_slice_5 still came down M7 in the
+# routing cell just past the blocked ones (probe 19a), as the 76 shorts of run
+# top-17 did; at 3.0 none did, with overflow 230 against 231 (probe 19b).
+export TOP_PIN_CELL_REACH ?= 3.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose -resistance_aware
 
 # Repair of the routed database (flow/common/repair_routed.tcl) reroutes

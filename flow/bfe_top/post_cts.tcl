@@ -7,6 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 set pad_cell BUFx2_ASAP7_75t_L
 set pad_delay 13.0
 
+# Scan chains by clock leaf, ahead of every repair (TOP_SCAN_REORDER = 0
+# leaves the chains in their placement order)
+if {![info exists ::env(TOP_SCAN_REORDER)] || $::env(TOP_SCAN_REORDER)} {
+  source $::env(TOP_FLOW_DIR)/scan_reorder.tcl
+}
+
 # The port budgets are read once the taps are final, because OpenSTA can't
 # replace an input delay that has a reference pin.
 set_propagated_clock [all_clocks]

@@ -32,6 +32,7 @@ set_global_routing_layer_adjustment M7 0.10
 # strip west of the edge keeps TOP_PIN_STRIP_KEEP of its M3, M5 and M7.
 set strip_keep [expr {[info exists ::env(TOP_PIN_STRIP_KEEP)] ? $::env(TOP_PIN_STRIP_KEEP) : 1.0}]
 set pin_cell_block [expr {[info exists ::env(TOP_PIN_CELL_BLOCK)] ? $::env(TOP_PIN_CELL_BLOCK) : 0}]
+set pin_cell_reach [expr {[info exists ::env(TOP_PIN_CELL_REACH)] ? $::env(TOP_PIN_CELL_REACH) : 0.9}]
 if {$strip_keep < 1.0 || $pin_cell_block} {
   set strip_block [ord::get_db_block]
   set strip_dbu [$strip_block getDbUnitsPerMicron]
@@ -55,9 +56,10 @@ if {$strip_keep < 1.0 || $pin_cell_block} {
     # that lie wholly inside a region (a region from 0.2 um west of the edge to
     # the pins' inner end changed no capacity in probe 16b), so the region
     # runs 0.9 um each way, which holds the pins' cell for cells up to 0.78 um.
+    # TOP_PIN_CELL_REACH sets how far into the slice the region runs.
     if {$pin_cell_block} {
       foreach layer {M5 M7} {
-        set_global_routing_region_adjustment [list [expr {$edge - 0.9}] $bottom [expr {$edge + 0.9}] $top] \
+        set_global_routing_region_adjustment [list [expr {$edge - 0.9}] $bottom [expr {$edge + $pin_cell_reach}] $top] \
           -layer $layer -adjustment 1.0
       }
     }
@@ -66,7 +68,7 @@ if {$strip_keep < 1.0 || $pin_cell_block} {
   if {$strip_count != 8} {
     utl::error FLW 975 "Pin strips: expected 8 slices, found $strip_count"
   }
-  utl::info FLW 976 "Slices' west edges: the $strip_width um strip keeps $strip_keep of M3, M5 and M7; pin cells without M5 and M7: [expr {$pin_cell_block ? {yes} : {no}}]."
+  utl::info FLW 976 "Slices' west edges: the $strip_width um strip keeps $strip_keep of M3, M5 and M7; pin cells without M5 and M7: [expr {$pin_cell_block ? "yes, to $pin_cell_reach um inside" : {no}}]."
 }
 
 # Nets that would have to cross a slice sideways, which the corridor buffers

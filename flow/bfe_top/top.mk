@@ -60,7 +60,8 @@ TOP_SYNTH_INPUTS = $(TOP_RTL_PATHS) $(TOP_ROOT)/constraints/bfe_top_func.sdc $(T
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_SCRIPTS)/,outline.tcl floorplan.tcl pdn.tcl post_pdn.tcl bump_pads.tcl pins.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_SCRIPTS)/,layer_rc.tcl pre_global_place.tcl scan_stitch.tcl pre_resize.tcl trunk.tcl pre_detail_place.tcl corridors.tcl)
-TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl corridors.tcl) $(wildcard $(TOP_VIEWS)/bfe_slice_slow.latency)
+TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl corridors.tcl scan_reorder.tcl) \
+  $(TOP_ROOT)/flow/common/scan_reorder.tcl $(wildcard $(TOP_VIEWS)/bfe_slice_slow.latency)
 TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl sideways.tcl corridors.tcl)
 TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl) $(TOP_ROOT)/flow/common/repair_routed.tcl \
   $(wildcard $(TOP_SLICE_GDS))

@@ -4,6 +4,8 @@
 # between them with no logic to cover it. Each chain keeps its flops, takes
 # them leaf by leaf in the order of their mean place in the old chain, and
 # keeps the old order within a leaf, so that the band's serpentine survives.
+# SCAN_CHAINS names the chains (scan_in[0] onwards). With
+# SCAN_REORDER_KEEP_FIRST = 1 each chain's first flop stays first too.
 set block [ord::get_db_block]
 
 # Scan data net that feeds the chain, past a port buffer
@@ -18,21 +20,44 @@ proc scan_chain_start {block chain} {
   return $net
 }
 
+# The next flop of a chain and the net that holds its SI. A link that repair
+# has buffered is followed through its buffers; without buffers the net is the
+# one given.
 proc scan_next_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+  set queue [list $net]
+  set seen 0
+  while {[llength $queue] && $seen < 64} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    incr seen
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list [$iterm getInst] $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
     }
   }
   return ""
 }
 
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set start [scan_chain_start $block $chain]
+proc scan_reorder_chain {chain start keep_first} {
+  # The chain's flops, and for each the net that holds its SI: the end of the
+  # link from the flop before it
   set flops {}
+  set link_ends {}
   set net $start
-  while {[set flop [scan_next_flop $net]] ne ""} {
+  while {[set next [scan_next_flop $net]] ne ""} {
+    lassign $next flop link_end
     lappend flops $flop
+    lappend link_ends $link_end
     set net [[$flop findITerm QN] getNet]
   }
   set tail_net $net
@@ -65,24 +90,36 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 
   # The old chain's last flop may be a synchronizer's first stage only
   # because it was kept off the end, so the same flop ends the new chain.
+  set first [lindex $flops 0]
   set last [lindex $flops end]
   set ordered [concat [lsearch -all -inline -not -exact $ordered $last] [list $last]]
+  if {$keep_first} {
+    set ordered [concat [list $first] [lsearch -all -inline -not -exact $ordered $first]]
+  }
 
-  # Restitch: each flop's QN net keeps its own loads
+  # Restitch: each flop keeps its outgoing link, buffers and all, and the
+  # flop after it in the new order takes that link's end
   set outputs [dict create]
-  foreach flop $flops {
-    dict set outputs [$flop getName] [[$flop findITerm QN] getNet]
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    dict set outputs [[lindex $flops $index] getName] [lindex $link_ends [expr {$index + 1}]]
   }
   foreach flop $flops {
     [$flop findITerm SI] disconnect
   }
-  set net $start
+  set net [lindex $link_ends 0]
   foreach flop $ordered {
     [$flop findITerm SI] connect $net
-    set net [dict get $outputs [$flop getName]]
+    if {$flop ne $last} {
+      set net [dict get $outputs [$flop getName]]
+    }
   }
-  if {$net ne $tail_net} {
+  if {[[$last findITerm QN] getNet] ne $tail_net} {
     utl::error FLW 961 "Chain $chain does not end on its old last flop."
   }
   utl::info FLW 962 "Chain $chain: [llength $flops] flops on [dict size $leaves] clock leaves."
+}
+
+set keep_first [expr {[info exists ::env(SCAN_REORDER_KEEP_FIRST)] && $::env(SCAN_REORDER_KEEP_FIRST)}]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  scan_reorder_chain $chain [scan_chain_start $block $chain] $keep_first
 }
