@@ -378,3 +378,53 @@ Overflow is the global placer's density overflow until global routing has run.
      - not routed
      - die 669.546 x 474.660 um
      - bfe_top_route.rst (run top-18)
+   * - slice-6b rebuilt
+     - bfe_slice
+     - run slice-6b built again from the committed files on a new machine, same thread counts
+     - -66.0 (sign-off, SS)
+     - -0.964
+     - +1.7 (sign-off, every corner)
+     - as slice-6b
+     - 32,709 to 28 in detailed routing, then 11 after the repair's route of every net (seven rounds); sign-off drc and LVS pass
+     - as slice-6b
+     - bfe_top_route.rst (rebuild on a new machine)
+   * - top-19p
+     - bfe_top
+     - test bed against the rebuilt slice's tree-stage views: scan chains reordered by clock leaf after the tree, AXI inputs' shift-kind hold check (first version), pin cells 3 um deep; through its global routes with the repair, not routed in detail
+     - -135.8 (global route, SS, u_slice_3/rst_n); -97.8 after the tree
+     - -3.40
+     - +14.2 (global route); 357 hold buffers in the tree stage, 8,968 without the reorder
+     - 230 after 15 rounds
+     - not routed
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run top-19p)
+   * - probes 19a and 19b
+     - bfe_top
+     - global routes of top-19p's tree database without repair: pin cells blocked 0.9 and 3.0 um into the slices
+     - not read
+     - not read
+     - not read
+     - 231, 230
+     - not routed; 9 and 0 west-edge pins reached on M7 inside a slice
+     - as top-19p
+     - bfe_top_route.rst (run top-19p)
+   * - probe 19g
+     - bfe_top
+     - top-19p's tree stage with the 16 copy clock gates split by place into 16 each (not adopted)
+     - -129.1 (after the tree, SS)
+     - -77.2
+     - +14.1 after the tree (6,851 hold buffers)
+     - not routed
+     - not routed
+     - as top-19p
+     - bfe_top_route.rst (run top-19p)
+   * - top-19
+     - bfe_top
+     - main build from synthesis against the rebuilt slice's views (``make top-views``) with top-19p's flow (scan reorder, pin cells 3 um deep, AXI inputs' shift-kind check); through its tree, global routes started
+     - -97.7 (after the tree, SS)
+     - -33.3
+     - +14.2 after the tree (4,302 hold buffers; 16,470 in run top-18)
+     - not reached
+     - not routed
+     - die 669.546 x 474.660 um
+     - bfe_top_route.rst (run top-19)

@@ -18,10 +18,16 @@ and parser along the north edge, the rewrite and output stages in the south.
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
 the mutant checks, and is frozen (below). Both levels are routed with a GDS. The frozen slice has a full
 sign-off run (run slice-5), and its routed-database repair (run slice-6b) a sign-off run of its layout and
-timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-15, built
-against slice-6b) is routed with 576 router violations left and has a sign-off run of every check but
-drc and the clock and constraint checks, whose audits were stopped after over an hour (below). Results are in
-[runs/](runs/index.rst).
+timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-16, built
+against slice-6b) is routed with 197 router violations left and has a sign-off run of every check but
+drc and the clock and constraint checks (below). Results are in [runs/](runs/index.rst).
+
+The build folder of those runs was lost with its machine. The slice was built again from the committed
+files with run slice-6b's thread counts and gave its figures again; its first full sign-off run leaves
+only the four items on its pending rows open (runs/bfe_top_route.rst, "Rebuild on a new machine"). The
+top's run top-19 starts from it with the changes of run top-19p; it is through its tree (setup -97.7
+ps, hold met with 4,302 hold buffers against 16,470 in run top-18) and its global routes were still
+running when this was written.
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The
@@ -63,7 +69,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   (`TOP_PIN_STRIP_KEEP`, `TOP_PIN_CELL_BLOCK`, runs/bfe_top_route.rst). Run top-17, run top-16's tree
   routed with them, left 77 violations (`runs/bfe_top_17_routed.png`): 76 shorts of 11 nets at the
   west-edge pins of `u_slice_1` and `u_slice_5`, none at the other six slices; it is not finished into
-  a GDS. LVS on run top-16 sees 9 shorts.
+  a GDS. There the global routes still came down M7 in the routing cell just past the blocked ones;
+  the block now runs 3 um into the slice (`TOP_PIN_CELL_REACH`), which took those routes off M7 in
+  probe 19b (no detailed route yet). LVS on run top-16 sees 9 shorts.
 - Top timing (run top-16, repaired on the global routes): setup -177.0 ps at SS, TNS -44.06 ns, of
   which the south row's head inputs give 715 endpoints and -36.3 ns (BUFx2 port buffers driving up to
   74 fF of M7) and an event hop that crossed three columns the worst path; hold -3.9 ps at SS, -8.5 ps
@@ -71,7 +79,11 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   removal in shift is no longer timed. Run top-18 places the event hops one column apart and makes the
   long-bus buffers BUFx8: after its setup repair on the global routes it reads -95.8 ps and a TNS of
   -3.9 ns over 171 endpoints, against -95.9 ps, -44.5 ns and 2,602 in run top-16 at the same point;
-  it is not routed yet. No repair runs on the routed top.
+  it is not routed yet. No repair runs on the routed top. Run top-19p (a test bed on the slice's
+  tree-stage views) reorders the top's scan chains by clock leaf after the tree, which took the tree
+  stage's hold buffers from 8,968 to 357, and gives the AXI inputs a hold check of the shift kind in
+  the flow. Its worst setup after the tree, -97.8 ps, is the enable of a retiming stage's clock gate,
+  clocked about 270 ps before its 541 registers; splitting those gates made it worse (probe 19g).
 - Top slew (run top-16): 2,616 pins at SS, worst 0.682 ns, on the north row's copy nets behind BUFx4
   buffers and the south row's head nets behind BUFx2 port buffers.
 - Top clock checks: on run top-15 sign-off's clocks check failed on port skew, 82.1 ps at SS and 57.6 ps
@@ -95,9 +107,8 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run took 24 minutes on a clean checkout of commit bc24e20 at the lowest priority, beside a
-  detailed route, a global route and sign-off runs (14 minutes alone on an earlier commit), against
-  its 20-minute aim.
+- The CI run took 23 minutes on a clean checkout of commit 23038f4 at low priority beside the slice's
+  rebuild (14 minutes alone on an earlier commit), against its 20-minute aim.
 
 ## Using the repository
 
