@@ -29,15 +29,18 @@ if violations:
     layer = picture_layout.layer(layers["violation"], 0)
     count = 0
     with open(violations) as report:
-        for line in report:
-            match = bbox.search(line)
-            if match:
-                x0, y0, x1, y1 = (float(value) * 1000 for value in match.groups())
-                x, y = (x0 + x1) / 2, (y0 + y1) / 2
-                canvas.shapes(layer).insert(db.Box(int(x - 1000), int(y - 1000), int(x + 1000), int(y + 1000)))
-                count += 1
-    if not count:
+        text = report.read()
+    for line in text.splitlines():
+        match = bbox.search(line)
+        if match:
+            x0, y0, x1, y1 = (float(value) * 1000 for value in match.groups())
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            canvas.shapes(layer).insert(db.Box(int(x - 1000), int(y - 1000), int(x + 1000), int(y + 1000)))
+            count += 1
+    # The router writes an empty report when it leaves no violation
+    if text.strip() and not count:
         sys.exit(f"No violation box read from {violations}")
+    print(f"{count} violation boxes from {violations}")
 
 # The view takes its layer list from a file, so the boxes go through one
 boxes_file = picture + ".oas"
