@@ -138,7 +138,7 @@ The placement of run slice-4: the entry macro under ``fbm_lo`` at the west edge,
 replication engine (pink) in the engine column.
 
 Run slice-4 (commit d6c9ec6)
----------------------------
+----------------------------
 
 The tree of slice-4 left one enable missing setup (-46.0 ps, the rewrite stage's gate) and took 3,547
 hold buffers. Its global route converged after 11 extra rounds with no overflow, in 10 minutes:
@@ -457,7 +457,7 @@ clock routed from M5 up could not repair hold within its margin (-45.5 ps on 17,
 buffers, RSZ-0064) and read -182.9 ps setup at global route, so it was not adopted.
 
 Routed-database repair with every net routed again (run slice-6, first part)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/common/repair_routed.tcl`` now takes ``ROUTED_REPAIR_REROUTE=all``: after the repair and the
 incremental global route, every signal net loses its wires and the detailed router routes all of them
@@ -536,7 +536,7 @@ detailed router's patches (its min-area and end-cap fills) from the wires in mem
 writes the database first. The route part was run again with that change.
 
 Run slice-6b: the route part again, database written before the extraction
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The route part was run again from the same ``5_4_repair.odb`` with the mended script, by the flow's
 ``run`` target with the Makefile's settings and ten threads (the stage's stamp would have repeated the
@@ -588,3 +588,23 @@ Run slice-6b is the slice that the top is built against from run top-15 on: ``ma
 its LEF and its three Liberty views (each corner in a session of its own). The LEF is the same as
 slice-5's; the slice's insertion in the views went from 206.9, 341.1 and 255.5 ps (slice-5; fast,
 slow, typical) to 206.3, 340.7 and 254.9 ps.
+
+An ECO on run slice-6b's routed database (not adopted)
+------------------------------------------------------
+
+An ECO stage on a copy of run slice-6b's routed database was written and run up to its detailed route, to
+close the four items that the slice's sign-off leaves open. Its edits, judged on the extracted wires of
+slice-6b and the project's SDC, were: 109 slew buffers from ``repair_design`` on the extracted wires and
+21 BUFx6f that split the nets which case analysis keeps repair away from (the scan enable's second
+level among them), output buffers on ``scan_out[0]`` to ``scan_out[2]``, the clock pins of five
+``u_head_in/beat_data`` registers moved from the 416.5 ps leaves to one at 386.3 ps, chains of two or three
+BUFx2 (11 in all) on the clocks of four capture registers of the SRAM read path (``token_valid``,
+``residue_lowest[16]``, ``token_end``, ``holding``), 71 resized cells and 8 hold buffers, and the nine nets of the 11 spacing
+violations stripped of their wires. On the global routes the edited database read setup -14.8 ps, hold
++3.1 ps and no slew pin, against -17.3 ps, +17.5 ps and 6 pins for slice-6b on the same estimate.
+
+The detailed route goes over the whole slice however few nets change. On six threads it passed 25 GB in
+the first fifth of its first round, beside the top's detailed route, and was stopped. Run alone on five
+threads it held 24 GB and stopped in its first round with DRT-1231 on ``u_copy_out/copy_data[375]``'s
+SE pin, which has no access point, and the stage's retry found no pin name in the error's text. The ECO is
+therefore not part of the flow, and the slice stays at run slice-6b with its four open items.

@@ -420,11 +420,45 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_top_route.rst (run top-19p)
    * - top-19
      - bfe_top
-     - main build from synthesis against the rebuilt slice's views (``make top-views``) with top-19p's flow (scan reorder, pin cells 3 um deep, AXI inputs' shift-kind check); through its tree, global routes started
-     - -97.7 (after the tree, SS)
-     - -33.3
-     - +14.2 after the tree (4,302 hold buffers; 16,470 in run top-18)
-     - not reached
-     - not routed
-     - die 669.546 x 474.660 um
+     - main build from synthesis against the rebuilt slice's views with top-19p's flow; routed (five rounds,
+       0 violations), GDS, sign-off but for drc and the clock and constraint audits
+     - -204.2 (sign-off, SS, ``head_data[4073]`` into ``u_slice_7``); -96.1 at global route; -97.7 after the
+       tree
+     - -13.95
+     - met at SS, -9.3 at FF, -8.6 in shift at FF (sign-off)
+     - 232 after 15 rounds
+     - 0 router violations; deck not run
+     - die 669.546 x 474.660 um, cells 20.0% of the free area
      - bfe_top_route.rst (run top-19)
+   * - top-20, top-20b, top-20c, top-20d, top-20e
+     - bfe_top
+     - probes through the tree: the retiming stage's copy gates fed without ``copy_ready`` by a buffer
+       read in turn, by a held data select, and by gates held at the pin (not adopted)
+     - -93.2, -89.8, not finished, -134.4, -90.7 (after the tree, SS)
+     - -249.8, -187.4, not finished, -48.8, -26.4 (endpoints)
+     - +1.2, -55.0, not reached, -44.5, -20.1
+     - not routed
+     - not routed
+     - as top-19
+     - bfe_top_route.rst (runs top-20 to top-20f)
+   * - top-20f
+     - bfe_top
+     - probe: the skid gate enabled by every beat, release handles on plain enables, copy handshake pins
+       beside the release pins (not adopted); global routes stopped in their hold repair
+     - -111.4 at global route (``u_slice_6/head_last``); -67.6 after the tree
+     - -7.30 (endpoints, global route)
+     - -54.4 after the tree
+     - not kept
+     - not routed
+     - as top-19
+     - bfe_top_route.rst (runs top-20 to top-20f)
+   * - slice-7 (attempt)
+     - bfe_slice
+     - ECO on run slice-6b's routed database: edits made, detailed route stopped (24 GB, DRT-1231); not adopted
+     - -14.8 (global-route estimate after the edits)
+     - -0.015
+     - +3.1 (global-route estimate)
+     - not judged
+     - not routed
+     - as slice-6b
+     - bfe_slice_route.rst (ECO on run slice-6b)

@@ -16,18 +16,10 @@ and parser along the north edge, the rewrite and output stages in the south.
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
-the mutant checks, and is frozen (below). Both levels are routed with a GDS. The frozen slice has a full
-sign-off run (run slice-5), and its routed-database repair (run slice-6b) a sign-off run of its layout and
-timing checks: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-16, built
-against slice-6b) is routed with 197 router violations left and has a sign-off run of every check but
-drc and the clock and constraint checks (below). Results are in [runs/](runs/index.rst).
-
-The build folder of those runs was lost with its machine. The slice was built again from the committed
-files with run slice-6b's thread counts and gave its figures again; its first full sign-off run leaves
-only the four items on its pending rows open (runs/bfe_top_route.rst, "Rebuild on a new machine"). The
-top's run top-19 starts from it with the changes of run top-19p; it is through its tree (setup -97.7
-ps, hold met with 4,302 hold buffers against 16,470 in run top-18) and its global routes were still
-running when this was written.
+the mutant checks, and is frozen (below). Both levels are routed with a GDS. The slice (run slice-6b) has
+a full sign-off run: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-19,
+built against slice-6b) is routed with no router violation left and has a sign-off run of every check
+but drc and the clock and constraint audits (below). Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The
@@ -47,13 +39,13 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
 | Hold, slice | closed | met at every corner (+1.7 ps) | signoff slack, run slice-6b |
-| Setup and hold, top | closed in both modes | -177.0 ps setup at SS (`u_counters.arrived[49]` into `events[49]`), 1,027 endpoints, TNS -44.06 ns, 715 of them the south row's head inputs; -30.9 ps at TT; hold -3.9 ps at SS, -8.5 ps at FF, -22.0 ps in shift at SS | signoff slack, run top-16 (repaired on the global routes, not on the routed database) |
-| Setup and hold, flat | closed | setup -309.7 ps at SS (TNS -160.6 ns); hold -30.1 ps in func at SS, -30.9 ps at FF, -26.1 ps in shift at FF | `make flat-timing`, top-16 with slice-6b |
-| SLVT share | at most 25% of cells | slice 17.7%, top 0.0% (routed) | `make vt-share`, slice-6b and top-16 |
-| Clock insertion | at most 595 ps from the corner | flat 918.4 ps at SS (top-16 with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 209.1 ps (top-16 with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 7.735 mV VSS, 8.061 mV VDD (top-16); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-16; `make ir-maps` |
-| Slice starting utilization | 54% | 59.2% routed (cells and macros over the core); top cells 19.8% of the free area | `make utilization`, slice-6b and top-16 |
+| Setup and hold, top | closed in both modes | -204.2 ps setup at SS (`head_data[4073]` into `u_slice_7`), 296 endpoints, TNS -13.95 ns; -74.0 ps at TT, -9.4 ps at FF; hold met at SS, -9.3 ps at FF, -8.6 ps in shift at FF | signoff slack, run top-19 (repaired on the global routes, not on the routed database) |
+| Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.22 ns); hold -12.5 ps in func at SS, -25.2 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19 with slice-6b |
+| SLVT share | at most 25% of cells | slice 17.7%, top 0.0% (routed) | `make vt-share`, slice-6b and top-19 |
+| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19 with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 197.2 ps (top-19 with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 10.2 mV VDD, 9.07 mV VSS (top-19); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-19; `make ir-maps` |
+| Slice starting utilization | 54% | 59.2% routed (cells and macros over the core); top cells 20.0% of the free area | `make utilization`, slice-6b and top-19 |
 | Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
 | Top cells of its own | planned 32,000 | 44,115 after synthesis | flow synthesis report, run top-15 |
 
@@ -61,42 +53,33 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Top routing: run top-16 (`runs/bfe_top_routed.png`) left 197 violations after six rounds of
-  detailed routing (250 in run top-15r, 576 in run top-15), 191 of them shorts of nets against a
-  slice at its west-edge pins, most at `u_slice_1` and `u_slice_5`. Their global routes came down M7
-  onto those pins through the slice's M5 and M6 obstruction. Global routing now keeps M5 and M7 out of
-  the routing cells that hold the pins and thins the vertical layers in front of them
-  (`TOP_PIN_STRIP_KEEP`, `TOP_PIN_CELL_BLOCK`, runs/bfe_top_route.rst). Run top-17, run top-16's tree
-  routed with them, left 77 violations (`runs/bfe_top_17_routed.png`): 76 shorts of 11 nets at the
-  west-edge pins of `u_slice_1` and `u_slice_5`, none at the other six slices; it is not finished into
-  a GDS. There the global routes still came down M7 in the routing cell just past the blocked ones;
-  the block now runs 3 um into the slice (`TOP_PIN_CELL_REACH`), which took those routes off M7 in
-  probe 19b (no detailed route yet). LVS on run top-16 sees 9 shorts.
-- Top timing (run top-16, repaired on the global routes): setup -177.0 ps at SS, TNS -44.06 ns, of
-  which the south row's head inputs give 715 endpoints and -36.3 ns (BUFx2 port buffers driving up to
-  74 fF of M7) and an event hop that crossed three columns the worst path; hold -3.9 ps at SS, -8.5 ps
-  at FF and -22.0 ps in shift at SS. The shift SDC now holds the resets at 1, as the slice's does, so
-  removal in shift is no longer timed. Run top-18 places the event hops one column apart and makes the
-  long-bus buffers BUFx8: after its setup repair on the global routes it reads -95.8 ps and a TNS of
-  -3.9 ns over 171 endpoints, against -95.9 ps, -44.5 ns and 2,602 in run top-16 at the same point;
-  it is not routed yet. No repair runs on the routed top. Run top-19p (a test bed on the slice's
-  tree-stage views) reorders the top's scan chains by clock leaf after the tree, which took the tree
-  stage's hold buffers from 8,968 to 357, and gives the AXI inputs a hold check of the shift kind in
-  the flow. Its worst setup after the tree, -97.8 ps, is the enable of a retiming stage's clock gate,
-  clocked about 270 ps before its 541 registers; splitting those gates made it worse (probe 19g).
-- Top slew (run top-16): 2,616 pins at SS, worst 0.682 ns, on the north row's copy nets behind BUFx4
-  buffers and the south row's head nets behind BUFx2 port buffers.
-- Top clock checks: on run top-15 sign-off's clocks check failed on port skew, 82.1 ps at SS and 57.6 ps
-  at TT against 45.45 ps (160 of 4,566 port registers), and its sdc, constrained and exceptions
-  checks passed (3 h 03 min, run on the routed database alone). On run top-16 the four had no verdict
-  yet when this was written (their run was still in its constraint audits after 3 h 15 min).
-  The project's own `make clock-insertion` reads 918.4 ps of insertion and 209.1 ps of skew (run
-  top-16) against 595 ps and 100 ps. The top's drc is not judged: the first full run (top-8h) was
-  stopped in drc, whose deck takes about 19 hours at the top.
+- Top routing: run top-19 (`runs/bfe_top_routed.png`) routed with no violation after five rounds, and
+  sign-off's routing check passes on it (no rule broken, no open, no short). The
+  shorts at the slices' west-edge pins (192 in run top-16) are gone since global routing blocks M5 and
+  M7 in the routing cells that hold those pins and 3 um into the slice (`TOP_PIN_STRIP_KEEP`,
+  `TOP_PIN_CELL_BLOCK`, `TOP_PIN_CELL_REACH`), and LVS on run top-19 finds no short. LVS still counts
+  4,440 n-wells without a tap, which were not read beyond the five it prints inside `u_slice_3`.
+- Top timing (run top-19, repaired on the global routes, not on the routed database): setup -204.2 ps
+  at SS over 296 endpoints (TNS -13.95 ns), -74.0 ps at TT and -9.4 ps at FF; hold met at SS, -9.3 ps at
+  FF and -8.6 ps in shift at FF, all on `copy_ready` into a retiming stage's `release_skid_ahead`. The
+  worst setup path is a south row's head input whose route runs 224 um down the east margin on M3
+  instead of over the north row on M7 (905 ps of slew at the slice pin). After the tree and at global route
+  the worst were the enables of the retiming stages' copy clock gates (-97.7 and -95.3 ps), which
+  `copy_ready` reaches late while the gate is clocked 270 ps ahead of its registers. Six probes (runs
+  top-20 to top-20f) moved that miss but did not remove it, and none is adopted.
+- Top slew (run top-19): 793 pins at SS, worst 647.8 ps, mostly the north row's copy buses where they
+  reach the south strip's retiming registers after crossing the south row on M7.
+- Top clock checks: sign-off's clocks check, run on top-15 only, failed on port skew (82.1 ps at SS
+  against 45.45 ps); its sdc, constrained and exceptions checks passed there. None of the four was run
+  on run top-19 (about 3 hours). The project's own `make clock-insertion` reads 922.1 ps of insertion and
+  197.2 ps of skew (run top-19) against 595 ps and 100 ps. The top's drc is not judged: its deck takes
+  about 3.5 minutes for each of 644 windows (about 19 hours at two at a time).
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
   from the repaired guides (run slice-6b): setup -66.0 ps at SS in 49 endpoints, 170 slew pins at SS,
   port skew 45.6 ps against 45.45 ps, 11 spacing violations at SRAM pins, and three `scan_out` ports
-  without a buffer. The top is built against slice-6b's views and takes its GDS from run top-15 on;
+  without a buffer. An ECO stage on its routed database, which mended all four on
+  global-route estimates, stopped in its detailed route (24 GB, DRT-1231) and is not part of the flow
+  (runs/bfe_slice_route.rst). The top is built against slice-6b's views and takes its GDS from run top-15 on;
   the top's own routed-database repair stays off.
 - Clock: the slice takes 495.9 ps and 140.3 ps of skew (slice-6b) against its 200 ps and 30 ps
   budgets, which the flat figures above carry.
@@ -134,7 +117,7 @@ and `slice-final` for the slice, and `make top-views`, `top-synth` to `top-final
 redone when the content of its inputs changes. Set `NUM_CORES` (slice) or `TOP_THREADS` (top) to pin the
 thread count. `make signoff` builds both levels to GDS and runs `signoff run` at both levels and the own
 checks, listing every step that failed; `make handoff` collects the hand-off views. `make top-picture-routed` draws the routed top with the
-detailed router's violations (`runs/bfe_top_routed.png`, run top-16). The slice's final stage
+detailed router's violations (`runs/bfe_top_routed.png`, run top-19, which has none). The slice's final stage
 repairs the routed database and routes every net again (`make slice-repair`, then `make slice-final`;
 `SLICE_ROUTED_REPAIR=0` skips it, runs/bfe_slice_route.rst, run slice-6b). The top's own repair
 (`ROUTED_REPAIR=1`) is off.
