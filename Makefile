@@ -237,7 +237,7 @@ include scripts/sta.mk
 SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-slice signoff-top scan-shift-slice scan-shift-top reset-sim \
-  flat-timing clock-insertion clock-insertion-slice utilization vt-share ir-maps
+  flat-timing clock-insertion clock-insertion-slice utilization vt-share ir-maps wells
 
 .PHONY: signoff signoff-build signoff-slice signoff-top handoff
 signoff: signoff-build

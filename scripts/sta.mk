@@ -23,7 +23,7 @@ STA_INPUTS = SLICE_NETLIST=$(STA_SLICE_NETLIST) SLICE_SPEF=$(STA_SLICE_SPEF) \
 STA_SLICE_ODB ?= $(STA_SLICE_RESULTS)/6_final.odb
 STA_TOP_ODB ?= $(STA_TOP_RESULTS)/6_final.odb
 
-.PHONY: flat-timing clock-insertion clock-insertion-slice utilization vt-share ir-maps \
+.PHONY: flat-timing clock-insertion clock-insertion-slice utilization vt-share ir-maps wells \
   check-sta-cases sta-placed
 
 # One session for each corner and mode, because a session that loads several
@@ -82,6 +82,14 @@ ir-maps:
 	$(PYTHON_EXE) $(STA_ROOT)/scripts/ir_map.py --level bfe_slice $(STA_SLICE_IR) $(STA_BUILD)/ir
 	$(PYTHON_EXE) $(STA_ROOT)/scripts/ir_map.py --level bfe_top $(STA_TOP_IR) $(STA_BUILD)/ir
 
+# N-wells against tap cells through the whole layout of each level, the
+# slices' cells included
+STA_SLICE_GDS ?= $(STA_SLICE_RESULTS)/6_final.gds
+STA_TOP_GDS ?= $(STA_TOP_RESULTS)/6_final.gds
+wells:
+	$(PYTHON_EXE) $(STA_ROOT)/scripts/wells.py $(STA_SLICE_GDS) --top bfe_slice
+	$(PYTHON_EXE) $(STA_ROOT)/scripts/wells.py $(STA_TOP_GDS) --top bfe_top
+
 # Netlists and placement estimates of the placed databases, for trying the
 # scripts before routing: make sta-placed, then make flat-timing
 # STA_INPUTS_FROM=placed. Flat timing then takes ideal clocks, because the
@@ -121,7 +129,7 @@ endif
 STA_CASE_RUNS = $(STA_BUILD)/cases
 check-sta-cases:
 	mkdir -p $(STA_CASE_RUNS)
-	for case in tests/cases/flat_*.tcl tests/cases/clock_*.tcl tests/cases/util_*.tcl tests/cases/ir_*.py; do \
+	for case in tests/cases/flat_*.tcl tests/cases/clock_*.tcl tests/cases/util_*.tcl tests/cases/ir_*.py tests/cases/wells_*.py; do \
 	  log=$(STA_CASE_RUNS)/$$(basename $$case).log; \
 	  case $$case in \
 	    */flat_*) $(STA_INPUTS) CORNER=slow MODE=func REPORTS=$(STA_CASE_RUNS) DAMAGE=$$case \
@@ -132,6 +140,7 @@ check-sta-cases:
 	                $(STA_OPENROAD) scripts/utilization.tcl > $$log 2>&1 ;; \
 	    */ir_*) DAMAGE=$$case $(PYTHON_EXE) scripts/ir_map.py --level bfe_slice \
 	              $(STA_SLICE_IR) $(STA_CASE_RUNS)/ir > $$log 2>&1 ;; \
+	    */wells_*) DAMAGE=$$case $(PYTHON_EXE) scripts/wells.py $(STA_SLICE_GDS) --top bfe_slice > $$log 2>&1 ;; \
 	  esac \
 	    && { echo "$$case: not detected"; exit 1; }; \
 	  grep -qF "$$(sed -n 's/^# Expect: //p' $$case)" $$log \

@@ -57,8 +57,12 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   sign-off's routing check passes on it (no rule broken, no open, no short). The
   shorts at the slices' west-edge pins (192 in run top-16) are gone since global routing blocks M5 and
   M7 in the routing cells that hold those pins and 3 um into the slice (`TOP_PIN_STRIP_KEEP`,
-  `TOP_PIN_CELL_BLOCK`, `TOP_PIN_CELL_REACH`), and LVS on run top-19 finds no short. LVS still counts
-  4,440 n-wells without a tap, which were not read beyond the five it prints inside `u_slice_3`.
+  `TOP_PIN_CELL_BLOCK`, `TOP_PIN_CELL_REACH`), and LVS on run top-19 finds no short. Its wells item counts 4,440 n-wells without a tap, which are
+  the 555 n-wells of each of the eight slice copies: the command takes as taps only the tap masters that
+  the top itself places (TAPCELL_ASAP7_75t_R), and the slices' taps are TAPCELL_ASAP7_75t_L. That item
+  stays open with a `tool:` reason in signoff/pending, and the project's `make wells` stands in for it:
+  on run top-19's GDS it reads 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and finds
+  none without a tap.
 - Top timing (run top-19, repaired on the global routes, not on the routed database): setup -204.2 ps
   at SS over 296 endpoints (TNS -13.95 ns), -74.0 ps at TT and -9.4 ps at FF; hold met at SS, -9.3 ps at
   FF and -8.6 ps in shift at FF, all on `copy_ready` into a retiming stage's `release_skid_ahead`. The
@@ -133,6 +137,7 @@ Own checks, each with damaged inputs in `tests/cases/` that it must reject:
 | `clock-insertion`, `clock-insertion-slice` | insertion and skew from the clock port, across the hierarchy |
 | `utilization`, `vt-share` | utilization and SLVT share per level |
 | `ir-maps` | maps and worst drop per rail and level from sign-off's IR results |
+| `wells` | every n-well of each level's GDS, through the slices' cells, reaches a tap cell (KLayout) |
 | `check-sim-cases`, `check-sta-cases` | the damaged inputs of the checks above |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
