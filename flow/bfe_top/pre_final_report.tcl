@@ -20,3 +20,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 966 "$renamed nets renamed apart from their driving cells."
+
+# Bump pads as bars and short even-width wire pieces widened
+source $::env(TOP_FLOW_DIR)/final_metal.tcl

@@ -63,7 +63,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_SCRIPTS)/,layer_rc.tcl pre_global_place.tcl
 TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl corridors.tcl scan_reorder.tcl) \
   $(TOP_ROOT)/flow/common/scan_reorder.tcl $(wildcard $(TOP_VIEWS)/bfe_slice_slow.latency)
 TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl sideways.tcl corridors.tcl)
-TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl) $(TOP_ROOT)/flow/common/repair_routed.tcl \
+TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl final_metal.tcl) $(TOP_ROOT)/flow/common/repair_routed.tcl \
   $(wildcard $(TOP_SLICE_GDS))
 
 $(TOP_STAMPS)/%: FORCE
