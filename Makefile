@@ -28,7 +28,7 @@ SLICE_PLACE_HOOKS = flow/common/scan_stitch.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: slice-repair slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final \
+.PHONY: slice-repair slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final \
   check-slice-constraints check-slice-floorplan slice-early ci-flow
 
 # Each stage starts over when the content of its inputs or its own hooks
@@ -120,15 +120,57 @@ SLICE_FINAL_INPUTS = $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/repair
 ifeq ($(SLICE_ROUTED_REPAIR),1)
 SLICE_FINAL_INPUTS += $(SLICE_RESULTS)/5_4_repair.odb
 endif
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_FINAL_INPUTS)
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_FINAL_INPUTS)
 	$(SLICE_FLOW) clean_finish
 ifeq ($(SLICE_ROUTED_REPAIR),1)
 	$(SLICE_FLOW) $(SLICE_REPAIR_SETTINGS) ROUTED_REPAIR_PART=route run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair_route
-	$(SLICE_FLOW) do-6_final.sdc do-6_report
 else
-	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc
 endif
+	cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_ROUTED)
+	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_RESULTS)/5_5_routed.sdc
+
+# ECO on the routed database, which rewrites 6_1_fill.odb. It always starts
+# from the route's own result, kept as 5_5_routed.odb. A folder routed before
+# the ECO existed holds that result only as 6_1_fill.odb, which is taken over.
+# Its detailed route goes over the whole slice however few nets changed. It
+# passed 25 GB in the first fifth of its first pass on 6 threads and held 9 GB
+# before that pass on 2, so it runs in a session of its own.
+SLICE_ROUTED = $(SLICE_RESULTS)/5_5_routed.odb
+SLICE_ECO = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bfe_slice/eco.tcl
+slice-eco: $(SLICE_LOGS)/5_5_eco.log
+
+$(SLICE_STAMPS)/eco: FORCE
+	@scripts/stamp.sh $@ flow/bfe_slice/eco.tcl
+
+$(SLICE_LOGS)/5_5_eco.log: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/eco
+	test -f $(SLICE_ROUTED) || { cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_ROUTED) && \
+	  cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_RESULTS)/5_5_routed.sdc; }
+	$(SLICE_ECO) ECO_PART=extract RUN_LOG_NAME_STEM=5_5_eco_extract
+	$(SLICE_ECO) ECO_PART=edit RUN_LOG_NAME_STEM=5_5_eco_edit
+	rm -f $(SLICE_RESULTS)/5_5_eco_no_access.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  $(SLICE_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route && break; \
+	  test $$attempt -lt 6 && grep -q FLW-0988 $(SLICE_LOGS)/5_5_eco_route.log || exit 1; \
+	  cp $(SLICE_LOGS)/5_5_eco_route.log $(SLICE_LOGS)/5_5_eco_route_$$attempt.log; \
+	done
+	$(SLICE_ECO) ECO_PART=report RUN_LOG_NAME_STEM=5_5_eco
+	touch $@
+
+# The ECO stage is off by default (SLICE_ECO_STAGE=1 turns it on): its run
+# (slice-7, runs/bfe_slice_route.rst) mended the slews, the port skew and the
+# scan ports but missed setup by more and broke the clock slew limit, so the
+# slice's product stays run slice-6b's routed database. Once it has run, the
+# folder's 6_1_fill.odb is the ECO's; 5_5_routed.odb keeps the route's own.
+SLICE_ECO_STAGE ?= 0
+ifeq ($(SLICE_ECO_STAGE),1)
+SLICE_REPORT_INPUT = $(SLICE_LOGS)/5_5_eco.log
+else
+SLICE_REPORT_INPUT = $(SLICE_RESULTS)/6_1_fill.odb
+endif
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_REPORT_INPUT)
+	$(SLICE_FLOW) do-6_final.sdc do-6_report
 	$(SLICE_FLOW) do-gds
 
 # Constraints in both modes: every object named exists and no endpoint is unconstrained
