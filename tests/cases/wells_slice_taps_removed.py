@@ -2,6 +2,8 @@
 # Expect: n-wells reach no tap
 block = layout.cell("bfe_slice")
 half = block.bbox().center().y
-for instance in list(block.each_inst()):
-    if instance.cell.name.startswith("TAPCELL") and instance.bbox().top < half:
-        instance.delete()
+# Chosen before any is deleted, since each deletion makes the next bounding box a new computation
+doomed = [instance for instance in block.each_inst()
+          if instance.cell.name.startswith("TAPCELL") and instance.bbox().top < half]
+for instance in doomed:
+    instance.delete()
