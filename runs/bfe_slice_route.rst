@@ -589,22 +589,68 @@ its LEF and its three Liberty views (each corner in a session of its own). The L
 slice-5's; the slice's insertion in the views went from 206.9, 341.1 and 255.5 ps (slice-5; fast,
 slow, typical) to 206.3, 340.7 and 254.9 ps.
 
-An ECO on run slice-6b's routed database (not adopted)
-------------------------------------------------------
+Run slice-7: an ECO on run slice-6b's routed database (not adopted)
+------------------------------------------------------------------
 
-An ECO stage on a copy of run slice-6b's routed database was written and run up to its detailed route, to
-close the four items that the slice's sign-off leaves open. Its edits, judged on the extracted wires of
-slice-6b and the project's SDC, were: 109 slew buffers from ``repair_design`` on the extracted wires and
-21 BUFx6f that split the nets which case analysis keeps repair away from (the scan enable's second
-level among them), output buffers on ``scan_out[0]`` to ``scan_out[2]``, the clock pins of five
-``u_head_in/beat_data`` registers moved from the 416.5 ps leaves to one at 386.3 ps, chains of two or three
-BUFx2 (11 in all) on the clocks of four capture registers of the SRAM read path (``token_valid``,
-``residue_lowest[16]``, ``token_end``, ``holding``), 71 resized cells and 8 hold buffers, and the nine nets of the 11 spacing
-violations stripped of their wires. On the global routes the edited database read setup -14.8 ps, hold
-+3.1 ps and no slew pin, against -17.3 ps, +17.5 ps and 6 pins for slice-6b on the same estimate.
+An ECO stage (``flow/bfe_slice/eco.tcl``, ``make slice-eco``; in ``make slice-final`` only with
+``SLICE_ECO_STAGE=1``) edits a copy of the routed database on its own extracted wires and the project's
+SDC, routes it again and reports it. Its edits on run slice-6b were: 109 slew buffers from
+``repair_design`` on the extracted wires and 21 BUFx6f that split the nets which case analysis keeps repair
+away from (the scan enable's second level among them), output buffers on ``scan_out[0]`` to
+``scan_out[2]``, the clock pins of five ``u_head_in/beat_data`` registers moved from the 416.5 ps leaves
+to one at 386.3 ps, chains of two or three BUFx2 (11 in all) on the clocks of four capture registers of the
+SRAM read path (``token_valid``, ``residue_lowest[16]``, ``token_end``, ``holding``), 71 resized cells and 8
+hold buffers, and the nine nets of the 11 spacing violations stripped of their wires; 363 nets lost their
+wires in all. On the global routes of the changed nets the edited database read setup +6.6 ps and hold
++6.6 ps.
 
-The detailed route goes over the whole slice however few nets change. On six threads it passed 25 GB in
-the first fifth of its first round, beside the top's detailed route, and was stopped. Run alone on five
-threads it held 24 GB and stopped in its first round with DRT-1231 on ``u_copy_out/copy_data[375]``'s
-SE pin, which has no access point, and the stage's retry found no pin name in the error's text. The ECO is
-therefore not part of the flow, and the slice stays at run slice-6b with its four open items.
+Its detailed route goes over the whole slice however few nets changed. The first attempt stopped with
+DRT-1231 on ``u_copy_out/copy_data[375]``'s SE pin (no access point), a pin on the scan enable tree that
+the edits did not touch. The router names the pin only in its log, so the stage now keeps the router's
+messages (``tee``), lists each pin so named, stops with FLW-0988, and starts a fresh session that removes the
+wires of every listed pin's net before routing; the names are kept as the database holds them, with the
+brackets escaped. Run slice-7 (``NUM_CORES=4``, in a copy of the slice's folder) routed on the second
+attempt in 1 h 45 min at 25 GB: 8,099, 1,099 and then 15 violations, and 5 left after 64 rounds, all
+M2 spacing at the west edges of ``u_head_buffer``'s and ``u_nbr_table``'s SRAMs (x = 108.31 um). Its
+report on its own extraction read setup -69.7 ps, hold -0.1 ps and TNS -0.274 ns.
+
+``signoff run`` in full on run slice-7 (a copy of ``signoff/bfe_slice.toml`` that names that folder,
+``-j 4``) passed 24 checks and failed the same four as run slice-6b, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run slice-7 (ECO)
+     - Run slice-6b
+   * - setup at SS
+     - -69.7 ps (``u_repl_engine/found_row[7]`` into ``residue_lowest[17]``), 10 of 24,037 endpoints,
+       TNS -0.273 ns
+     - -66.0 ps (``u_bift/u_entry/u_ram/rd_out[31]`` into ``u_repl_engine/token_valid``), 49, -0.964 ns
+   * - hold
+     - -0.08 ps at FF (``u_head_in/beat_handle[6]`` into a ``first_handle``), 1 endpoint, both modes
+     - met (+1.7 ps)
+   * - slew at SS, TT, FF
+     - 23, 22 and 27 pins (worst 397.6 ps at ``u_rewrite/gen_work[2].tail[360]``)
+     - 170, 69 and 144 pins (worst 389.7 ps)
+   * - scan ports
+     - each ``scan_out`` has its own buffer
+     - ``scan_out[0]`` to ``[2]`` meet logic without one
+   * - clocks
+     - port skew 36.0 ps at SS (limit 45.45 ps), passes; clock slew 79.0 ps at TT against 60 ps at
+       ``u_head_in/beat_data[397]``, 6 of 11,454 pins (the moved beat registers' new leaf)
+     - port skew 45.6 ps, 3 registers over; clock slew met
+   * - routing
+     - 5 M2 spacing violations at SRAM west edges
+     - 11 (8 on M2, 2 on M4, 1 on M3)
+   * - ir, power
+     - 1.79 mV (0.256%), 45.84 mW
+     - 1.795 mV, 45.79 mW
+
+The edits mended the port skew, the scan ports and most slews, and left setup 3.7 ps worse than before
+on the detailed routes, at another endpoint (whether the edits touched that path was not read), a hold
+miss of 0.08 ps, and a clock slew miss at the five moved beat registers (``beat_data[397]`` among them) on
+the leaf that they joined. The global routes of the
+changed nets had read every miss closed. The ECO stage is therefore kept off, and the slice stays at run
+slice-6b, on whose views and GDS the top is built. The stage's next round needs setup margin against the
+detailed route, a leaf move that counts the new wire, and M2 kept off the SRAMs' west edges.

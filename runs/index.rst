@@ -452,13 +452,25 @@ Overflow is the global placer's density overflow until global routing has run.
      - not routed
      - as top-19
      - bfe_top_route.rst (runs top-20 to top-20f)
-   * - slice-7 (attempt)
+   * - slice-7
      - bfe_slice
-     - ECO on run slice-6b's routed database: edits made, detailed route stopped (24 GB, DRT-1231); not adopted
-     - -14.8 (global-route estimate after the edits)
-     - -0.015
-     - +3.1 (global-route estimate)
-     - not judged
-     - not routed
-     - as slice-6b
-     - bfe_slice_route.rst (ECO on run slice-6b)
+     - ECO on run slice-6b's routed database (``SLICE_ECO_STAGE=1``), routed on its second attempt after
+       DRT-1231, full sign-off; not adopted
+     - -69.7 (sign-off, SS, ``found_row[7]`` into ``residue_lowest[17]``), 10 endpoints
+     - -0.273
+     - -0.08 at FF, 1 endpoint (sign-off)
+     - not applicable
+     - 5 after 64 rounds; drc and LVS pass
+     - 72,303 placed cells, 59.2%
+     - bfe_slice_route.rst (run slice-7)
+   * - top-19m
+     - bfe_top
+     - run top-19's routed database with the final-stage metal fixes: bump pads as bars, two short
+       double-width clock pieces widened; full sign-off
+     - as top-19 (sign-off, SS)
+     - as top-19
+     - as top-19
+     - as top-19
+     - deck passes on 644 of 3,216 windows (run top-19: M9.W.5 on every pad, M7.W.3 at two places)
+     - as top-19
+     - bfe_top_route.rst (run top-19m)
