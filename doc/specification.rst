@@ -113,8 +113,8 @@ Units
      - one 64x256 SRAM, a neighbor's IPv6 address and egress port a row
    * - rewrite
      - ``bfe_rewrite``
-     - three 1024-bit working registers used in turn, BitString insertion, destination address and hop
-       limit, two register stages
+     - three 1024-bit working registers, BitString insertion, destination address and hop limit, two
+       register stages
    * - output stage
      - ``bfe_copy_out``
      - copy beats and releases to the south pins; a two-entry skid buffer on the copy port, so that
@@ -157,6 +157,13 @@ are counted once for the head. Unrouted bits therefore cost no loop turn. A row 
 head was loaded is caught by the valid bit read with the entry: that bit alone is cleared and counted as
 no-route, and no copy is sent.
 
+A head whose residue starts at zero (an empty BitString, or bits only in rows that are not valid) never
+enters the loop. The engine passes it from either entry of its two-entry seed queue, in any cycle, also
+while the loop works on another head, and the head goes to the release queue like a dropped head. The pass
+frees its seed entry and its working register at once, so the head costs no loop turn and no cycle of the
+rewrite or the copy port. On an idle slice the pass happens in cycle 10 of the table in
+`Pipeline and latency`_, and the release is at the south pins in cycle 12.
+
 Head flow
 ~~~~~~~~~
 
@@ -170,15 +177,22 @@ engine loads it into a working register. At the peak rate of one head every four
 in every cycle, so the working head is held in flip-flops for all its copies instead of being read again
 for each copy. A working register stays busy from its load through the rewrite of its last copy, which is
 5 + 2c cycles for a head with c copies. With two-copy heads every four cycles that needs three 1024-bit
-working registers used in turn, so that a head change costs no cycle. When the engine is idle a new head
-goes from the input stage to a working register directly.
+working registers, so that a head change costs no cycle. Each load takes the lowest free register, and a
+passed head frees its register in the cycle of the pass. When the engine is idle a new head goes from the
+input stage to a working register directly.
 
 Table commits use each macro's free cycles. The BIFT macros are idle in the find-first-set cycle and the
 neighbor table in the BIFT read cycle, so a commit never delays a copy.
 
 Every accepted head is released once to the packet buffer (see :doc:`interface`), after its last copy or
-at once when it makes none. The release queue holds four heads, each reserving its place when the engine
-takes it, and head acceptance stops while it is full.
+at once when it makes none. The release queue holds eight heads. A head reserves its place when the engine
+takes it into the loop or passes it, or when the parser drops it, so a completed head always finds room
+and the copy path never waits for the queue. The engine takes or passes at most one head a cycle, and it
+may do so while fewer than eight places are reserved. A dropped head is taken from the parser while fewer
+than seven are, which keeps a place for the engine in the same cycle. The queue accepts a completed, a
+passed and a dropped head in the same cycle, so none of them waits for another. The queue sends at most
+one release every two cycles, and while ``release_ready`` is low the reservations stop the engine and the
+parser, and then head acceptance.
 
 A buffered head is taken from the input stage in one cycle: row 0 is written at once and row 1 waits in a
 512-bit register for the next free cycle. Taking it in two cycles would hold a window register for nine

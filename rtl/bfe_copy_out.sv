@@ -1,7 +1,9 @@
 // Output stage. Copy beats leave from a registered port, and each head is released once its last copy's
-// last beat has transferred, or when its end token arrives without a copy. Dropped heads are released
-// directly. Every head holds a place in the release queue from the moment the engine takes it, so a
-// release never waits for room and the queue can stop the engine instead.
+// last beat has transferred, or when its end token arrives without a copy. Dropped heads, and heads that
+// the engine passes without a routed bit, are released directly. Every head holds a place in the release
+// queue from the moment the engine takes or passes it, or the parser drops it, so a release never waits
+// for room and the queue can stop the engine and the parser instead. The queue takes a completed, a
+// passed and a dropped head in the same cycle.
 
 module bfe_copy_out (
   input  logic         clk,
@@ -28,6 +30,8 @@ module bfe_copy_out (
 
   // Release reservations
   input  logic         head_take,
+  input  logic         head_pass,
+  input  logic [19:0]  pass_handle,
   output logic         release_space,
   input  logic         drop_valid,
   input  logic [19:0]  drop_handle,
@@ -41,7 +45,7 @@ module bfe_copy_out (
   output logic         stat_copy
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   // Copy beats
   // The port is a two-entry skid buffer. The main register drives the port, and the skid register takes
@@ -113,63 +117,81 @@ module bfe_copy_out (
     skid_beat <= beat;
   end
 
-  // Completed heads wait one cycle before the queue
+  // Completed and passed heads wait one cycle before the queue
   logic        pending_valid;
   logic [19:0] pending_handle;
+  logic        passed_valid;
+  logic [19:0] passed_handle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_valid <= 1'b0;
+      passed_valid <= 1'b0;
     end else begin
       pending_valid <= copy_done && copy_end || item_valid && !item_copy && item_ready;
+      passed_valid <= head_pass;
     end
   end
 
   always_ff @(posedge clk) begin
     pending_handle <= copy_valid ? copy_handle : item_handle;
+    passed_handle <= pass_handle;
   end
 
-  // Places held by heads in the engine, the pipeline and the queue
-  logic [2:0] reserved;
-  logic       push;
+  // Places held by heads in the engine, the pipeline and the queue. The engine takes or passes at most
+  // one head a cycle and the parser drops at most one, so a drop needs a place to spare for the engine.
+  logic [3:0] reserved;
+  logic       drop_push;
   logic       popped;
 
-  assign drop_ready = !pending_valid && reserved <= 3'(QUEUE_DEPTH - 2);
-  assign release_space = reserved < 3'(QUEUE_DEPTH);
-  assign push = pending_valid || drop_valid && drop_ready;
+  assign drop_ready = reserved < 4'(QUEUE_DEPTH - 1);
+  assign release_space = reserved < 4'(QUEUE_DEPTH);
+  assign drop_push = drop_valid && drop_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reserved <= 3'd0;
+      reserved <= 4'd0;
     end else begin
-      reserved <= reserved + 3'(head_take) + 3'(drop_valid && drop_ready) - 3'(popped);
+      reserved <= reserved + 4'(head_take || head_pass) + 4'(drop_push) - 4'(popped);
     end
   end
 
   // Release queue, entry 0 on the port. The queue moves up in the cycle after a transfer, so that
   // release_ready, which arrives late, drives only two flops, and release_valid is low in that cycle.
-  logic [2:0]  queue_count;
+  // New heads are written behind the remaining ones, the completed head first, then the passed head,
+  // then the dropped head.
+  logic [3:0]  queue_count;
   logic [19:0] queue_handle [QUEUE_DEPTH];
-  logic [19:0] push_handle;
+  logic [3:0]  pending_place;
+  logic [3:0]  passed_place;
+  logic [3:0]  drop_place;
+  logic        push;
 
-  assign push_handle = pending_valid ? pending_handle : drop_handle;
+  assign pending_place = queue_count - 4'(popped);
+  assign passed_place = pending_place + 4'(pending_valid);
+  assign drop_place = passed_place + 4'(passed_valid);
+  assign push = pending_valid || passed_valid || drop_push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_count <= 3'd0;
+      queue_count <= 4'd0;
       popped <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count + 3'(push) - 3'(popped);
+      queue_count <= drop_place + 4'(drop_push);
       popped <= release_valid && release_ready;
-      release_valid <= !(release_valid && release_ready) && (queue_count > 3'(popped) || push);
+      release_valid <= !(release_valid && release_ready) && (queue_count > 4'(popped) || push);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (push && queue_count - 3'(popped) == 3'(entry)) begin
-        queue_handle[entry] <= push_handle;
+      if (pending_valid && pending_place == 4'(entry)) begin
+        queue_handle[entry] <= pending_handle;
+      end else if (passed_valid && passed_place == 4'(entry)) begin
+        queue_handle[entry] <= passed_handle;
+      end else if (drop_push && drop_place == 4'(entry)) begin
+        queue_handle[entry] <= drop_handle;
       end else if (popped && entry < QUEUE_DEPTH - 1) begin
         queue_handle[entry] <= queue_handle[entry + 1];
       end

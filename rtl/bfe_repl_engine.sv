@@ -2,7 +2,9 @@
 // vector and waits in a two-entry seed queue, while the bits without a route are counted. The residue
 // loop then alternates a find cycle, whose find-first-set addresses the BIFT, and a read cycle, which
 // forms the mask, hands one copy token to the rewrite and clears the copied bits from the residue. A
-// read cycle that finds the token register still full is dropped and the row is read again.
+// read cycle that finds the token register still full is dropped and the row is read again. A head
+// without a routed bit never enters the loop. It is passed to the release queue from either entry of the
+// seed queue while the loop works on another head, which frees its seed entry and working register.
 
 module bfe_repl_engine (
   input  logic         clk,
@@ -11,6 +13,7 @@ module bfe_repl_engine (
 
   // BitStrings from the extract shifter, two cycles after their load
   input  logic [6:0]   load_offset,
+  input  logic [1:0]   load_slot,
   input  logic         seed_valid,
   input  logic [255:0] seed_bitstring,
 
@@ -19,6 +22,8 @@ module bfe_repl_engine (
   output logic         seed_space,
   input  logic         release_space,
   output logic         head_take,
+  output logic         head_pass,
+  output logic [1:0]   pass_slot,
 
   // BIFT lookups
   output logic         bift_read,
@@ -102,18 +107,21 @@ module bfe_repl_engine (
     if (reset) begin
       waiting <= 2'd0;
     end else begin
-      waiting <= waiting + 2'(load_start) - 2'(head_take);
+      waiting <= waiting + 2'(load_start) - 2'(head_take || head_pass);
     end
   end
 
   assign seed_space = waiting < 2'd2;
 
-  // Offset of the head in the extract shifter
+  // Offset and working register of the head in the extract shifter
   logic [6:0] offset_delay [2];
+  logic [1:0] slot_delay [2];
 
   always_ff @(posedge clk) begin
     offset_delay[0] <= load_offset;
     offset_delay[1] <= offset_delay[0];
+    slot_delay[0] <= load_slot;
+    slot_delay[1] <= slot_delay[0];
   end
 
   // Seed queue, entry 0 at the front
@@ -122,14 +130,19 @@ module bfe_repl_engine (
   logic [15:0]  seed_group [2];
   logic [63:0]  seed_lowest [2];
   logic [5:0]   seed_shift [2];
+  logic [1:0]   seed_slot [2];
   logic [1:0]   seed_count;
   logic [1:0]   seed_load;
+  logic         front_pass;
+  logic         back_pass;
+  logic         seed_pop;
   logic         seed_move;
 
   assign seed_routed = seed_bitstring & valid;
-  assign seed_move = head_take && seed_count == 2'd2;
-  assign seed_load[0] = seed_move || seed_valid && (seed_count == 2'd0 || seed_count == 2'd1 && head_take);
-  assign seed_load[1] = seed_valid && (seed_count == 2'd1 && !head_take || seed_count == 2'd2);
+  assign seed_pop = head_take || front_pass;
+  assign seed_move = seed_pop && seed_count == 2'd2;
+  assign seed_load[0] = seed_move || seed_valid && (seed_count == 2'd0 || seed_count == 2'd1 && seed_pop);
+  assign seed_load[1] = seed_valid && (seed_count == 2'd1 && !seed_pop || seed_count == 2'd2);
 
   for (genvar entry = 0; entry < 2; entry++) begin : gen_seed
     logic         seed_clk;
@@ -137,6 +150,7 @@ module bfe_repl_engine (
     logic [15:0]  stored_group;
     logic [63:0]  stored_lowest;
     logic [5:0]   stored_shift;
+    logic [1:0]   stored_slot;
 
     bfe_clock_gate u_gate (
       .clk       (clk),
@@ -151,11 +165,13 @@ module bfe_repl_engine (
         stored_group <= seed_group[1];
         stored_lowest <= seed_lowest[1];
         stored_shift <= seed_shift[1];
+        stored_slot <= seed_slot[1];
       end else begin
         stored <= seed_routed;
         stored_group <= group_flags(seed_routed);
         stored_lowest <= group_lowest(seed_routed);
         stored_shift <= 6'(offset_delay[1] - FIRST_BYTE);
+        stored_slot <= slot_delay[1];
       end
     end
 
@@ -163,13 +179,14 @@ module bfe_repl_engine (
     assign seed_group[entry] = stored_group;
     assign seed_lowest[entry] = stored_lowest;
     assign seed_shift[entry] = stored_shift;
+    assign seed_slot[entry] = stored_slot;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       seed_count <= 2'd0;
     end else begin
-      seed_count <= seed_count + 2'(seed_valid) - 2'(head_take);
+      seed_count <= seed_count + 2'(seed_valid) - 2'(seed_pop) - 2'(back_pass);
     end
   end
 
@@ -202,17 +219,20 @@ module bfe_repl_engine (
   logic [7:0]   found_row;
   logic [1:0]   head_slot;
   logic [5:0]   head_shift;
-  logic [1:0]   take_slot;
 
-  logic         seed_live;
-  logic         take_ok;
-  logic         empty_take;
+  logic [1:0]   seed_live;
   logic         step;
 
-  assign seed_live = seed_group[0] != 16'd0;
-  assign take_ok = !reading && !holding && seed_count != 2'd0 && release_space;
-  assign head_take = take_ok && (seed_live || !token_valid);
-  assign empty_take = head_take && !seed_live;
+  // A head without a routed bit behind one that waits for the loop is passed from the second entry, so
+  // that the next head with copies can be loaded before the loop needs it. The engine takes or passes
+  // at most one head a cycle, which the release queue's reservations rely on.
+  assign seed_live[0] = seed_group[0] != 16'd0;
+  assign seed_live[1] = seed_group[1] != 16'd0;
+  assign head_take = seed_count != 2'd0 && seed_live[0] && !reading && !holding && release_space;
+  assign front_pass = seed_count != 2'd0 && !seed_live[0] && release_space;
+  assign back_pass = seed_count == 2'd2 && seed_live[0] && !seed_live[1] && !head_take && release_space;
+  assign head_pass = front_pass || back_pass;
+  assign pass_slot = front_pass ? seed_slot[0] : seed_slot[1];
   assign step = reading && !token_valid;
 
   // Find-first-set. The group flags and the lowest bit of every group are kept beside the residue and
@@ -234,7 +254,7 @@ module bfe_repl_engine (
   end
 
   assign bift_row = {encode(first_group), first_bit};
-  assign bift_read = !reading && (holding || head_take && seed_live);
+  assign bift_read = !reading && (holding || head_take);
 
   // Mask of the row just read
   logic [255:0] found_bit;
@@ -253,15 +273,11 @@ module bfe_repl_engine (
     if (reset) begin
       holding <= 1'b0;
       reading <= 1'b0;
-      take_slot <= 2'd0;
     end else begin
       if (step) begin
         holding <= !remaining_zero;
       end else if (head_take) begin
-        holding <= seed_live;
-      end
-      if (head_take) begin
-        take_slot <= (take_slot == 2'd2) ? 2'd0 : take_slot + 2'd1;
+        holding <= 1'b1;
       end
       reading <= bift_read;
     end
@@ -272,7 +288,7 @@ module bfe_repl_engine (
       found_row <= bift_row;
     end
     if (head_take) begin
-      head_slot <= take_slot;
+      head_slot <= seed_slot[0];
       head_shift <= seed_shift[0];
     end
   end
@@ -289,7 +305,7 @@ module bfe_repl_engine (
     end
   end
 
-  // Copy token, or an end token for a head whose last row was not valid or that has no routed bit
+  // Copy token, or an end token for a head whose last row was not valid
   logic token_clk;
 
   bfe_clock_gate u_token_gate (
@@ -309,8 +325,6 @@ module bfe_repl_engine (
       token_valid <= 1'b0;
     end else if (step) begin
       token_valid <= bift_valid || remaining_zero;
-    end else if (empty_take) begin
-      token_valid <= 1'b1;
     end else if (token_advance) begin
       token_valid <= 1'b0;
     end
@@ -322,10 +336,6 @@ module bfe_repl_engine (
       token_end <= remaining_zero;
       token_slot <= head_slot;
       token_shift <= head_shift;
-    end else if (empty_take) begin
-      token_copy <= 1'b0;
-      token_end <= 1'b1;
-      token_slot <= take_slot;
     end
   end
 

@@ -1,8 +1,8 @@
-// Rewrite. Heads are held in three working registers, taken in turn, from their load until the token of
-// their last copy has been rewritten. A token moves into the rewrite register, which takes the working
-// register's window with the copy's BitString inserted at its offset and the hop limit decremented, and
-// the neighbor row read for the token supplies the destination address and port. The register then
-// hands two beats to the output stage.
+// Rewrite. Heads are held in three working registers, each load taking a free one, until the token of
+// their last copy has been rewritten or the engine passes them without a copy. A token moves into the
+// rewrite register, which takes the working register's window with the copy's BitString inserted at its
+// offset and the hop limit decremented, and the neighbor row read for the token supplies the destination
+// address and port. The register then hands two beats to the output stage.
 
 module bfe_rewrite #(
   parameter int WINDOW_BYTES = 128
@@ -15,6 +15,7 @@ module bfe_rewrite #(
   input  logic                      load_start,
   output logic                      slot_free,
   input  logic                      load_valid,
+  output logic [1:0]                load_slot,
   // Only the handle is kept of the stored destination field
   // verilator lint_off UNUSEDSIGNAL
   input  logic [WINDOW_BYTES*8-1:0] load_window,
@@ -29,6 +30,11 @@ module bfe_rewrite #(
   input  logic [1:0]                token_slot,
   input  logic [5:0]                token_shift,
   output logic                      token_advance,
+
+  // Heads passed by the engine without a copy
+  input  logic                      head_pass,
+  input  logic [1:0]                pass_slot,
+  output logic [19:0]               pass_handle,
 
   // Neighbor table lookups
   output logic                      neighbor_read,
@@ -54,34 +60,36 @@ module bfe_rewrite #(
   // The BitString starts at byte 56 at the earliest, so only the bytes from 56 on are rewritten
   localparam int FIELD_BYTES = WINDOW_BYTES - 56;
 
-  // Working register slots, allocated in turn at load start and freed by a head's end token
+  // Working register slots, the lowest free one allocated at load start and freed by the head's end token
+  // or its pass. A direct load brings its window in the cycle of its load start. A buffered one brings it
+  // in the next cycle, in which no other load can start, so its slot is the one allocated a cycle before.
   logic [2:0] busy;
   logic [1:0] allocate_slot;
-  logic [1:0] fill_slot;
+  logic [1:0] started_slot;
   logic       slot_release;
 
-  assign slot_free = !busy[allocate_slot];
+  assign slot_free = busy != 3'b111;
+  assign allocate_slot = !busy[0] ? 2'd0 : !busy[1] ? 2'd1 : 2'd2;
+  assign load_slot = load_start ? allocate_slot : started_slot;
   assign slot_release = token_advance && token_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 3'b000;
-      allocate_slot <= 2'd0;
-      fill_slot <= 2'd0;
     end else begin
       for (int slot = 0; slot < 3; slot++) begin
         if (load_start && allocate_slot == 2'(slot)) begin
           busy[slot] <= 1'b1;
-        end else if (slot_release && token_slot == 2'(slot)) begin
+        end else if (slot_release && token_slot == 2'(slot) || head_pass && pass_slot == 2'(slot)) begin
           busy[slot] <= 1'b0;
         end
       end
-      if (load_start) begin
-        allocate_slot <= (allocate_slot == 2'd2) ? 2'd0 : allocate_slot + 2'd1;
-      end
-      if (load_valid) begin
-        fill_slot <= (fill_slot == 2'd2) ? 2'd0 : fill_slot + 2'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_start) begin
+      started_slot <= allocate_slot;
     end
   end
 
@@ -98,7 +106,7 @@ module bfe_rewrite #(
 
     bfe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load_valid && fill_slot == 2'(slot)),
+      .enable    (load_valid && load_slot == 2'(slot)),
       .scan_en   (scan_en),
       .gated_clk (work_clk)
     );
@@ -112,6 +120,15 @@ module bfe_rewrite #(
     assign work_front[slot] = front;
     assign work_tail[slot] = tail;
     assign work_handle[slot] = handle;
+  end
+
+  // Handle of a passed head
+  always_comb begin
+    case (pass_slot)
+      2'd0: pass_handle = work_handle[0];
+      2'd1: pass_handle = work_handle[1];
+      default: pass_handle = work_handle[2];
+    endcase
   end
 
   // Working register of the token

@@ -97,6 +97,7 @@ module bfe_slice #(
   logic                      load_valid;
   logic [WINDOW_BYTES*8-1:0] load_window;
   logic [6:0]                load_offset;
+  logic [1:0]                load_slot;
 
   bfe_head_buffer #(
     .WINDOW_BYTES (WINDOW_BYTES)
@@ -138,6 +139,9 @@ module bfe_slice #(
   // Replication engine and BIFT
   logic         release_space;
   logic         head_take;
+  logic         head_pass;
+  logic [1:0]   pass_slot;
+  logic [19:0]  pass_handle;
   logic         bift_read;
   logic [7:0]   bift_row;
   logic [255:0] bift_mask;
@@ -163,12 +167,15 @@ module bfe_slice #(
     .reset           (reset),
     .scan_en         (scan_en),
     .load_offset     (load_offset),
+    .load_slot       (load_slot),
     .seed_valid      (seed_valid),
     .seed_bitstring  (seed_bitstring),
     .load_start      (load_start),
     .seed_space      (seed_space),
     .release_space   (release_space),
     .head_take       (head_take),
+    .head_pass       (head_pass),
+    .pass_slot       (pass_slot),
     .bift_read       (bift_read),
     .bift_row        (bift_row),
     .bift_mask       (bift_mask),
@@ -226,6 +233,7 @@ module bfe_slice #(
     .load_start      (load_start),
     .slot_free       (slot_free),
     .load_valid      (load_valid),
+    .load_slot       (load_slot),
     .load_window     (load_window),
     .token_valid     (token_valid),
     .token_copy      (token_copy),
@@ -235,6 +243,9 @@ module bfe_slice #(
     .token_slot      (token_slot),
     .token_shift     (token_shift),
     .token_advance   (token_advance),
+    .head_pass       (head_pass),
+    .pass_slot       (pass_slot),
+    .pass_handle     (pass_handle),
     .neighbor_read   (neighbor_read),
     .neighbor_row    (neighbor_row),
     .neighbor_data   (neighbor_data[135:0]),
@@ -280,6 +291,8 @@ module bfe_slice #(
     .copy_handle    (copy_handle),
     .copy_port      (copy_port),
     .head_take      (head_take),
+    .head_pass      (head_pass),
+    .pass_handle    (pass_handle),
     .release_space  (release_space),
     .drop_valid     (drop_valid),
     .drop_handle    (drop_handle),
