@@ -239,19 +239,23 @@ while ``copy_ready`` is low.
 Events
 ~~~~~~
 
-The event outputs are one-cycle pulses and can lag the transfer that they count by a few cycles.
-``stat_head`` counts accepted heads, ``stat_copy`` counts copies whose last beat has transferred,
-``stat_drop`` with ``stat_drop_reason`` counts dropped heads (``stat_drop_reason`` is 0 when ``stat_drop``
-is 0), and the sum of ``stat_noroute`` counts
-no-route bits. In reset all event outputs are 0.
+The event outputs are one-cycle pulses. ``stat_head`` pulses at most 2 cycles after the head is accepted
+and ``stat_copy`` at most 2 cycles after the copy's last beat. ``stat_drop`` pulses when the dropped head
+enters the release queue, which can wait while the queue is full, and at the latest in the cycle in which
+the head's release is first presented. A head's no-route bits are all reported on ``stat_noroute`` before
+its release is presented. ``stat_head`` counts accepted heads, ``stat_copy`` counts copies whose last
+beat has transferred, ``stat_drop`` with ``stat_drop_reason`` counts dropped heads (``stat_drop_reason``
+is 0 when ``stat_drop`` is 0), and the sum of ``stat_noroute`` counts no-route bits. In reset all event
+outputs are 0.
 
 Performance
 ~~~~~~~~~~~
 
 With ``copy_ready`` and ``release_ready`` held high, a slice sends one copy every two cycles, takes a new
-head every four cycles when each head makes at most two copies, and the first beat of a head's first copy
-leaves at most 24 cycles after the head's first beat arrives at the top, when nothing else is in the
-slice. Heads that make more copies hold ``head_ready`` low once the head buffer (32 heads) is full.
+head every four cycles when each head makes at most two copies and has at most ``BEATS`` beats, and the
+first beat of a head's first copy leaves at most 24 cycles after the head's first beat arrives at the top,
+when nothing else is in the slice. Heads that make more copies are taken at most five cycles apart on
+average until the head buffer (32 heads) is full, and then hold ``head_ready`` low.
 
 Slice configuration space
 -------------------------
@@ -310,15 +314,16 @@ Commits and lookups
 A BIFT commit writes the F-BM halves, the entry word and ``V`` in the same cycle, and a neighbor commit
 writes the whole row. A copy is therefore formed from either the whole old or the whole new BIFT row and
 neighbor row, never a mix. Whether a lookup in flight at a commit sees the old or the new row is free. A
-head whose first beat is accepted after ``cfg_ready`` has risen again following a commit sees the new
-row in every lookup and in its load. A commit never delays a copy.
+head whose first beat is accepted in or after the first cycle in which ``cfg_ready`` is high again
+following a commit sees the new row in every lookup and in its load. A commit never delays a copy.
 
 Reset
 ~~~~~
 
 ``rst_n`` is asserted asynchronously and is taken into the slice by its reset synchronizer. It must stay
-low for at least 16 cycles of ``clk``. The slice's logic enters reset at most 4 cycles after ``rst_n``
-falls and leaves it at most 6 cycles after ``rst_n`` rises. In reset:
+low for at least 16 cycles of ``clk``. The outputs are as in reset from the fourth rising edge of
+``clk`` after ``rst_n`` falls, and ``head_ready`` and ``cfg_ready`` are 1 from the sixth rising edge after
+it rises. In reset:
 
 - ``head_ready``, ``copy_valid``, ``release_valid``, ``cfg_ready`` and ``cfg_rvalid`` are 0, and every
   event output is 0.
@@ -327,14 +332,15 @@ falls and leaves it at most 6 cycles after ``rst_n`` rises. In reset:
   again. The staging register is cleared.
 - The SRAM contents are kept, and no SRAM is written.
 
-In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly, so that the tester owns reset.
+In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts at the next rising edge of ``clk``, both
+when it falls and when it rises, so that the tester owns reset.
 
 Top ports
 ---------
 
-Slice *i* uses bits ``[512i + 511 : 512i]`` of ``head_data`` and ``copy_data`` and the matching slices of
-the other buses (``[20i + 19 : 20i]`` of the handles, ``[8i + 7 : 8i]`` of ``copy_port``, bit *i* of the
-one-bit signals).
+``bfe_top`` builds its slices with ``WINDOW_BYTES`` = 128. Slice *i* uses bits ``[512i + 511 : 512i]``
+of ``head_data`` and ``copy_data`` and the matching slices of the other buses (``[20i + 19 : 20i]`` of the
+handles, ``[8i + 7 : 8i]`` of ``copy_port``, bit *i* of the one-bit signals).
 
 .. list-table::
    :header-rows: 1
@@ -398,11 +404,12 @@ AXI4-Lite register map
 The slave takes one transaction at a time. A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid``
 are both high, with ``awready`` and ``wready`` high together for one cycle. Every ``s_axil_*`` output
 comes from a register, so a ready rises at the earliest in the cycle after its valid is first seen high.
-When a whole write (address and data) and a read are both waiting, the write is taken first. A read
-waiting beside a write address without its data is taken first. A request waits from the first cycle in
-which its valid is seen high while no ready is offered to it. While the core domain is in reset
-(``rst_n`` low) no ready is offered, so requests made then wait, and the order applies once the core
-leaves reset. Address bits 1:0 are ignored. The next transaction is taken after the response transfers.
+The slave chooses at each rising edge of ``axil_clk`` at which it offers no ready: a whole write waiting
+then is taken first, otherwise a waiting read, and the ready that it then offers stays until that
+transfer. A request waits from the first cycle in which its valid is seen high while no ready is offered
+to it. While the core domain is in reset (``rst_n`` low) no ready is offered, so requests made then wait,
+and the order applies once the core leaves reset. Address bits 1:0 are ignored. The next transaction is
+taken after the response transfers.
 ``wstrb`` is ignored (every write is a whole word) and ``awprot`` and ``arprot`` are ignored.
 
 .. list-table::
@@ -427,7 +434,8 @@ leaves reset. Address bits 1:0 are ignored. The next transaction is taken after 
    * - 0x0104 + 0x80 s + 8 c
      - counter c of slice s, high word
      - R
-     - the hold register, bits 47:32 of the counter whose low word was read last, in bits 15:0
+     - the hold register, bits 47:32 of the counter whose low word was read last, in bits 15:0, bits 31:16
+       read 0
    * - 0x8000 + 0x1000 s + a
      - slice configuration space
      - RW
@@ -450,6 +458,9 @@ Counters c, each 48 bits, cleared by the core reset, one set per slice:
    * - 2 + r, r = 1 to 7
      - heads dropped with reason code r
 
+A counter read includes every event pulse of its slice that came 16 or more ``clk`` cycles before the
+read's address transfer.
+
 Responses are OKAY, except DECERR for an address that is not in the map and SLVERR for a command that a
 core reset cut short. Writes to ``ID`` and to counters are ignored with OKAY. Read data is 0 with an
 error response.
@@ -466,7 +477,9 @@ Resets at the top
 -----------------
 
 Each domain has its own reset synchronizer. ``rst_n`` must stay low for at least 16 cycles of ``clk`` and
-``axil_rst_n`` for at least 8 cycles of ``axil_clk``. Either can be asserted alone, at any time.
+``axil_rst_n`` for at least 8 cycles of ``axil_clk``. Either can be asserted alone, at any time. The AXI
+domain counts the same in rising edges of ``axil_clk``: its outputs are as in reset from the fourth rising
+edge after ``axil_rst_n`` falls, and it leaves reset at the sixth rising edge after ``axil_rst_n`` rises.
 
 Core reset alone:
 
@@ -482,9 +495,9 @@ Core reset alone:
 AXI reset alone:
 
 - ``s_axil_bvalid`` and ``s_axil_rvalid`` fall, ``SCRATCH`` and the hold register are cleared.
-- A transaction already passed to the core domain completes there, and its response is dropped. A
-  transaction whose address or data transfer had not happened is never carried out, even when the master
-  withdraws it in the cycles before the AXI domain enters reset.
+- A transaction whose address and data transfers happened before ``axil_rst_n`` fell is carried out
+  once, and its response is dropped. A transaction whose address or data transfer had not happened is
+  never carried out, even when the master withdraws it in the cycles before the AXI domain enters reset.
 - After the AXI reset ends, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low until
   the core domain has finished any command still in flight. The first transaction after that is taken and
   completes normally, so a reset of one domain alone neither repeats nor loses a command.

@@ -227,9 +227,7 @@ The benches measure 14 cycles at the slice and 15 at the top (``first_copy_laten
 Throughput
 ~~~~~~~~~~
 
-With the copy and release outputs ready, a slice sends one copy every two cycles (550 M copies/s) and
-takes a new head every four cycles when each head makes at most two copies. Heads that make more copies
-hold ``head_ready`` low once the head buffer is full.
+The copy and head rates of a slice are given under Performance in :doc:`interface`.
 
 Top
 ---
@@ -296,23 +294,18 @@ survive a reset, and no SRAM is written while its domain is in reset.
    * - Reset
      - Domain
      - Minimum length
-     - Enters reset
-     - Leaves reset
    * - ``rst_n``
      - ``clk``: slices, bridge core side, counters, retiming
      - 16 ``clk`` cycles
-     - at most 4 cycles after the fall
-     - at most 6 cycles after the rise
    * - ``axil_rst_n``
      - ``axil_clk``: AXI slave, bridge AXI side
      - 8 ``axil_clk`` cycles
-     - at most 4 ``axil_clk`` cycles after the fall
-     - at most 6 ``axil_clk`` cycles after the rise
 
 The minimum lengths cover the synchronizer (five stages), one full handshake of the bridge (a command in
 the core domain finishes within a few cycles once its slices are idle), and both phases of ``axil_clk``. A
 core reset clears the valid vector, so every BIFT row must be committed again before it forwards. The
-outcome of each reset alone and of both together, as seen at the ports, is in :doc:`interface`.
+clock edges at which each domain enters and leaves reset, and the outcome of each reset alone and of both
+together as seen at the ports, are given in :doc:`interface`.
 
 Floorplan
 ---------
