@@ -304,17 +304,63 @@ signoff-top: power-libs
 include scripts/sim.mk
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_CELL_LIBS = $(wildcard $(HANDOFF_LIBERTY)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+HANDOFF_SRAM_LIBS = $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(HANDOFF_LIBERTY)/$(sram).lib)
 handoff:
 	mkdir -p $(HANDOFF)/bfe_slice $(HANDOFF)/bfe_top
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/bfe_slice/
-	cp $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_*.lib constraints/bfe_slice_*.sdc $(HANDOFF)/bfe_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/bfe_top_*.sdc \
-	  $(HANDOFF)/bfe_top/
+	cp $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_*.lib $(HANDOFF)/bfe_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/bfe_top/
 	for corner in slow typical fast; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/bfe_top \
 	  SLICE_LIB=$(TOP_VIEWS)/bfe_slice_$$corner.lib TOP_ODB=$(TOP_RESULTS)/6_final.odb \
 	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_SDC=constraints/bfe_top_func.sdc \
 	  $(OPENROAD) scripts/top_views.tcl > $(HANDOFF)/bfe_top/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/bfe_top/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  LIBERTY="$(HANDOFF_CELL_LIBS) $(HANDOFF_SRAM_LIBS)" DATABASE=$(SLICE_RESULTS)/6_final.odb \
+	  SPEF=$(SLICE_RESULTS)/6_final.spef SDC=constraints/bfe_slice_$$mode.sdc CLOCKS=propagated \
+	  OUTPUT=$(HANDOFF)/bfe_slice/bfe_slice_$$mode.sdc \
+	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/bfe_slice/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/bfe_slice/sdc_$$mode.log; exit 1; }; \
+	  LIBERTY="$(HANDOFF_CELL_LIBS) $(TOP_VIEWS)/bfe_slice_slow.lib" DATABASE=$(TOP_RESULTS)/6_final.odb \
+	  SPEF=$(TOP_RESULTS)/6_final.spef SDC=constraints/bfe_top_$$mode.sdc CLOCKS=propagated \
+	  OUTPUT=$(HANDOFF)/bfe_top/bfe_top_$$mode.sdc \
+	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/bfe_top/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/bfe_top/sdc_$$mode.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory check-handoff
+
+# Each hand-off SDC must read in plain OpenSTA with its level's netlist and
+# Liberty alone and give every port but the clocks a delay, and each damaged
+# SDC in tests/cases must fail that on the slice's netlist. The top's raw
+# resets carry only a set_max_delay in func, so they need no delay there.
+HANDOFF_CHECKS = build/handoff_checks
+HANDOFF_SLICE_NETLIST ?= $(HANDOFF)/bfe_slice/6_final.v
+HANDOFF_TOP_NETLIST ?= $(HANDOFF)/bfe_top/6_final.v
+HANDOFF_CHECK_SLICE = LIBERTY="$(HANDOFF_CELL_LIBS) $(HANDOFF_SRAM_LIBS)" NETLIST=$(HANDOFF_SLICE_NETLIST) DESIGN=bfe_slice
+HANDOFF_CHECK_TOP = LIBERTY="$(HANDOFF_CELL_LIBS) $(HANDOFF)/bfe_slice/bfe_slice_slow.lib" NETLIST=$(HANDOFF_TOP_NETLIST) DESIGN=bfe_top
+.PHONY: check-handoff
+check-handoff:
+	mkdir -p $(HANDOFF_CHECKS)
+	for mode in func shift; do \
+	  $(HANDOFF_CHECK_SLICE) SDC=$(HANDOFF)/bfe_slice/bfe_slice_$$mode.sdc UNDELAYED_PORTS= \
+	  $(STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/bfe_slice_$$mode.log 2>&1 \
+	    || { tail -3 $(HANDOFF_CHECKS)/bfe_slice_$$mode.log; exit 1; }; \
+	  $(HANDOFF_CHECK_TOP) SDC=$(HANDOFF)/bfe_top/bfe_top_$$mode.sdc \
+	  UNDELAYED_PORTS="$$([ $$mode = func ] && echo rst_n axil_rst_n)" \
+	  $(STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/bfe_top_$$mode.log 2>&1 \
+	    || { tail -3 $(HANDOFF_CHECKS)/bfe_top_$$mode.log; exit 1; }; \
+	done
+	tail -qn1 $(HANDOFF_CHECKS)/bfe_*.log
+	for case in tests/cases/handoff_*.sdc; do \
+	  log=$(HANDOFF_CHECKS)/$$(basename $$case .sdc).log; \
+	  $(HANDOFF_CHECK_SLICE) SDC=$$case $(STA) scripts/check_handoff_sdc.tcl > $$log 2>&1 \
+	    && { echo "$$case: not detected"; exit 1; }; \
+	  grep -qF "$$(sed -n 's/^# Expect: //p' $$case)" $$log \
+	    || { echo "$$case: failed for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "$$case: detected"; \
 	done

@@ -1,7 +1,9 @@
 # bfe_top in the flow: the functional constraints with scan enable free (ps, fF)
 
 # The flow reads a copy of this file from its results, so the functional SDC
-# is found by the path that the flow configuration exports.
+# is found by the path that the flow configuration exports. The crossings
+# between clk and axil_clk take its inter-clock uncertainty, pin offset
+# included.
 source $::env(TOP_FUNC_SDC_FILE)
 
 # Scan enable free
@@ -18,6 +20,9 @@ unset_case_analysis [get_ports scan_en]
 # shift. Run top-16 met the functional hold of s_axil_wdata and missed its
 # shift hold by 22.0 ps at SS (into u_axil_slave.command_wdata), since the
 # flow saw only the functional check. Here the AXI inputs also get a minimum
-# delay of 0 from the clk reference, a check of the shift mode's kind, so
-# that the flow's hold repair covers both. No maximum delay is added.
-set_input_delay {*}$core_outside -min 0 -add_delay $axil_inputs
+# delay from the clk reference, a check of the shift mode's kind, so that the
+# flow's hold repair covers both. No maximum delay is added. The functional
+# hold uncertainty from clk to axil_clk holds the clock pin offset, which
+# shift, with one clock, does not have. So the minimum delay is that offset
+# rather than 0, which leaves the shift mode's 8 ps.
+set_input_delay {*}$core_outside -min $clock_pin_offset -add_delay $axil_inputs

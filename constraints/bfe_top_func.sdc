@@ -6,6 +6,18 @@ create_clock -name axil_clk -period 1818 -waveform {0 909} [get_ports axil_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock pin offset
+# The axil_clk edge may reach its pin up to 50 ps before or after the clk edge
+# reaches the corner pin. The crossings take that on top of their uncertainty,
+# both ways and for setup and hold. Source latency would move the port budgets
+# too, so an inter-clock uncertainty carries it, and that replaces the clocks'
+# own.
+set clock_pin_offset 50
+set_clock_uncertainty -from clk -to axil_clk -setup [expr {27 + $clock_pin_offset}]
+set_clock_uncertainty -from clk -to axil_clk -hold [expr {8 + $clock_pin_offset}]
+set_clock_uncertainty -from axil_clk -to clk -setup [expr {27 + $clock_pin_offset}]
+set_clock_uncertainty -from axil_clk -to clk -hold [expr {8 + $clock_pin_offset}]
+
 # Test inputs
 # Scan shift and test mode are off in functional operation, so shift paths and
 # the reset bypass are timed in shift mode only.

@@ -15,6 +15,10 @@ first tree takes about 370 ps at SS (estimated wires), so the insertion is not m
 ``axil_clk`` must be ``clk`` divided by two in the chip's clock generator, with its rising edges on every
 other rising edge of ``clk``. The two clocks are timed together and the configuration bridge has no
 synchronizers, so an ``axil_clk`` that is not phase-locked to ``clk`` breaks the configuration path.
+The ``axil_clk`` edge may reach its pin up to 50 ps before or 50 ps after the ``clk`` edge reaches the
+corner pin. The crossings between the two clocks are ordinary one-cycle paths, so the top is timed with
+that offset added to their setup and hold uncertainty, and a wider offset can lose, repeat or corrupt
+table writes and counter reads.
 
 In scan shift the tester drives the 100 MHz scan clock on both ``clk`` and ``axil_clk``, with ``scan_en``
 and ``test_mode`` at 1 and ``rst_n`` held high. The slice's eight chains are stitched by its flow and
@@ -60,3 +64,18 @@ databases with ``make handoff``, which no routed database has fed yet. Until the
 and its Liberty views, one corner a session and without a driving cell on the clock port, from the slice's
 latest database for the top's own flow. The top's timing uses that Liberty view, so its slack leaves out
 paths inside the slices, which flat timing of both levels' netlists has to cover.
+
+The hand-off SDC of each level and mode (``bfe_slice_func.sdc``, ``bfe_top_shift.sdc`` and so on) is
+written by OpenSTA from the routed database with the level's constraints read, so it needs no other file.
+It holds the clocks, propagated, with their uncertainty, and the derates, drivers, loads, case analysis and
+exceptions. The clock pin offset stands in the top's func SDC as inter-clock uncertainty. The top's Liberty
+model keeps no register-to-register arc, so a chip-level run sees the crossings only through the netlist
+and this SDC.
+
+Our constraints count each port budget from the clock arrival at the register nearest the mean of the
+level's registers. The hand-off SDC folds that arrival, taken at SS, into a plain number, as OpenSTA takes
+it: the late arrival for a maximum delay and the early one for a minimum, added to an input delay and
+taken from an output delay. For a register whose clock arrives 500 ps after the edge, a head input's
+410 ps becomes 910 ps and a copy output's 455 ps becomes -45 ps. The clock arrives earlier at FF, so these
+numbers hold at SS only, and at FF they would make the hold of an input look better than it is.
+``make check-handoff`` reads each file in plain ``sta`` with its level's netlist and Liberty alone.
