@@ -36,7 +36,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=virus_pairs", "+test=latency", "+test=registers", "+test=axil_order +seed=7", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset_core +seed=3", "+test=reset_axil +seed=4", "+test=reset_both +seed=5", "+test=seeds +seed=6"]
+    "plusargs": ["+test=workload", "+test=virus_pairs", "+test=latency", "+test=registers", "+test=axil_order +seed=7", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset_core +seed=3", "+test=reset_axil +seed=4", "+test=reset_both +seed=5", "+test=seeds +seed=6", "+test=mixes"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bfe_model_pkg.sv",

@@ -533,6 +533,38 @@ package bfe_model_pkg;
     return window;
   endfunction
 
+  // Heads of the rate mixes, over rows 0 to MIX_ROUTED_ROWS - 1 valid and the rest not valid. A kind
+  // of 0 or more is the number of copies (0 is an empty BitString). A dropped head has hop limit 1 and
+  // two routed bits, so that a copy of it would show. Chains of 0 to 4 headers follow the index.
+  localparam int MIX_DROPPED     = -1;
+  localparam int MIX_UNROUTED    = -2;
+  localparam int MIX_ROUTED_ROWS = 200;
+
+  function automatic head_spec_t mix_head_spec(int kind, int index); /*verilator no_inline_task*/
+    head_spec_t spec;
+    logic [7:0] types[4];
+    int         copies;
+    types = '{NH_HOP_BY_HOP, NH_ROUTING, NH_FRAGMENT, NH_DEST_OPTIONS};
+    spec = default_head_spec();
+    spec.header_count = index % 5;
+    for (int i = 0; i < spec.header_count; i++) begin
+      spec.header_type[i] = types[(index + i) % 4];
+    end
+    spec.bitstring = '0;
+    if (kind == MIX_UNROUTED) begin
+      spec.bitstring = (random_bitstring() & ({256{1'b1}} << MIX_ROUTED_ROWS)) |
+                       one_hot($urandom_range(BIFT_ROWS - 1, MIX_ROUTED_ROWS));
+    end
+    copies = (kind == MIX_DROPPED) ? 2 : kind;
+    while (popcount(spec.bitstring) < copies) begin
+      spec.bitstring[$urandom_range(MIX_ROUTED_ROWS - 1)] = 1'b1;
+    end
+    if (kind == MIX_DROPPED) begin
+      spec.hop_limit = 8'd1;
+    end
+    return spec;
+  endfunction
+
   // Slice state: tables with their commit history, staging register, heads waiting for copies
   // or release, and event totals. Commits are kept as versions so that a lookup that meets a
   // commit can be accepted with the old or the new row, as the interface allows.

@@ -1282,6 +1282,104 @@ module bfe_slice_tb;
     end
   endtask
 
+  // Rate mixes: heads back to back in repeating groups, each entry a kind of mix_head_spec.
+  // Intervals are whole cycles over a fixed count, so the limits are exact.
+  localparam int MIX_WARMUP_HEADS = 10;
+  localparam int MIX_HEADS = 60;
+  localparam int MIX_WARMUP_GROUPS = 2;
+  localparam int MIX_GROUPS = 16;
+
+  function automatic string mix_name(int group[$]);
+    string name;
+    name = "";
+    foreach (group[i]) begin
+      name = {name, (i > 0) ? " " : "", (group[i] == MIX_DROPPED) ? "D" : (group[i] == MIX_UNROUTED) ? "U" :
+              $sformatf("%0d", group[i])};
+    end
+    return name;
+  endfunction
+
+  task automatic send_mix(int group[$], int heads);
+    for (int i = 0; i < heads; i++) begin
+      send_spec(mix_head_spec(group[i % group.size()], i));
+    end
+  endtask
+
+  // Head rate after the first heads, with at most two copies a head
+  task automatic head_mix(int group[$]);
+    int     first_head;
+    longint span;
+    real    interval;
+    first_head = accept_times.size() + MIX_WARMUP_HEADS;
+    send_mix(group, MIX_WARMUP_HEADS + MIX_HEADS + 2);
+    wait_drained();
+    span = accept_times[first_head + MIX_HEADS] - accept_times[first_head];
+    interval = real'(span) / real'(MIX_HEADS);
+    $display("head mix %s: %0d cycles for %0d heads, one head every %0.2f cycles", mix_name(group), span,
+             MIX_HEADS, interval);
+    if (span > 4 * MIX_HEADS) begin
+      model.error($sformatf("head mix %s: one head every %0.2f cycles (%0d cycles for %0d heads), expected 4.00",
+                            mix_name(group), interval, span, MIX_HEADS));
+    end
+  endtask
+
+  // Copy rate of groups with H heads and C copies, limited to one copy every 2 cycles or one head
+  // every 4 cycles, whichever is slower
+  task automatic copy_mix(int group[$]);
+    int     copies;
+    int     first_copy;
+    longint span;
+    longint limit;
+    real    interval;
+    copies = 0;
+    foreach (group[i]) begin
+      copies += (group[i] > 0) ? group[i] : 0;
+    end
+    limit = (2 * copies > 4 * group.size()) ? 2 * copies * MIX_GROUPS : 4 * group.size() * MIX_GROUPS;
+    first_copy = copy_times.size() + MIX_WARMUP_GROUPS * copies;
+    send_mix(group, (MIX_WARMUP_GROUPS + MIX_GROUPS + 2) * group.size());
+    wait_drained();
+    span = copy_times[first_copy + MIX_GROUPS * copies] - copy_times[first_copy];
+    interval = real'(span) / real'(MIX_GROUPS * copies);
+    $display("copy mix %s: %0d cycles for %0d copies, one copy every %0.2f cycles", mix_name(group), span,
+             MIX_GROUPS * copies, interval);
+    if (span > limit) begin
+      model.error($sformatf("copy mix %s: one copy every %0.2f cycles (%0d cycles for %0d copies), expected %0.2f",
+                            mix_name(group), interval, span, MIX_GROUPS * copies,
+                            real'(limit) / real'(MIX_GROUPS * copies)));
+    end
+  endtask
+
+  // Rows below MIX_ROUTED_ROWS route bit k alone to neighbor k mod 64, the others are not valid
+  task automatic test_mixes();
+    program_neighbors(NEIGHBOR_ROWS);
+    valid_rows = '0;
+    for (int k = 0; k < BIFT_ROWS; k++) begin
+      commit_bift(k, one_hot(k), k < MIX_ROUTED_ROWS, k % NEIGHBOR_ROWS);
+      valid_rows[k] = (k < MIX_ROUTED_ROWS);
+    end
+    wait_config_done();
+    head_interval = 2;
+    copy_ready_percent = 100;
+    release_ready_percent = 100;
+
+    // Dropped and copy-less heads among heads of at most two copies
+    head_mix('{2, 2, 2, MIX_DROPPED});
+    head_mix('{MIX_DROPPED, 2, 2, 2, MIX_DROPPED});
+    head_mix('{0, MIX_DROPPED, 2, 2, 1});
+    head_mix('{2, 1, MIX_UNROUTED, MIX_DROPPED, MIX_DROPPED, MIX_DROPPED});
+    head_mix('{1, 2, MIX_UNROUTED, MIX_DROPPED, MIX_DROPPED, MIX_DROPPED});
+    head_mix('{MIX_UNROUTED, 0, MIX_DROPPED, 2, 2});
+
+    // Copies waiting behind heads without a routed bit
+    copy_mix('{6, 0});
+    copy_mix('{6, MIX_UNROUTED});
+    copy_mix('{6, 0, 0});
+    copy_mix('{8, 0});
+    copy_mix('{8, MIX_DROPPED});
+    copy_mix('{6, 0, MIX_UNROUTED, 0});
+  endtask
+
   // BitString whose lowest routed group is group, with its lowest bit at low and the other bits of
   // the group in upper, plus one bit in a later group
   function automatic bitstring_t group_bitstring(int group, int low, logic [15:0] upper);
@@ -1606,7 +1704,12 @@ module bfe_slice_tb;
       "overlap":      test_overlap();
       "update":       test_update();
       "backpressure": test_backpressure();
-      "backlog":      test_backlog();
+      // The rate mixes run inside backlog as well, since sign-off allows a bench twelve runs
+      "backlog": begin
+        test_backlog();
+        test_mixes();
+      end
+      "mixes":        test_mixes();
       "reset":        test_reset();
       "config":       test_config();
       "seeds":        test_seeds();

@@ -1740,6 +1740,155 @@ module bfe_top_tb;
     check_counters(1'b1);
   endtask
 
+  // Rate mixes on every slice at once: heads back to back in repeating groups, each entry a kind of
+  // mix_head_spec. Intervals are whole cycles over a fixed count, so the limits are exact.
+  localparam int MIX_WARMUP_HEADS = 10;
+  localparam int MIX_HEADS = 60;
+  localparam int MIX_WARMUP_GROUPS = 2;
+  localparam int MIX_GROUPS = 16;
+
+  function automatic string mix_name(int group[$]);
+    string name;
+    name = "";
+    foreach (group[i]) begin
+      name = {name, (i > 0) ? " " : "", (group[i] == MIX_DROPPED) ? "D" : (group[i] == MIX_UNROUTED) ? "U" :
+              $sformatf("%0d", group[i])};
+    end
+    return name;
+  endfunction
+
+  function automatic void queue_mix(int group[$], int heads);
+    for (int i = 0; i < heads; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        queue_window(s, build_head(mix_head_spec(group[i % group.size()], i), random_window()));
+      end
+    end
+  endfunction
+
+  // Head rate after the first heads, with at most two copies a head
+  task automatic head_mix(int group[$]);
+    int     first [SLICES];
+    longint span;
+    longint worst;
+    int     worst_slice;
+    int     over;
+    foreach (first[s]) begin
+      first[s] = accept_cycles[s].size() + MIX_WARMUP_HEADS;
+    end
+    queue_mix(group, MIX_WARMUP_HEADS + MIX_HEADS + 2);
+    drain();
+    worst = 0;
+    worst_slice = 0;
+    over = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      span = accept_cycles[s][first[s] + MIX_HEADS] - accept_cycles[s][first[s]];
+      over += int'(span > 4 * MIX_HEADS);
+      if (span > worst) begin
+        worst = span;
+        worst_slice = s;
+      end
+    end
+    $display("head mix %s: worst slice %0d, %0d cycles for %0d heads, one head every %0.2f cycles", mix_name(group),
+             worst_slice, worst, MIX_HEADS, real'(worst) / real'(MIX_HEADS));
+    if (over > 0) begin
+      fail($sformatf("head mix %s: one head every %0.2f cycles (%0d cycles for %0d heads) on slice %0d, expected 4.00; %0d slices over",
+                     mix_name(group), real'(worst) / real'(MIX_HEADS), worst, MIX_HEADS, worst_slice, over));
+    end
+  endtask
+
+  // Copy rate of groups with H heads and C copies, limited to one copy every 2 cycles or one head
+  // every 4 cycles, whichever is slower
+  task automatic copy_mix(int group[$]);
+    int     first [SLICES];
+    int     copies;
+    longint span;
+    longint limit;
+    longint worst;
+    int     worst_slice;
+    int     over;
+    copies = 0;
+    foreach (group[i]) begin
+      copies += (group[i] > 0) ? group[i] : 0;
+    end
+    limit = (2 * copies > 4 * group.size()) ? 2 * copies * MIX_GROUPS : 4 * group.size() * MIX_GROUPS;
+    foreach (first[s]) begin
+      first[s] = copy_cycles[s].size() + MIX_WARMUP_GROUPS * copies;
+    end
+    queue_mix(group, (MIX_WARMUP_GROUPS + MIX_GROUPS + 2) * group.size());
+    drain();
+    worst = 0;
+    worst_slice = 0;
+    over = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      span = copy_cycles[s][first[s] + MIX_GROUPS * copies] - copy_cycles[s][first[s]];
+      over += int'(span > limit);
+      if (span > worst) begin
+        worst = span;
+        worst_slice = s;
+      end
+    end
+    $display("copy mix %s: worst slice %0d, %0d cycles for %0d copies, one copy every %0.2f cycles", mix_name(group),
+             worst_slice, worst, MIX_GROUPS * copies, real'(worst) / real'(MIX_GROUPS * copies));
+    if (over > 0) begin
+      fail($sformatf("copy mix %s: one copy every %0.2f cycles (%0d cycles for %0d copies) on slice %0d, expected %0.2f; %0d slices over",
+                     mix_name(group), real'(worst) / real'(MIX_GROUPS * copies), worst, MIX_GROUPS * copies,
+                     worst_slice, real'(limit) / real'(MIX_GROUPS * copies), over));
+    end
+  endtask
+
+  // Rows below MIX_ROUTED_ROWS route bit k alone to neighbor k mod 64, the others are not valid.
+  // Each AXI write takes about 22 cycles, so only the staging words that change are written, and
+  // neighbor rows differ from each other in their port alone.
+  task automatic test_mixes();
+    neighbor_row_t neighbor;
+    stage_t        stage;
+    stage_t        next;
+
+    set_pressure(100, 100);
+    neighbor = make_neighbor_row(random_address(), 8'h00, {random_word(), random_word(), random_word(), random_word()});
+    for (int i = 0; i < 8; i++) begin
+      write_slice(12'(4 * i), neighbor[32*i +: 32]);
+    end
+    for (int n = 0; n < NEIGHBOR_ROWS; n++) begin
+      neighbor[135:128] = 8'(37 * n + 11);
+      write_slice(12'h010, neighbor[159:128]);
+      write_slice(CFG_NBR_COMMIT, 32'(n));
+    end
+
+    stage = {make_entry(1'b1, 0), one_hot(0)};
+    write_stage(stage);
+    write_slice(CFG_BIFT_COMMIT, 32'd0);
+    for (int k = 1; k < BIFT_ROWS; k++) begin
+      next = {make_entry(k < MIX_ROUTED_ROWS, (k < MIX_ROUTED_ROWS) ? k % NEIGHBOR_ROWS : 0),
+              (k < MIX_ROUTED_ROWS) ? one_hot(k) : stage[255:0]};
+      for (int i = 0; i < 9; i++) begin
+        if (stage_word(next, i) != stage_word(stage, i)) begin
+          write_slice(12'(4 * i), stage_word(next, i));
+        end
+      end
+      stage = next;
+      write_slice(CFG_BIFT_COMMIT, 32'(k));
+    end
+    settle_tables();
+
+    // Dropped and copy-less heads among heads of at most two copies
+    head_mix('{2, 2, 2, MIX_DROPPED});
+    head_mix('{MIX_DROPPED, 2, 2, 2, MIX_DROPPED});
+    head_mix('{0, MIX_DROPPED, 2, 2, 1});
+    head_mix('{2, 1, MIX_UNROUTED, MIX_DROPPED, MIX_DROPPED, MIX_DROPPED});
+    head_mix('{1, 2, MIX_UNROUTED, MIX_DROPPED, MIX_DROPPED, MIX_DROPPED});
+    head_mix('{MIX_UNROUTED, 0, MIX_DROPPED, 2, 2});
+
+    // Copies waiting behind heads without a routed bit
+    copy_mix('{6, 0});
+    copy_mix('{6, MIX_UNROUTED});
+    copy_mix('{6, 0, 0});
+    copy_mix('{8, 0});
+    copy_mix('{8, MIX_DROPPED});
+    copy_mix('{6, 0, MIX_UNROUTED, 0});
+    check_counters(1'b0);
+  endtask
+
   // Sweep row contents X and Y differ in every word, so a torn or repeated commit shows
   task automatic program_sweep_rows();
     write_stage({make_entry(1'b1, 17, 25'h0f0_f0f0), {8{SWEEP_WORD_X}}});
@@ -1986,6 +2135,7 @@ module bfe_top_tb;
       "reset_axil": test_reset_axil();
       "reset_both": test_reset_both();
       "seeds": test_seeds();
+      "mixes": test_mixes();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
