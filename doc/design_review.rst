@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in
 it. Each finding below was shown with a concrete failing case, and the plan was changed for each. A second
-review of the plan added findings 19 to 23. The last column names the bench run or flow step that covers
+review of the plan added findings 19 to 23. Findings 24 and 25 were shown on the RTL with mixed head
+streams, and the design was changed for each. The last column names the bench run or flow step that covers
 the finding. Bench runs are named as ``level:run``, for example ``slice:workload`` is the run
 ``+test=workload`` of ``tb/bfe_slice_tb.sv``.
 
@@ -39,7 +40,7 @@ the finding. Bench runs are named as ``level:run``, for example ``slice:workload
    * - 4
      - Two working registers stall two-copy heads: two heads take 9 cycles (489 M copies/s).
      - serious
-     - Three working registers used in turn, each busy 5 + 2c cycles.
+     - Three working registers, each busy 5 + 2c cycles.
      - ``slice:workload`` and ``top:workload``, copy interval at most 2.0
    * - 5
      - Complementing every byte of the power virus gives version 9, next header 0xC3 and a zero
@@ -155,3 +156,19 @@ the finding. Bench runs are named as ``level:run``, for example ``slice:workload
      - All 256 rows committed valid, a second run with heads H, H, ~H, ~H, and the worse IR of the two
        signed off.
      - ``slice:virus_pairs``, ``top:virus_pairs``
+   * - 24
+     - A dropped head enters the release queue only while two places are free and no completed head enters
+       in the same cycle. Behind two-copy heads it waits at the parser output with its window register, so
+       three two-copy heads and one dropped head take 4.24 cycles a head.
+     - serious
+     - A release queue of eight places that takes a completed, a passed and a dropped head in the same
+       cycle. A drop needs one place to spare for the engine.
+     - ``slice:backlog`` and ``top:mixes`` head mixes, one head every 4.00 cycles
+   * - 25
+     - A head without a routed bit takes a find cycle of its own when the token register is empty, and
+       its end token passes the rewrite and the copy port, so a six-copy head followed by an empty one
+       sends a copy every 2.34 cycles.
+     - serious
+     - Such a head is passed to the release queue beside the loop from either seed entry, and a load
+       takes the lowest free working register.
+     - ``slice:backlog`` and ``top:mixes`` copy mixes, max(2, 4H/C) cycles a copy

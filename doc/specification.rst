@@ -597,6 +597,7 @@ Verification
 A reference model in SystemVerilog (``tb/bfe_model_pkg.sv``) is written from this specification and
 :doc:`interface`, and both benches use it as their scoreboard. The slice bench and the top bench are
 self-checking and each has at most twelve short runs: the power virus in both orders, latency, parser
-cases, sparse, overlapping and misprogrammed tables, row updates under traffic, back-pressure, and resets
-of each domain alone and together at their minimum lengths. The review findings that each run covers are
+cases, sparse, overlapping and misprogrammed tables, row updates under traffic, back-pressure, head and
+copy rates of mixed streams of routed, dropped and empty heads, and resets of each domain alone and
+together at their minimum lengths. The review findings that each run covers are
 listed in :doc:`design_review`.
