@@ -654,3 +654,56 @@ the leaf that they joined. The global routes of the
 changed nets had read every miss closed. The ECO stage is therefore kept off, and the slice stays at run
 slice-6b, on whose views and GDS the top is built. The stage's next round needs setup margin against the
 detailed route, a leaf move that counts the new wire, and M2 kept off the SRAMs' west edges.
+
+Run slice-8: the release-queue RTL from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mixed head streams showed two rate misses in the RTL: a dropped head waited at the parser output while
+completed heads held the four-place release queue (one head every 4.24 cycles for three two-copy heads
+and one dropped head), and a head without a routed bit took a loop turn and a copy-port cycle of its own
+(one copy every 2.34 cycles for a six-copy head followed by an empty one). The release queue now holds
+eight heads and takes a completed, a passed and a dropped head in the same cycle, and a head without a
+routed bit is passed beside the loop from either seed entry (doc/design_review.rst, findings 24 and 25).
+The benches' new mixes (``slice:backlog``, ``top:mixes``) failed on the old RTL and give 4.00 cycles a
+head and 2.00 a copy on the new one.
+
+The build folder of run slice-6b was lost with its machine, so run slice-8 took the new RTL through the
+flow from synthesis with the same scripts and thread counts (``make slice-grt NUM_CORES=8``,
+``slice-route NUM_CORES=10``, ``slice-repair NUM_CORES=4``). Synthesis gave 54,138 cells (53,493 for
+the frozen RTL). After the tree's repair setup read -6.4 ps and hold +15.0 ps with 5,523 hold buffers.
+Global routing ended with no overflow and setup -188.6 ps on its estimates. Detailed routing took
+1 h 13 min at 29.3 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Run slice-8
+     - Run slice-6b (rebuilt)
+   * - 0
+     - 34,481
+     - 32,709
+   * - 1
+     - 6,796
+     - 6,317
+   * - 2
+     - 5,098
+     - 4,585
+   * - 3
+     - 138
+     - 121
+   * - 4
+     - 6
+     - 28
+
+The routed-database repair started from these figures::
+
+    Repair start, extracted          worst slack max -235.7   min -44.5   TNS -38,265.6 ps
+    Repair start, global routes      worst slack max -188.6   min -56.4   TNS -11,483.4 ps
+    repair_design                    188 buffers in 121 nets, 24 resized
+    repair_timing -setup             516 endpoints, 24 buffers, 252 resized
+    repair_timing -hold              10,197 endpoints under the 20 ps margin
+
+Its hold repair runs on one thread and had not finished after 50 minutes, so the route of every net,
+the GDS and the slice's sign-off on run slice-8 are still to run. Run slice-6b's figures stand only for
+the previous RTL.

@@ -474,3 +474,25 @@ Overflow is the global placer's density overflow until global routing has run.
      - deck passes on 644 of 3,216 windows (run top-19: M9.W.5 on every pad, M7.W.3 at two places)
      - as top-19
      - bfe_top_route.rst (run top-19m)
+   * - slice-8
+     - bfe_slice
+     - release-queue RTL (design review findings 24 and 25) from synthesis through detailed routing; the
+       routed-database repair had not finished
+     - -188.6 at global route; -235.7 extracted after detailed routing, before repair
+     - -38.27 (extracted, before repair)
+     - -44.5 extracted, before repair (20 ps margin: 10,197 endpoints)
+     - 0 after global routing
+     - 6 after five rounds
+     - 54,138 cells after synthesis
+     - bfe_slice_route.rst (run slice-8)
+   * - probes 21a to 21c
+     - bfe_top
+     - global routes without repair, against views of a clock-tree database of the previous RTL's slice:
+       M3 and M5 kept out of the channels and the east margin (not adopted)
+     - not timed
+     - not timed
+     - not timed
+     - 230 (21a), 3,679 (21b), 3,024 (21c)
+     - not routed
+     - as top-19
+     - bfe_top_route.rst (probes 21a to 21c)

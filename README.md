@@ -15,17 +15,20 @@ and parser along the north edge, the rewrite and output stages in the south.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete, passes both benches, coverage and
-the mutant checks, and is frozen (below). Both levels are routed with a GDS. The slice (run slice-6b) has
-a full sign-off run: drc and LVS pass, hold is met, and setup misses by 66.0 ps. The top (run top-19m:
-run top-19's routes, built against slice-6b, with the final stage's metal fixes) is routed with no router
-violation left, and every sign-off check but clocks, which did not finish, has been run on it in three
-partial runs of the command on the one database (below): drc now passes, sdc, constrained and exceptions
-pass, and slack, electrical, record and lvs's wells item stay open. Results are in
-[runs/](runs/index.rst).
+The design is **not signed off**. Bench runs with mixed head streams found two rate misses in the
+frozen RTL: a dropped head waited for room in the release queue behind two-copy heads, and a head
+without a routed bit cost a loop turn and a copy-port cycle. The RTL was changed for both (the release
+queue holds eight heads and takes three in a cycle, and such heads are passed beside the loop), and both
+benches now measure these mixes. The layouts of the previous RTL are the slice's run slice-6b and the
+top's run top-19m, and the timing, power and layout figures below are theirs. The new RTL's slice (run
+slice-8) is routed in detail with 6 router violations and was in its routed-database repair when this
+was written; its route of every net, its sign-off and the top's layout against it have not run. Results
+are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
-request register. Later RTL changes need a reason from a report, a review or a failing test. The
+request register. Later RTL changes need a reason from a report, a review or a failing test. The release
+queue and the passing of heads without a routed bit changed after the mixed-stream runs failed
+(doc/design_review.rst, findings 24 and 25), and synthesis of that RTL gives 54,138 cells (run slice-8). The
 counter read of `bfe_counters` was split into two stages after run top-14's sign-off, whose worst path
 it was (runs/bfe_top_route.rst, run top-15); a counter read now ends a cycle later. The frozen
 synthesis (run slice-5) has 53,493 cells, 8,029.1 um2 of cells with flip-flops at scan size and 7,828.4
@@ -35,9 +38,9 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice) | bench `workload`, commit ad62239 |
-| Head rate | a head every 4 cycles | 4.00 cycles (slice and top) | bench `workload`, commit ad62239 |
-| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit ad62239 |
+| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice); 2.00 in the mixes with heads without a routed bit (slice `backlog`, top `mixes`) | benches `workload`, `backlog` and `mixes`, commit e849ddf |
+| Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`, commit e849ddf |
+| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit e849ddf |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.1% | signoff coverage, commit ad62239 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
 | Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
@@ -55,6 +58,20 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
+
+- New RTL: the slice of the release-queue RTL (run slice-8) has not finished its routed-database repair,
+  so its route of every net, GDS and sign-off have not run, and the top has not been laid out against
+  it. The figures below are of runs slice-6b and top-19m, the previous RTL.
+- Copy rate beyond the benches' mixes: groups with one-copy heads in close succession, or with several
+  heads without a routed bit, still send copies more than two cycles apart while copies wait (about 2.14
+  cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8). These figures come from
+  a simulation outside the benches during the RTL change; no bench run measures them.
+- Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
+  the pins, and the functional and flow SDCs time the crossings with it. No layout has been closed with
+  it yet.
+- Hand-off SDC: `make handoff` writes each level's constraints as resolved on the routed database
+  (`scripts/handoff_sdc.tcl`) and reads them back in plain OpenSTA (`make check-handoff`). Both scripts
+  were run on synthesized netlists only, since no routed database of the new RTL exists yet.
 
 - Top drc: on run top-19's GDS the deck found two rules broken beyond the stock list, M9.W.5 (the 16 um
   bump pads against M9's 2 um maximum width) and M7.W.3 (two short double-width clock pieces). The final
@@ -108,8 +125,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run took 23 minutes on a clean checkout of commit 23038f4 at low priority beside the slice's
-  rebuild (14 minutes alone on an earlier commit), against its 20-minute aim.
+- The CI run took 21 minutes on a clean checkout of commit e849ddf beside the slice's detailed route
+  (14 minutes alone on an earlier commit), against its 20-minute aim; the top's mutant runs took 20 of
+  them.
 
 ## Using the repository
 
