@@ -704,6 +704,33 @@ The routed-database repair started from these figures::
     repair_timing -setup             516 endpoints, 24 buffers, 252 resized
     repair_timing -hold              10,197 endpoints under the 20 ps margin
 
-Its hold repair runs on one thread and had not finished after 50 minutes, so the route of every net,
-the GDS and the slice's sign-off on run slice-8 are still to run. Run slice-6b's figures stand only for
-the previous RTL.
+The repair took 1 h 21 min on four threads, most of it in the hold repair on one thread. It put in
+8,306 hold buffers (+5.2% area) and stopped with RSZ-0064 at -46.6 ps on the global routes
+(``u_head_in/gen_window[0].gen_beat[1].data[17]``'s SI pin, TNS -1.88 ns), with setup at +50.9 ps there.
+The route of every net from the repaired guides then started (``make slice-final NUM_CORES=10``; 42,947
+violations after its first round); its end, the GDS and the slice's sign-off on run slice-8 are still
+to run. Run slice-6b's figures stand only for the previous RTL.
+
+``signoff run --only slack,clocks,electrical`` on the detailed routes before the repair (a copy of
+``signoff/bfe_slice.toml`` that names ``5_route.odb``, ``-j 2``, 27 minutes) gave the items that
+signoff/pending is keyed to and these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run slice-8 before repair
+   * - ``slack``: ``setup/func/SS``, ``setup/func/TT``
+     - -235.7 ps (``u_head_buffer/second_arrives`` into ``u_extract/word_shifted[13]``), 469 endpoints;
+       -37.2 ps at TT, 4 endpoints
+   * - ``slack``: ``hold/func/*``, ``hold/shift/*``
+     - -30.9 ps at SS (``u_repl_engine/valid[19]`` into an SI pin of the seed queue), -39.2 ps at TT and
+       -44.5 ps at FF (``u_extract/out_bitstring[203]`` into the SI pin of
+       ``u_head_in/gen_window[0].gen_beat[1].data[17]``), the same in both modes
+   * - ``clocks``: ``port_skew/func/SS/clk`` to ``FF``, ``slew/func/TT``, ``slew/shift/TT``
+     - 58.9, 53.2 and 49.4 ps against 45.45 ps (``first_handle[10]``); clock slew 118.8 ps against 60 ps
+       at 2 pins (``u_head_buffer/staged_row[416]``)
+   * - ``electrical``: ``slew/*/*``, ``port_buffers``
+     - 552, 324 and 303 pins at SS, TT and FF in both modes (worst 845.5 ps at
+       ``u_rewrite/gen_work[2].front[162]``); ``scan_in[6]``, ``scan_in[7]`` and ``scan_out[0]`` to
+       ``[2]`` without a buffer

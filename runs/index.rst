@@ -476,8 +476,9 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_top_route.rst (run top-19m)
    * - slice-8
      - bfe_slice
-     - release-queue RTL (design review findings 24 and 25) from synthesis through detailed routing; the
-       routed-database repair had not finished
+     - release-queue RTL (design review findings 24 and 25) from synthesis through detailed routing and
+       the routed-database repair (8,306 hold buffers, -46.6 ps hold left on the global routes); the route
+       of every net had not finished
      - -188.6 at global route; -235.7 extracted after detailed routing, before repair
      - -38.27 (extracted, before repair)
      - -44.5 extracted, before repair (20 ps margin: 10,197 endpoints)
