@@ -6,6 +6,15 @@ after the benches gained a ``seeds`` run each (both passed the bars both times).
 runs was traced to what it changes at the ports. Four are now caught. Five change nothing that a port shows
 under any legal input and stay listed here.
 
+The release queue then grew to eight heads with three write ports, and the engine began to pass heads
+without a routed bit from either seed entry. The top's mutant run on that RTL left three survivors, listed
+below by source line since their numbers follow the RTL. We applied each by hand to one slice of a copy of
+the RTL (``u_slice_4``) and ran ``top:mixes`` and the slice runs against it. The pass compare sits in a
+loop over the three working registers and the mutant may hit any one of them, so all three were run. The
+old ``top:mixes`` passes on all of them except the slot 0 compare, which breaks copies there. The old
+slice bench already caught the queue depth (``slice:backpressure``) and the slot 0 compare
+(``slice:backlog``, ``slice:seeds``).
+
 .. list-table::
    :header-rows: 1
 
@@ -43,3 +52,24 @@ under any legal input and stay listed here.
    * - top 103
      - the copy skid buffer's main register loads while the stage is empty
      - survives: it changes the copy payload only while ``copy_valid`` is low, which the interface leaves free
+   * - top, ``bfe_rewrite.sv:83``
+     - bit 0 of the slot constant inverted in the pass compare of a working register, so a passed head
+       frees the wrong register
+     - caught by ``top:mixes`` and ``slice:backlog`` with copy mixes 6 1 0 and 8 0 1 0. At slot 1 the
+       loop runs dry (``copy mix 6 1 0: one copy every 2.62 cycles ... on slice 4, expected 2.00``) and a
+       reloaded register gives copies and releases of the wrong head (``slice 4: release of handle 0x0195c
+       shown while no head of that handle is due``). At slot 2 the register leaks and both rates fall
+       (``copy mix 8 0 1 0: one copy every 2.56 cycles ... on slice 4, expected 2.00``). Slot 0 breaks
+       copies in the older copy mixes already
+   * - top, ``bfe_copy_out.sv:148``
+     - bit 1 of the queue depth inverted in ``release_space``, so the engine reserves up to ten places in
+       the eight-place release queue
+     - caught by ``top:mixes``, which holds releases back for 400 cycles under routed, empty, unrouted
+       and dropped heads (``slice 4: release of handle 0x01b94 shown while no head of that handle is
+       due``, then ``slice 4: 1 heads accepted and never released``), and by ``slice:backpressure``
+   * - top, ``bfe_repl_engine.sv:233``
+     - ``!seed_live[1]`` stuck at 0 in ``back_pass``, so an empty head in the second seed entry waits
+       for the head in front of it to be taken
+     - caught by ``top:mixes`` and ``slice:backlog`` with copy mix 6 1 0, where the empty head sits behind
+       a one-copy head and the loop runs dry (``one copy every 2.43 cycles ... on slice 4, expected
+       2.00``)

@@ -1378,6 +1378,13 @@ module bfe_slice_tb;
     copy_mix('{8, 0});
     copy_mix('{8, MIX_DROPPED});
     copy_mix('{6, 0, MIX_UNROUTED, 0});
+
+    // An empty head behind a one-copy head that waits for the loop must be passed from the second seed
+    // entry, or the next routed head arrives after the loop has gone idle.
+    copy_mix('{6, 1, 0});
+
+    // Passed heads free their working register while other heads are still copied from theirs
+    copy_mix('{8, 0, 1, 0});
   endtask
 
   // BitString whose lowest routed group is group, with its lowest bit at low and the other bits of

@@ -1886,7 +1886,26 @@ module bfe_top_tb;
     copy_mix('{8, 0});
     copy_mix('{8, MIX_DROPPED});
     copy_mix('{6, 0, MIX_UNROUTED, 0});
+
+    // An empty head behind a one-copy head that waits for the loop must be passed from the second seed
+    // entry, or the next routed head arrives after the loop has gone idle.
+    copy_mix('{6, 1, 0});
+
+    // Passed heads free their working register while other heads are still copied from theirs
+    copy_mix('{8, 0, 1, 0});
+
+    held_releases();
     check_counters(1'b0);
+  endtask
+
+  // Releases held back while routed, empty, unrouted and dropped heads arrive, so the release queue of
+  // every slice fills. Each head must then be released exactly once.
+  task automatic held_releases();
+    set_pressure(100, 0);
+    queue_mix('{2, 0, MIX_DROPPED, MIX_UNROUTED, 1, MIX_DROPPED}, 36);
+    repeat (400) @(posedge clk);
+    set_pressure(100, 100);
+    drain();
   endtask
 
   // Sweep row contents X and Y differ in every word, so a torn or repeated commit shows
