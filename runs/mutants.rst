@@ -15,6 +15,13 @@ old ``top:mixes`` passes on all of them except the slot 0 compare, which breaks 
 slice bench already caught the queue depth (``slice:backpressure``) and the slot 0 compare
 (``slice:backlog``, ``slice:seeds``).
 
+``signoff run signoff/bfe_top.toml --only mutants`` with these benches and the RTL of f2034b8 caught 29 of
+30 mutants (96.7%) and 17 of 20 in control logic (85%), all three above in ``top:mixes``. The
+``back_pass`` mutant was drawn in ``u_slice_0`` this time and the other two in ``u_slice_4``. The
+survivors were 16, 96, 97 and 106. Numbers follow the RTL, so 106 is the skid buffer load listed as 103
+below. Survivor 96 (``~s_axil_wvalid`` stuck at 1 in the AXI slave's write offer, which returns to idle
+while the write data is late) has not been traced yet.
+
 .. list-table::
    :header-rows: 1
 
