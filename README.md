@@ -41,8 +41,8 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice); 2.00 in the mixes with heads without a routed bit (slice `backlog`, top `mixes`) | benches `workload`, `backlog` and `mixes`, commit e849ddf |
 | Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`, commit e849ddf |
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit e849ddf |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.7% and 99.1% | signoff coverage, commit ad62239 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | signoff mutants, commit ad62239 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.0% | signoff coverage, commit e849ddf (CI run) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (commit e849ddf, CI run), top 29 of 30 and 17 of 20 (commit 6ec7daf) | signoff mutants |
 | Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
 | Hold, slice | closed | met at every corner (+1.7 ps) | signoff slack, run slice-6b |
 | Setup and hold, top | closed in both modes | -204.2 ps setup at SS (`head_data[4073]` into `u_slice_7`), 296 endpoints, TNS -13.95 ns; -74.0 ps at TT, -6.5 ps at FF; hold met at SS, -6.5 ps at FF, -9.6 ps in shift at FF | signoff slack, run top-19m (repaired on the global routes, not on the routed database) |
@@ -64,8 +64,12 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   it. The figures below are of runs slice-6b and top-19m, the previous RTL.
 - Copy rate beyond the benches' mixes: groups with one-copy heads in close succession, or with several
   heads without a routed bit, still send copies more than two cycles apart while copies wait (about 2.14
-  cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8). These figures come from
-  a simulation outside the benches during the RTL change; no bench run measures them.
+  cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8, 2.09 for 1, 8, an empty
+  head, 1 and 1). These figures come from simulations outside the benches during the RTL change and its
+  tests; no bench run measures them.
+- Mutants: survivor 96 of the top's last mutant run (`~s_axil_wvalid` stuck at 1 in the AXI slave's
+  write offer) has not been traced to a test or shown to change nothing at the ports
+  ([runs/mutants.rst](runs/mutants.rst)).
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
   the pins, and the functional and flow SDCs time the crossings with it. No layout has been closed with
   it yet.
