@@ -129,9 +129,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - `copy_last` is not reset. The reset simulation judges it as payload, since it means nothing while
   `copy_valid` is low.
 - Mutant survivors that change nothing visible at the ports are listed in [runs/mutants.rst](runs/mutants.rst).
-- The CI run took 21 minutes on a clean checkout of commit e849ddf beside the slice's detailed route
-  (14 minutes alone on an earlier commit), against its 20-minute aim; the top's mutant runs took 20 of
-  them.
+- The CI run took 26 minutes on a clean checkout of commit 966fb95 beside the slice's detailed route
+  on ten threads (14 minutes alone on an earlier commit), against its 20-minute aim; the top's mutant
+  runs took 20 of them.
 
 ## Using the repository
 
