@@ -707,8 +707,8 @@ The routed-database repair started from these figures::
 The repair took 1 h 21 min on four threads, most of it in the hold repair on one thread. It put in
 8,306 hold buffers (+5.2% area) and stopped with RSZ-0064 at -46.6 ps on the global routes
 (``u_head_in/gen_window[0].gen_beat[1].data[17]``'s SI pin, TNS -1.88 ns), with setup at +50.9 ps there.
-The route of every net from the repaired guides then started (``make slice-final NUM_CORES=10``; 42,947
-and 9,223 violations after its first two rounds, against 37,349 and 8,030 for run slice-6b); its end, the
+The route of every net from the repaired guides then started (``make slice-final NUM_CORES=10``; 42,947,
+9,223 and 7,159 violations after its first three rounds, against 37,349, 8,030 and 5,666 for run slice-6b); its end, the
 GDS and the slice's sign-off on run slice-8 are still to run. Run slice-6b's figures stand only for the previous RTL.
 
 ``signoff run --only slack,clocks,electrical`` on the detailed routes before the repair (a copy of
