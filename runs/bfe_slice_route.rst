@@ -707,9 +707,15 @@ The routed-database repair started from these figures::
 The repair took 1 h 21 min on four threads, most of it in the hold repair on one thread. It put in
 8,306 hold buffers (+5.2% area) and stopped with RSZ-0064 at -46.6 ps on the global routes
 (``u_head_in/gen_window[0].gen_beat[1].data[17]``'s SI pin, TNS -1.88 ns), with setup at +50.9 ps there.
-The route of every net from the repaired guides then started (``make slice-final NUM_CORES=10``; 42,947,
-9,223 and 7,159 violations after its first three rounds, against 37,349, 8,030 and 5,666 for run slice-6b); its end, the
-GDS and the slice's sign-off on run slice-8 are still to run. Run slice-6b's figures stand only for the previous RTL.
+The route of every net from the repaired guides (``make slice-final NUM_CORES=10``, about 1 h 35 min) left
+42,947, 9,223, 7,159, 410, 26, 10 and 10 violations after its seven rounds (run slice-6b: 37,349, 8,030,
+5,666, 235, 13, 11 and 11). The stage's own report on the extracted wires::
+
+    Repair end, extracted            worst slack max -68.1   min -39.1   TNS -3,198.3 ps
+
+against -66.0 ps, +1.7 ps and -964.0 ps for run slice-6b, so the hold that the repair left open on the
+global routes stays open on the routed wires. The GDS and the slice's sign-off on run slice-8 are still
+to run. Run slice-6b's figures stand only for the previous RTL.
 
 ``signoff run --only slack,clocks,electrical`` on the detailed routes before the repair (a copy of
 ``signoff/bfe_slice.toml`` that names ``5_route.odb``, ``-j 2``, 27 minutes) gave the items that

@@ -477,13 +477,12 @@ Overflow is the global placer's density overflow until global routing has run.
    * - slice-8
      - bfe_slice
      - release-queue RTL (design review findings 24 and 25) from synthesis through detailed routing and
-       the routed-database repair (8,306 hold buffers, -46.6 ps hold left on the global routes); the route
-       of every net had not finished
-     - -188.6 at global route; -235.7 extracted after detailed routing, before repair
-     - -38.27 (extracted, before repair)
-     - -44.5 extracted, before repair (20 ps margin: 10,197 endpoints)
+       the routed-database repair (8,306 hold buffers) with every net routed again; no GDS or sign-off yet
+     - -68.1 (extracted, end of the repair stage); -235.7 before repair
+     - -3.20 (extracted, end of the repair stage)
+     - -39.1 (extracted, end of the repair stage)
      - 0 after global routing
-     - 6 after five rounds
+     - 6 after five rounds; 10 after the repair's seven
      - 54,138 cells after synthesis
      - bfe_slice_route.rst (run slice-8)
    * - probes 21a to 21c

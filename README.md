@@ -21,8 +21,9 @@ without a routed bit cost a loop turn and a copy-port cycle. The RTL was changed
 queue holds eight heads and takes three in a cycle, and such heads are passed beside the loop), and both
 benches now measure these mixes. The layouts of the previous RTL are the slice's run slice-6b and the
 top's run top-19m, and the timing, power and layout figures below are theirs. The new RTL's slice (run
-slice-8) is routed in detail with 6 router violations and was in its routed-database repair when this
-was written; its route of every net, its sign-off and the top's layout against it have not run. Results
+slice-8) is routed and repaired on its routed database, with 10 router violations, setup -68.1 ps and
+hold -39.1 ps on the stage's own extraction; its GDS, its sign-off and the top's layout against it have
+not run. Results
 are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
@@ -59,9 +60,9 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- New RTL: the slice of the release-queue RTL (run slice-8) has not finished its routed-database repair,
-  so its route of every net, GDS and sign-off have not run, and the top has not been laid out against
-  it. The figures below are of runs slice-6b and top-19m, the previous RTL.
+- New RTL: the slice of the release-queue RTL (run slice-8) is routed and repaired (setup -68.1 ps,
+  hold -39.1 ps, 10 router violations, the stage's own figures), but its GDS and sign-off have not run,
+  and the top has not been laid out against it. The figures below are of runs slice-6b and top-19m, the previous RTL.
 - Copy rate beyond the benches' mixes: groups with one-copy heads in close succession, or with several
   heads without a routed bit, still send copies more than two cycles apart while copies wait (about 2.14
   cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8, 2.09 for 1, 8, an empty
