@@ -740,3 +740,10 @@ signoff/pending is keyed to and these figures:
      - 552, 324 and 303 pins at SS, TT and FF in both modes (worst 845.5 ps at
        ``u_rewrite/gen_work[2].front[162]``); ``scan_in[6]``, ``scan_in[7]`` and ``scan_out[0]`` to
        ``[2]`` without a buffer
+
+``signoff run --only slack,electrical,routing`` on run slice-8's final database (``-j 6``, 19 minutes):
+setup -68.1 ps at SS over 154 endpoints (``u_head_in/output_pointer`` into ``u_extract/word_shifted[44]``);
+hold -10.9 ps at SS, -31.2 ps at TT and -39.1 ps at FF in both modes, at the SI pin of
+``u_head_in/gen_window[0].gen_beat[1].data[17]``; 154, 79 and 86 slew pins at SS, TT and FF, and
+``scan_out[0]`` to ``[2]`` without a buffer; 5 shorts of VSS to signal wires on M3 near x 91 to 100 um,
+with 3 M3 spacing, 6 M3 short and 1 M2 spacing markers. The other checks were not run.
