@@ -305,6 +305,29 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 983 "[$bterm getName] gets $name."
 }
 
+# Clock sinks over the clock slew limit
+# Sign-off holds each register's clock pin to 60 ps at TT; the flow loads the
+# slow and fast corners, and slow reads higher. A clock pin whose slew passes
+# 55 ps at either corner gets a buffer of its own beside it, which drives it
+# alone. Slice-8's routes left two pins over at TT (u_head_buffer/
+# staged_row[416] at 106.7 ps, on a net that also feeds leaf buffers).
+# Slews in ps.
+set clock_slew_limit 55
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  buffer_loads [$iterm getNet] [list $iterm] BUFx4f_ASAP7_75t_L eco_clock_[incr clock_buffers] $x $y
+  utl::info FLW 992 "[get_full_name $pin] ([format %.1f $slew] ps) gets clock buffer eco_clock_$clock_buffers."
+}
+
 # Late port registers
 # A register on a port path must be clocked within 5% of the period of the
 # registers' mean arrival at every corner. One that is late, with a margin
@@ -402,6 +425,9 @@ proc launch_slack {clock_pin} {
 }
 proc capture_slack {data_pin} {
   set ends [find_timing_paths -to $data_pin -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    return 1000
+  }
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 set skewed [dict create]
@@ -436,8 +462,40 @@ dict for {name pins} $skewed {
 }
 
 # Timing repair
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+# The setup margin allows for the new routes, which read slower than their
+# estimates: slice-7's edits read +6.6 ps on the global routes and -69.7 ps
+# once routed.
+repair_timing -setup -setup_margin 20 -skip_pin_swap
 repair_timing -hold -hold_margin 5
+
+# Hold endpoints that the repair left
+# repair_timing -hold can stop with endpoints under its margin (RSZ-0064), as
+# slice-8's repair did at the window registers' scan inputs. Each such data
+# pin gets BUFx2 buffers in front of it, one at a time, up to four, while its
+# setup slack keeps 20 ps over the hold margin. Slacks in ps.
+set hold_margin 5
+proc min_slack {data_pin} {
+  set ends [find_timing_paths -to $data_pin -path_delay min -group_path_count 1]
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -group_path_count 10000 -slack_max $hold_margin] {
+  if {[$end slack] * 1e12 < $hold_margin && ![[$end pin] is_top_level_port]} {
+    lappend hold_ends [$end pin]
+  }
+}
+set hold_chains 0
+foreach data_pin $hold_ends {
+  set iterm [sta::sta_to_db_pin $data_pin]
+  set chain 0
+  while {$chain < 4 && [min_slack $data_pin] < $hold_margin && [capture_slack $data_pin] > $hold_margin + 20} {
+    lassign [$iterm getAvgXY] ok x y
+    buffer_loads [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R eco_hold_[incr hold_chains] $x $y
+    incr chain
+  }
+  utl::info FLW 990 "[get_full_name $data_pin]: $chain hold buffers, hold [format %.1f [min_slack $data_pin]] ps, setup [format %.1f [capture_slack $data_pin]] ps."
+}
+utl::info FLW 991 "[llength $hold_ends] hold endpoints left by the repair, $hold_chains buffers."
 report_stage "after the edits, new nets unextracted"
 
 # Legalization
