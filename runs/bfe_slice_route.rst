@@ -714,8 +714,7 @@ The route of every net from the repaired guides (``make slice-final NUM_CORES=10
     Repair end, extracted            worst slack max -68.1   min -39.1   TNS -3,198.3 ps
 
 against -66.0 ps, +1.7 ps and -964.0 ps for run slice-6b, so the hold that the repair left open on the
-global routes stays open on the routed wires. The GDS and the slice's sign-off on run slice-8 are still
-to run. Run slice-6b's figures stand only for the previous RTL.
+global routes stays open on the routed wires. Run slice-6b's figures stand only for the previous RTL.
 
 ``signoff run --only slack,clocks,electrical`` on the detailed routes before the repair (a copy of
 ``signoff/bfe_slice.toml`` that names ``5_route.odb``, ``-j 2``, 27 minutes) gave the items that
@@ -747,3 +746,68 @@ hold -10.9 ps at SS, -31.2 ps at TT and -39.1 ps at FF in both modes, at the SI 
 ``u_head_in/gen_window[0].gen_beat[1].data[17]``; 154, 79 and 86 slew pins at SS, TT and FF, and
 ``scan_out[0]`` to ``[2]`` without a buffer; 5 shorts of VSS to signal wires on M3 near x 91 to 100 um,
 with 3 M3 spacing, 6 M3 short and 1 M2 spacing markers. The other checks were not run.
+
+Run slice-8's full sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bfe_slice.toml -j 4`` on run slice-8's final database and GDS (once, then again
+with ``--record``, 38 minutes, which wrote the slice's rows of ``runs/signoff.csv``) passed 20
+checks; the rest are listed in signoff/pending with these figures, each keyed to the items named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and items
+     - Run slice-8
+   * - ``slack``: ``setup/func/SS``
+     - -68.1 ps (``u_head_in/output_pointer`` into ``u_extract/word_shifted[44]``), 154 of 24,251
+       endpoints, TNS -3.25 ns
+   * - ``slack``: ``hold/*/*``
+     - -10.9, -31.2 and -39.1 ps at SS, TT and FF in both modes, at the SI pin of
+       ``u_head_in/gen_window[0].gen_beat[1].data[17]`` (1, 18 and 95 endpoints)
+   * - ``clocks``: ``port_skew/func/*/clk``, ``slew/*/TT``
+     - port skew 57.5, 51.8 and 48.2 ps at SS, TT and FF against 45.45 ps (``first_handle[10]``);
+       clock slew 106.7 ps at TT against 60 ps at ``u_head_buffer/staged_row[416]`` and over at
+       ``u_repl_engine/gen_seed[0].stored[24]``; ``staged_row[416]`` hangs on a tree net that also drives
+       leaf buffers
+   * - ``electrical``: ``slew/*/*``, ``port_buffers``
+     - 154, 79 and 86 pins at SS, TT and FF (worst 464.1 ps at ``u_rewrite/gen_work[0].front[147]``);
+       ``scan_out[0]`` to ``[2]`` without a buffer
+   * - ``routing``: ``rules/Short/M3``, ``rules/Metal_Spacing/M3``, ``rules/Metal_Spacing/M2``,
+       ``shorts``; ``lvs``: ``shorts``
+     - 5 shorts on M3 of a rail to a signal wire at x 91 to 100 um (2 nets of shorts in the GDS), 3 M3
+       and 1 M2 spacing markers
+   * - ``ir``: ``drop/VSS``, ``drop/VDD``; ``goals``: ``ir_drop_mv``
+     - 0.405% (2.83 mV) and 0.316% (2.21 mV) against 0.3%, at the SRAM clock buffer
+       ``clkbuf_sram_u_bift_u_entry_u_ram`` (run slice-6b: 1.795 mV); estimates, since the SRAMs' power
+       rests on their stated figures
+   * - ``rtl``: ``registers``
+     - 40 of 11,753 registers differ and 20 have no partner, all in ``u_copy_out.queue_handle``:
+       synthesis reshaped the release queue's eight 20-bit handles into two 80-bit words, named
+       ``queue_handle[0][0..79]`` and ``[1][0..79]``, so that the check pairs bits of different entries
+       by name. equiv and gatesim (the bench on the final netlist) pass on the same run.
+
+Figures of the record: 54,132 synthesized cells, cell area 10,112 um2, power 46.25 mW, wire 851,941 um,
+49,746 timed endpoints. ``make clock-insertion-slice`` read 135.7 to 484.8 ps over 11,567 sinks at SS
+(skew 349.1 ps; the earliest sink is an SRAM's clock pin), against 355.6 to 495.9 ps for run slice-6b.
+
+Run slice-8e: the ECO stage on run slice-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage now also buffers each data pin that ``repair_timing -hold`` leaves under its margin (up
+to four BUFx2 while the pin's setup keeps 20 ps over it) and each register clock pin whose slew passes
+55 ps at the slow or fast corner (a BUFx4f beside it), and repairs setup to a 20 ps margin. Run slice-8e
+runs it (``NUM_CORES=10``) on a copy of run slice-8's folder, so that run slice-8's own database stays the
+one that the top is built on. Its edits on the extracted wires::
+
+    ECO start                          setup -68.1 ps   hold -39.1 ps   TNS -3,236.1 ps
+    repair_design                      76 buffers in 80 nets, 4 resized; 20 net splits
+    scan_out[0] to [2]                 a port buffer each
+    clock pins over 55 ps              7 (staged_row[416] 114.2 ps at the slow corner)
+    late port registers                7 beat_data registers to an earlier leaf
+    repair_timing -setup               287 resized (190 to another threshold), 2 cloned
+    repair_timing -hold                142 endpoints, 225 buffers; none left for the fallback
+    ECO after the edits                setup +20.1 ps   hold +5.0 ps   (new nets unextracted)
+
+845 nets lost their wires for the detailed route.
+

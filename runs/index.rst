@@ -477,14 +477,26 @@ Overflow is the global placer's density overflow until global routing has run.
    * - slice-8
      - bfe_slice
      - release-queue RTL (design review findings 24 and 25) from synthesis through detailed routing and
-       the routed-database repair (8,306 hold buffers) with every net routed again; no GDS or sign-off yet
-     - -68.1 (extracted, end of the repair stage); -235.7 before repair
-     - -3.20 (extracted, end of the repair stage)
-     - -39.1 (extracted, end of the repair stage)
+       the routed-database repair (8,306 hold buffers) with every net routed again, GDS, full sign-off
+       (SIGNOFF OPEN, 20 checks passed) with ``--record``
+     - -68.1 (sign-off); -235.7 before repair
+     - -3.25 (sign-off)
+     - -39.1 at FF (sign-off)
      - 0 after global routing
-     - 6 after five rounds; 10 after the repair's seven
-     - 54,138 cells after synthesis
-     - bfe_slice_route.rst (run slice-8)
+     - 10 after the repair's seven rounds; sign-off: 5 shorts, 4 spacing markers
+     - 54,132 cells after synthesis, 10,112 um2
+     - bfe_slice_route.rst (run slice-8, run slice-8's full sign-off)
+   * - slice-8e
+     - bfe_slice
+     - the ECO stage on a copy of run slice-8's routed database: clock-pin, hold, slew, port and setup
+       edits, then a detailed route of the whole slice
+     - +20.1 after the edits (new nets unextracted)
+     - 0 after the edits
+     - +5.0 after the edits
+     - not run
+     - routing
+     - 845 nets routed again
+     - bfe_slice_route.rst (run slice-8e)
    * - probes 21a to 21c
      - bfe_top
      - global routes without repair, against views of a clock-tree database of the previous RTL's slice:
