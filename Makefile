@@ -136,7 +136,9 @@ endif
 # the ECO existed holds that result only as 6_1_fill.odb, which is taken over.
 # Its detailed route goes over the whole slice however few nets changed. It
 # passed 25 GB in the first fifth of its first pass on 6 threads and held 9 GB
-# before that pass on 2, so it runs in a session of its own.
+# before that pass on 2, so it runs in a session of its own. A route that
+# stops on a pin without access (DRT-1231) is run again with every signal
+# net's wires removed, and stops after six rounds, as the repair's does.
 SLICE_ROUTED = $(SLICE_RESULTS)/5_5_routed.odb
 SLICE_ECO = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bfe_slice/eco.tcl
 slice-eco: $(SLICE_LOGS)/5_5_eco.log
@@ -151,7 +153,7 @@ $(SLICE_LOGS)/5_5_eco.log: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/eco
 	$(SLICE_ECO) ECO_PART=edit RUN_LOG_NAME_STEM=5_5_eco_edit
 	rm -f $(SLICE_RESULTS)/5_5_eco_no_access.txt
 	for attempt in 1 2 3 4 5 6; do \
-	  $(SLICE_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route && break; \
+	  $(SLICE_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route DETAILED_ROUTE_END_ITERATION=6 && break; \
 	  test $$attempt -lt 6 && grep -q FLW-0988 $(SLICE_LOGS)/5_5_eco_route.log || exit 1; \
 	  cp $(SLICE_LOGS)/5_5_eco_route.log $(SLICE_LOGS)/5_5_eco_route_$$attempt.log; \
 	done

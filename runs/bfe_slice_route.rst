@@ -809,5 +809,13 @@ one that the top is built on. Its edits on the extracted wires::
     repair_timing -hold                142 endpoints, 225 buffers; none left for the fallback
     ECO after the edits                setup +20.1 ps   hold +5.0 ps   (new nets unextracted)
 
-845 nets lost their wires for the detailed route.
+845 nets lost their wires for the detailed route. Its route (ten threads, about 27 GB) stopped three
+times on a pin without access (DRT-1231) on nets whose wires the edits had not removed:
+``u_copy_out/copy_data[375]``'s SE pin after 12 minutes (the same pin as in run slice-7),
+``u_rewrite/rewrite_tail[28]``'s SE pin after 19 minutes, and ``u_repl_engine/token_bitstring[8]``'s D
+pin after 38 minutes, in the third round, at 1,515 violations (11,248 after the first). Each attempt
+removed the wires of the pins listed before and started the route from its beginning. The fourth attempt
+was stopped after 17 minutes to leave the memory to the top's detailed route, so run slice-8e has no
+routed result. The stage now removes every signal net's wires after a stop of this kind, as the
+routed-database repair does, and ends the route after six rounds.
 

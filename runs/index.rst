@@ -494,8 +494,8 @@ Overflow is the global placer's density overflow until global routing has run.
      - 0 after the edits
      - +5.0 after the edits
      - not run
-     - routing
-     - 845 nets routed again
+     - not routed: three attempts stopped on pins without access (DRT-1231), the fourth stopped by hand
+     - 845 nets to route again
      - bfe_slice_route.rst (run slice-8e)
    * - probes 21a to 21c
      - bfe_top

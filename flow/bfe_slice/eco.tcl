@@ -69,31 +69,30 @@ if {$part eq "route"} {
   # The router can stop with DRT-1231 on a pin of a net that the ECO did not
   # touch, whose old wire leaves the pin no access point. The error names the
   # pin only in the log, so the router's messages are kept; the pins named go
-  # to a list and the session stops with FLW-0988. The next session, a fresh
-  # one, removes the wires of every listed pin's net before it routes.
+  # to a list and the session stops with FLW-0988. Removing only the listed
+  # pins' wires in the next attempt found a new pin each time (run slice-8e:
+  # copy_data[375]/SE, rewrite_tail[28]/SE, token_bitstring[8]/D in three
+  # attempts of 12 to 38 minutes), so after a stop every signal net loses its
+  # wires and is routed again from its guides, as the routed-database repair
+  # does.
   set access_list $::env(RESULTS_DIR)/5_5_eco_no_access.txt
   if {[file exists $access_list]} {
     set stream [open $access_list]
     set pins [split [string trim [read $stream]] \n]
     close $stream
-    foreach name $pins {
-      # The log prints the name as the database holds it, or with its
-      # brackets escaped
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $name]]
-      }
-      if {$iterm eq "NULL"} {
-        error "$access_list names $name, which the database does not hold"
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+    set stripped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         strip_wire $net
+        incr stripped
       }
     }
-    utl::info FLW 989 "[llength $pins] pins without access in earlier attempts; their nets lose their wires."
+    utl::info FLW 989 "[llength $pins] pins without access in earlier attempts; the wires of all $stripped routed signal nets are removed."
   }
   set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend ::route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   proc route_once {} {
     detailed_route {*}$::route_args
   }
