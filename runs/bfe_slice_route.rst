@@ -791,6 +791,12 @@ Figures of the record: 54,132 synthesized cells, cell area 10,112 um2, power 46.
 49,746 timed endpoints. ``make clock-insertion-slice`` read 135.7 to 484.8 ps over 11,567 sinks at SS
 (skew 349.1 ps; the earliest sink is an SRAM's clock pin), against 355.6 to 495.9 ps for run slice-6b.
 
+The slice's half of ``make handoff`` and ``make check-handoff`` (the recipes' commands, run by hand
+before the top's routed database existed) on run slice-8's final database wrote the functional and
+shift SDCs as resolved there (``scripts/handoff_sdc.tcl``: 2,428 input and output delays in func as
+numbers, with the clock, uncertainty and derates), and plain ``sta`` read each with the final netlist
+and the SS Liberty alone and found a delay on every port (``scripts/check_handoff_sdc.tcl``).
+
 Run slice-8e: the ECO stage on run slice-8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -44,16 +44,16 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit e849ddf |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.0% | signoff coverage, commit e849ddf (CI run) |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (commit e849ddf, CI run), top 29 of 30 and 17 of 20 (commit 6ec7daf) | signoff mutants |
-| Setup at SS, slice | closed in both modes | -66.0 ps (`u_bift/u_entry/u_ram/rd_out[31]` into `u_repl_engine/token_valid`), 49 endpoints, TNS -0.964 ns | signoff slack, run slice-6b (routed-database repair) |
-| Hold, slice | closed | met at every corner (+1.7 ps) | signoff slack, run slice-6b |
+| Setup at SS, slice | closed in both modes | -68.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[44]`), 154 endpoints, TNS -3.25 ns | signoff slack, run slice-8 (routed-database repair) |
+| Hold, slice | closed | -10.9 ps at SS, -31.2 ps at TT, -39.1 ps at FF (95 endpoints), at a window register's scan input, both modes | signoff slack, run slice-8 |
 | Setup and hold, top | closed in both modes | -204.2 ps setup at SS (`head_data[4073]` into `u_slice_7`), 296 endpoints, TNS -13.95 ns; -74.0 ps at TT, -6.5 ps at FF; hold met at SS, -6.5 ps at FF, -9.6 ps in shift at FF | signoff slack, run top-19m (repaired on the global routes, not on the routed database) |
 | Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.21 ns); hold -12.5 ps in func at SS, -23.6 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19m with slice-6b |
-| SLVT share | at most 25% of cells | slice 17.7%, top 0.0% (routed) | `make vt-share`, slice-6b and top-19m |
+| SLVT share | at most 25% of cells | slice 16.3% (slice-8), top 0.0% (routed, top-19m) | `make vt-share` |
 | Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
 | Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
 | Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 10.8 mV VDD, 9.50 mV VSS (top-19m); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-19m; `make ir-maps` |
-| Slice starting utilization | 54% | 59.2% routed (cells and macros over the core); top cells 20.0% of the free area | `make utilization`, slice-6b and top-19m |
-| Slice cells | planned 52,000 | 53,493 after synthesis of the frozen RTL | run slice-5 |
+| Slice starting utilization | 54% | 60.5% routed (cells and macros over the core, slice-8); top cells 20.0% of the free area (top-19m) | `make utilization` |
+| Slice cells | planned 52,000 | 54,132 after synthesis of the release-queue RTL (53,493 for the frozen RTL, run slice-5) | signoff record, run slice-8 |
 | Top cells of its own | planned 32,000 | 44,115 after synthesis | flow synthesis report, run top-15 |
 
 ## Open items
