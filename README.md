@@ -19,12 +19,11 @@ The design is **not signed off**. Bench runs with mixed head streams found two r
 frozen RTL: a dropped head waited for room in the release queue behind two-copy heads, and a head
 without a routed bit cost a loop turn and a copy-port cycle. The RTL was changed for both (the release
 queue holds eight heads and takes three in a cycle, and such heads are passed beside the loop), and both
-benches now measure these mixes. The layouts of the previous RTL are the slice's run slice-6b and the
-top's run top-19m, and the timing, power and layout figures below are theirs. The new RTL's slice (run
-slice-8) is routed and repaired on its routed database, with 10 router violations, setup -68.1 ps and
-hold -39.1 ps on the stage's own extraction; its GDS, its sign-off and the top's layout against it have
-not run. Results
-are in [runs/](runs/index.rst).
+benches now measure these mixes. The new RTL's slice (run slice-8) is laid out to GDS and its sign-off
+reads SIGNOFF OPEN: 20 checks pass, and its misses stand in [signoff/pending](signoff/pending) with their
+figures. The top (run top-21) is being laid out against run slice-8's views with the clock pin offset in
+its SDC; its detailed route had not ended when these records were written, so the top's figures below are
+still run top-19m's, of the previous RTL with slice-6b. Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The release
@@ -49,9 +48,9 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Setup and hold, top | closed in both modes | -204.2 ps setup at SS (`head_data[4073]` into `u_slice_7`), 296 endpoints, TNS -13.95 ns; -74.0 ps at TT, -6.5 ps at FF; hold met at SS, -6.5 ps at FF, -9.6 ps in shift at FF | signoff slack, run top-19m (repaired on the global routes, not on the routed database) |
 | Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.21 ns); hold -12.5 ps in func at SS, -23.6 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19m with slice-6b |
 | SLVT share | at most 25% of cells | slice 16.3% (slice-8), top 0.0% (routed, top-19m) | `make vt-share` |
-| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 495.9 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 140.3 ps (slice-6b) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 1.795 mV (0.256%) at 45.79 mW (slice-6b); top 10.8 mV VDD, 9.50 mV VSS (top-19m); estimates (typical-only SRAM models) | signoff power and ir, runs slice-6b and top-19m; `make ir-maps` |
+| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 484.8 ps (slice-8) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 349.1 ps, its SRAMs' clock pins included (slice-8) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.83 mV VSS (0.405%, over the slice's own 0.3% limit) at 46.25 mW (slice-8); top 10.8 mV VDD, 9.50 mV VSS (top-19m); estimates (typical-only SRAM models) | signoff power and ir, runs slice-8 and top-19m; `make ir-maps` |
 | Slice starting utilization | 54% | 60.5% routed (cells and macros over the core, slice-8); top cells 20.0% of the free area (top-19m) | `make utilization` |
 | Slice cells | planned 52,000 | 54,132 after synthesis of the release-queue RTL (53,493 for the frozen RTL, run slice-5) | signoff record, run slice-8 |
 | Top cells of its own | planned 32,000 | 44,115 after synthesis | flow synthesis report, run top-15 |
@@ -60,9 +59,12 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- New RTL: the slice of the release-queue RTL (run slice-8) is routed and repaired (setup -68.1 ps,
-  hold -39.1 ps, 10 router violations, the stage's own figures), but its GDS and sign-off have not run,
-  and the top has not been laid out against it. The figures below are of runs slice-6b and top-19m, the previous RTL.
+- New RTL: run slice-8's sign-off (SIGNOFF OPEN) misses setup (-68.1 ps), hold at a window register's
+  scan input (-39.1 ps at FF), clock port skew (57.5 ps at SS) and clock slew at two pins (106.7 ps at
+  TT), 154 slew pins, buffers on three scan outputs, 5 supply-to-signal shorts on M3 (seen by routing and
+  LVS), static IR drop (0.405%, an estimate) and the rtl check's pairing of the release queue's
+  registers, which synthesis writes as two 80-bit words; equiv and gatesim pass on the same netlist. The
+  top has not yet been routed and signed off against it.
 - Copy rate beyond the benches' mixes: groups with one-copy heads in close succession, or with several
   heads without a routed bit, still send copies more than two cycles apart while copies wait (about 2.14
   cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8, 2.09 for 1, 8, an empty
@@ -72,11 +74,12 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   write offer) has not been traced to a test or shown to change nothing at the ports
   ([runs/mutants.rst](runs/mutants.rst)).
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
-  the pins, and the functional and flow SDCs time the crossings with it. No layout has been closed with
-  it yet.
+  the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
+  no layout has been closed or signed off with it yet.
 - Hand-off SDC: `make handoff` writes each level's constraints as resolved on the routed database
-  (`scripts/handoff_sdc.tcl`) and reads them back in plain OpenSTA (`make check-handoff`). Both scripts
-  were run on synthesized netlists only, since no routed database of the new RTL exists yet.
+  (`scripts/handoff_sdc.tcl`) and reads them back in plain OpenSTA (`make check-handoff`). The slice's
+  half ran on run slice-8's routed database and passed; the top's waits for a routed top of the new
+  RTL.
 
 - Top drc: on run top-19's GDS the deck found two rules broken beyond the stock list, M9.W.5 (the 16 um
   bump pads against M9's 2 um maximum width) and M7.W.3 (two short double-width clock pieces). The final
@@ -112,17 +115,16 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - Top record: runs/signoff.csv holds run top-8h's top figures, since run top-19m's checks ran as three
   partial runs of the command, which record nothing; sign-off's record check fails on it (listed).
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
-  from the repaired guides (run slice-6b): setup -66.0 ps at SS in 49 endpoints, 170 slew pins at SS,
-  port skew 45.6 ps against 45.45 ps, 11 spacing violations at SRAM pins, and three `scan_out` ports
-  without a buffer. An ECO stage on its routed database (`make slice-eco`, `flow/bfe_slice/eco.tcl`;
-  part of `make slice-final` only with `SLICE_ECO_STAGE=1`) ran in full as run slice-7: it mended the port
-  skew (36.0 ps), the scan ports and most slews (23 pins at SS) and left 5 spacing violations, but read
-  setup -69.7 ps over 10 endpoints, a hold miss of 0.08 ps at FF and 6 clock pins over the clock slew
-  limit at TT, so it is off and the slice stays at run slice-6b (runs/bfe_slice_route.rst). The top is
-  built against slice-6b's views and takes its GDS from run top-15 on; the top's own routed-database
-  repair stays off.
-- Clock: the slice takes 495.9 ps and 140.3 ps of skew (slice-6b) against its 200 ps and 30 ps
-  budgets, which the flat figures above carry.
+  from the repaired guides (run slice-8). An ECO stage on its routed database (`make slice-eco`,
+  `flow/bfe_slice/eco.tcl`; part of `make slice-final` only with `SLICE_ECO_STAGE=1`) buffers slews,
+  scan ports, late port registers' clocks, clock pins over 55 ps and the hold endpoints that repair
+  leaves. On run slice-8 (run slice-8e) its edits read setup +20.1 ps and hold +5.0 ps with the new nets
+  unextracted, but its detailed route stopped three times on pins without access (DRT-1231) and has no
+  result; the stage now routes every net again after such a stop. It stays off, and the slice is run
+  slice-8 (runs/bfe_slice_route.rst).
+- Clock: the slice takes 484.8 ps of insertion and 349.1 ps of skew, its SRAMs' clock pins included
+  (slice-8), against its 200 ps and 30 ps budgets; the flat figures above carry slice-6b's 495.9 and
+  140.3 ps.
 - The top's antennas are not repaired: the platform has no diode cell, and the kit has no antenna rules
   (sign-off's antenna check is N/A at the top).
 - The `[[crossing]]` entry for `rst_n` into the slices is of scheme `other`, taken on its reason, since
