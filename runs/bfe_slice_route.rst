@@ -590,7 +590,7 @@ slice-5's; the slice's insertion in the views went from 206.9, 341.1 and 255.5 p
 slow, typical) to 206.3, 340.7 and 254.9 ps.
 
 Run slice-7: an ECO on run slice-6b's routed database (not adopted)
-------------------------------------------------------------------
+-------------------------------------------------------------------
 
 An ECO stage (``flow/bfe_slice/eco.tcl``, ``make slice-eco``; in ``make slice-final`` only with
 ``SLICE_ECO_STAGE=1``) edits a copy of the routed database on its own extracted wires and the project's

@@ -508,3 +508,14 @@ Overflow is the global placer's density overflow until global routing has run.
      - not routed
      - as top-19
      - bfe_top_route.rst (probes 21a to 21c)
+   * - top-21
+     - bfe_top
+     - release-queue RTL against run slice-8's views, clock pin offset in the SDC; synthesis through
+       detailed routing; final stage and sign-off not ended
+     - -109.4 (global routes, after repair)
+     - -10.53 (global routes)
+     - +10.1 (global routes)
+     - 234 after global routing
+     - 5 after six rounds (4 shorts on M2 and M3, 1 M7 spacing)
+     - 44,115 cells after synthesis
+     - bfe_top_route.rst (run top-21)
