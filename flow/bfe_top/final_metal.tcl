@@ -210,6 +210,7 @@ proc clear_of {layer_name net_name box gap} {
 }
 
 set widened 0
+set ::unwidened {}
 foreach stub $stubs {
   lassign $stub net layer_name x0 y0 x1 y1
   set net_name [$net getName]
@@ -234,15 +235,26 @@ foreach stub $stubs {
   } else {
     set sides [list [list $x0 [expr {$y0 - $minimum}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $minimum}]]]
   }
+  # A side with two minimum widths clear is taken first, then one with one.
+  # A piece with neither is left as it is and named, so that the deck's
+  # W.3 rule shows it (run top-21: clock_trunk_4_y's M7 piece at 146.416,
+  # 246.704 um).
   set patch {}
-  foreach side $sides {
-    if {[clear_of $layer_name $net_name $side [expr {2 * $minimum}]]} {
-      set patch $side
+  foreach gap [list [expr {2 * $minimum}] $minimum] {
+    foreach side $sides {
+      if {[clear_of $layer_name $net_name $side $gap]} {
+        set patch $side
+        break
+      }
+    }
+    if {$patch ne ""} {
       break
     }
   }
   if {$patch eq ""} {
-    utl::error FLW 974 "$net_name: the $layer_name piece at ([microns $x0], [microns $y0]) um has no room to widen."
+    lappend ::unwidened "$net_name $layer_name ([microns $x0], [microns $y0])"
+    utl::warn FLW 974 "$net_name: the $layer_name piece at ([microns $x0], [microns $y0]) um has no room to widen and is left at an even width."
+    continue
   }
   # The patch goes on the net's own wire, as a rectangle from a point inside it
   lassign $patch px0 py0 px1 py1
@@ -257,4 +269,4 @@ foreach stub $stubs {
   incr widened
   utl::info FLW 975 "$net_name: $layer_name piece at ([microns $x0], [microns $y0]) to ([microns $x1], [microns $y1]) um widened to ([microns [expr {min($x0, $px0)}]], [microns [expr {min($y0, $py0)}]]) to ([microns [expr {max($x1, $px1)}]], [microns [expr {max($y1, $py1)}]]) um."
 }
-utl::info FLW 976 "[llength $stubs] short pieces of even width, $widened widened."
+utl::info FLW 976 "[llength $stubs] short pieces of even width, $widened widened, [llength $::unwidened] left: [join $::unwidened {; }]"
