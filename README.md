@@ -22,8 +22,8 @@ queue holds eight heads and takes three in a cycle, and such heads are passed be
 benches now measure these mixes. The new RTL's slice (run slice-8) is laid out to GDS and its sign-off
 reads SIGNOFF OPEN: 20 checks pass, and its misses stand in [signoff/pending](signoff/pending) with their
 figures. The top (run top-21) is laid out against run slice-8's views with the clock pin offset in its SDC
-through detailed routing (5 router violations left); its final stage and sign-off had not ended when
-these records were written, so the top's figures below are still run top-19m's, of the previous RTL
+through detailed routing (5 router violations left) and the final stage's database; its GDS and
+sign-off had not ended when these records were written, so the top's figures below are still run top-19m's, of the previous RTL
 with slice-6b. Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
