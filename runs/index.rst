@@ -511,7 +511,7 @@ Overflow is the global placer's density overflow until global routing has run.
    * - top-21
      - bfe_top
      - release-queue RTL against run slice-8's views, clock pin offset in the SDC; synthesis through
-       detailed routing and the final stage's database; its GDS and sign-off not ended
+       detailed routing and the final stage's database and GDS; sign-off not run
      - -109.4 (global routes, after repair)
      - -10.53 (global routes)
      - +10.1 (global routes)

@@ -22,8 +22,7 @@ queue holds eight heads and takes three in a cycle, and such heads are passed be
 benches now measure these mixes. The new RTL's slice (run slice-8) is laid out to GDS and its sign-off
 reads SIGNOFF OPEN: 20 checks pass, and its misses stand in [signoff/pending](signoff/pending) with their
 figures. The top (run top-21) is laid out against run slice-8's views with the clock pin offset in its SDC
-through detailed routing (5 router violations left) and the final stage's database; its GDS and
-sign-off had not ended when these records were written, so the top's figures below are still run top-19m's, of the previous RTL
+to its final database and GDS (5 router violations left); its sign-off has not run, so the top's figures below are still run top-19m's, of the previous RTL
 with slice-6b. Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
@@ -65,7 +64,7 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   TT), 154 slew pins, buffers on three scan outputs, 5 supply-to-signal shorts on M3 (seen by routing and
   LVS), static IR drop (0.405%, an estimate) and the rtl check's pairing of the release queue's
   registers, which synthesis writes as two 80-bit words; equiv and gatesim pass on the same netlist. The
-  top against it (run top-21) is routed but not yet finished or signed off.
+  top against it (run top-21) is routed to GDS but not yet signed off.
 - Copy rate beyond the benches' mixes: groups with one-copy heads in close succession, or with several
   heads without a routed bit, still send copies more than two cycles apart while copies wait (about 2.14
   cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8, 2.09 for 1, 8, an empty
