@@ -243,8 +243,8 @@ Events
 The event outputs are one-cycle pulses. ``stat_head`` pulses at most 2 cycles after the head is accepted
 and ``stat_copy`` at most 2 cycles after the copy's last beat. ``stat_drop`` pulses when the dropped head
 enters the release queue, which can wait while the queue is full, and at the latest in the cycle in which
-the head's release is first presented. A head's no-route bits are all reported on ``stat_noroute`` before
-its release is presented. ``stat_head`` counts accepted heads, ``stat_copy`` counts copies whose last
+the head's release is first presented. A head's no-route bits are all reported on ``stat_noroute`` at the
+latest in the cycle in which its release is first presented. ``stat_head`` counts accepted heads, ``stat_copy`` counts copies whose last
 beat has transferred, ``stat_drop`` with ``stat_drop_reason`` counts dropped heads (``stat_drop_reason``
 is 0 when ``stat_drop`` is 0), and the sum of ``stat_noroute`` counts no-route bits. In reset all event
 outputs are 0.
