@@ -36,7 +36,7 @@ Levels
 
 The first plan counted 26,000 cells a slice and 16,000 for the top, about 224,000 in all. The first
 synthesis gave 51,753 and 44,719 (see the README for the runs). Most of the slice's cells are storage that
-this specification asks for: the input stage's two 1024-bit window registers and 512-bit pin register, three
+this specification asks for: the input stage's two 1024-bit window registers and 512-bit pin register, five
 1024-bit working registers, the 1024-bit rewrite register, the valid vector and the residue. The top's own
 cells are mostly the skid buffers and the 48-bit counters with their adders, which the first plan left out.
 The planned sizes above are corrected to match, about 460,000 cells in all, rather than cutting function. The
@@ -113,7 +113,7 @@ Units
      - one 64x256 SRAM, a neighbor's IPv6 address and egress port a row
    * - rewrite
      - ``bfe_rewrite``
-     - three 1024-bit working registers, BitString insertion, destination address and hop limit, two
+     - five 1024-bit working registers, BitString insertion, destination address and hop limit, two
        register stages
    * - output stage
      - ``bfe_copy_out``
@@ -158,7 +158,7 @@ head was loaded is caught by the valid bit read with the entry: that bit alone i
 no-route, and no copy is sent.
 
 A head whose residue starts at zero (an empty BitString, or bits only in rows that are not valid) never
-enters the loop. The engine passes it from either entry of its two-entry seed queue, in any cycle, also
+enters the loop. The engine passes it from any entry of its four-entry seed queue, in any cycle, also
 while the loop works on another head, and the head goes to the release queue like a dropped head. The pass
 frees its seed entry and its working register at once, so the head costs no loop turn and no cycle of the
 rewrite or the copy port. On an idle slice the pass happens in cycle 10 of the table in
@@ -176,10 +176,15 @@ The head buffer is single-ported. A head costs two write cycles on arrival and t
 engine loads it into a working register. At the peak rate of one head every four cycles the SRAM is busy
 in every cycle, so the working head is held in flip-flops for all its copies instead of being read again
 for each copy. A working register stays busy from its load through the rewrite of its last copy, which is
-5 + 2c cycles for a head with c copies. With two-copy heads every four cycles that needs three 1024-bit
-working registers, so that a head change costs no cycle. Each load takes the lowest free register, and a
-passed head frees its register in the cycle of the pass. When the engine is idle a new head goes from the
-input stage to a working register directly.
+5 + 2c cycles for a head with c copies. A load takes four cycles to bring its head into the loop, and the
+buffer can start a load only every two cycles, so the loads must run ahead of the loop while a long head
+is in it. Take one-copy heads that follow an eight-copy head (groups such as 1, 1, 1, E, 8, where E has
+no routed bit): the loop wants a new head every two cycles, and the heads behind must already be loaded
+when it does. The engine therefore lets four loaded heads wait for the loop in its seed queue, and the
+rewrite has five 1024-bit working registers, one for each of them and one for the head in the loop, so
+that a head change costs no cycle. Each load takes the lowest free register, and a passed head frees its
+register in the cycle of the pass. When the engine is idle a new head goes from the input stage to a
+working register directly.
 
 Table commits use each macro's free cycles. The BIFT macros are idle in the find-first-set cycle and the
 neighbor table in the BIFT read cycle, so a commit never delays a copy.

@@ -161,7 +161,7 @@ module bfe_copy_out (
   // New heads are written behind the remaining ones, the completed head first, then the passed head,
   // then the dropped head.
   logic [3:0]  queue_count;
-  logic [19:0] queue_handle [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][19:0] queue_handle;
   logic [3:0]  pending_place;
   logic [3:0]  passed_place;
   logic [3:0]  drop_place;

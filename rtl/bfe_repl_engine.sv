@@ -1,9 +1,9 @@
 // Replication engine. Each head's BitString arrives from the extract shifter, is masked with the valid
-// vector and waits in a two-entry seed queue, while the bits without a route are counted. The residue
+// vector and waits in a four-entry seed queue, while the bits without a route are counted. The residue
 // loop then alternates a find cycle, whose find-first-set addresses the BIFT, and a read cycle, which
 // forms the mask, hands one copy token to the rewrite and clears the copied bits from the residue. A
 // read cycle that finds the token register still full is dropped and the row is read again. A head
-// without a routed bit never enters the loop. It is passed to the release queue from either entry of the
+// without a routed bit never enters the loop. It is passed to the release queue from any entry of the
 // seed queue while the loop works on another head, which frees its seed entry and working register.
 
 module bfe_repl_engine (
@@ -13,7 +13,7 @@ module bfe_repl_engine (
 
   // BitStrings from the extract shifter, two cycles after their load
   input  logic [6:0]   load_offset,
-  input  logic [1:0]   load_slot,
+  input  logic [2:0]   load_slot,
   input  logic         seed_valid,
   input  logic [255:0] seed_bitstring,
 
@@ -23,7 +23,7 @@ module bfe_repl_engine (
   input  logic         release_space,
   output logic         head_take,
   output logic         head_pass,
-  output logic [1:0]   pass_slot,
+  output logic [2:0]   pass_slot,
 
   // BIFT lookups
   output logic         bift_read,
@@ -44,7 +44,7 @@ module bfe_repl_engine (
   output logic         token_end,
   output logic [255:0] token_bitstring,
   output logic [5:0]   token_neighbor,
-  output logic [1:0]   token_slot,
+  output logic [2:0]   token_slot,
   output logic [5:0]   token_shift,
   input  logic         token_advance,
 
@@ -100,22 +100,24 @@ module bfe_repl_engine (
 
   assign valid_bit = valid[valid_row];
 
-  // Heads loaded but not yet taken into the residue
-  logic [1:0] waiting;
+  // Heads loaded but not yet taken into the residue. Four may wait, so that the heads of a run of
+  // one-copy heads are loaded while a long head is still in the loop.
+  localparam int SEEDS = 4;
+  logic [2:0] waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      waiting <= 2'd0;
+      waiting <= 3'd0;
     end else begin
-      waiting <= waiting + 2'(load_start) - 2'(head_take || head_pass);
+      waiting <= waiting + 3'(load_start) - 3'(head_take || head_pass);
     end
   end
 
-  assign seed_space = waiting < 2'd2;
+  assign seed_space = waiting < 3'(SEEDS);
 
   // Offset and working register of the head in the extract shifter
   logic [6:0] offset_delay [2];
-  logic [1:0] slot_delay [2];
+  logic [2:0] slot_delay [2];
 
   always_ff @(posedge clk) begin
     offset_delay[0] <= load_offset;
@@ -124,33 +126,43 @@ module bfe_repl_engine (
     slot_delay[1] <= slot_delay[0];
   end
 
-  // Seed queue, entry 0 at the front
+  // Seed queue, entry 0 at the front. A head leaves from the front when taken or passed, or from
+  // behind a routed front head when passed, and the entries behind it move up.
   logic [255:0] seed_routed;
-  logic [255:0] seed [2];
-  logic [15:0]  seed_group [2];
-  logic [63:0]  seed_lowest [2];
-  logic [5:0]   seed_shift [2];
-  logic [1:0]   seed_slot [2];
-  logic [1:0]   seed_count;
-  logic [1:0]   seed_load;
+  logic [255:0] seed [SEEDS];
+  logic [15:0]  seed_group [SEEDS];
+  logic [63:0]  seed_lowest [SEEDS];
+  logic [5:0]   seed_shift [SEEDS];
+  logic [2:0]   seed_slot [SEEDS];
+  logic [2:0]   seed_count;
+  logic [SEEDS-1:0] seed_live;
+  logic [SEEDS-1:0] seed_behind;
+  logic [SEEDS-1:0] seed_move;
+  logic [SEEDS-1:0] seed_load;
   logic         front_pass;
   logic         back_pass;
-  logic         seed_pop;
-  logic         seed_move;
+  logic         back_found;
+  logic [1:0]   back_entry;
+  logic         seed_remove;
+  logic [1:0]   remove_entry;
+  logic [2:0]   fill_entry;
 
   assign seed_routed = seed_bitstring & valid;
-  assign seed_pop = head_take || front_pass;
-  assign seed_move = seed_pop && seed_count == 2'd2;
-  assign seed_load[0] = seed_move || seed_valid && (seed_count == 2'd0 || seed_count == 2'd1 && seed_pop);
-  assign seed_load[1] = seed_valid && (seed_count == 2'd1 && !seed_pop || seed_count == 2'd2);
+  assign seed_remove = head_take || front_pass || back_pass;
+  assign remove_entry = back_pass ? back_entry : 2'd0;
+  assign fill_entry = seed_count - 3'(seed_remove);
+  assign seed_behind = {SEEDS{1'b1}} << remove_entry;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : gen_seed
+  for (genvar entry = 0; entry < SEEDS; entry++) begin : gen_seed
     logic         seed_clk;
     logic [255:0] stored;
     logic [15:0]  stored_group;
     logic [63:0]  stored_lowest;
     logic [5:0]   stored_shift;
-    logic [1:0]   stored_slot;
+    logic [2:0]   stored_slot;
+
+    assign seed_move[entry] = seed_remove && seed_behind[entry] && 3'(entry + 1) < seed_count;
+    assign seed_load[entry] = seed_move[entry] || seed_valid && fill_entry == 3'(entry);
 
     bfe_clock_gate u_gate (
       .clk       (clk),
@@ -159,14 +171,24 @@ module bfe_repl_engine (
       .gated_clk (seed_clk)
     );
 
-    always_ff @(posedge seed_clk) begin
-      if (entry == 0 && seed_move) begin
-        stored <= seed[1];
-        stored_group <= seed_group[1];
-        stored_lowest <= seed_lowest[1];
-        stored_shift <= seed_shift[1];
-        stored_slot <= seed_slot[1];
-      end else begin
+    if (entry + 1 < SEEDS) begin : gen_move
+      always_ff @(posedge seed_clk) begin
+        if (seed_move[entry]) begin
+          stored <= seed[entry+1];
+          stored_group <= seed_group[entry+1];
+          stored_lowest <= seed_lowest[entry+1];
+          stored_shift <= seed_shift[entry+1];
+          stored_slot <= seed_slot[entry+1];
+        end else begin
+          stored <= seed_routed;
+          stored_group <= group_flags(seed_routed);
+          stored_lowest <= group_lowest(seed_routed);
+          stored_shift <= 6'(offset_delay[1] - FIRST_BYTE);
+          stored_slot <= slot_delay[1];
+        end
+      end
+    end else begin : gen_last
+      always_ff @(posedge seed_clk) begin
         stored <= seed_routed;
         stored_group <= group_flags(seed_routed);
         stored_lowest <= group_lowest(seed_routed);
@@ -180,13 +202,14 @@ module bfe_repl_engine (
     assign seed_lowest[entry] = stored_lowest;
     assign seed_shift[entry] = stored_shift;
     assign seed_slot[entry] = stored_slot;
+    assign seed_live[entry] = stored_group != 16'd0;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      seed_count <= 2'd0;
+      seed_count <= 3'd0;
     end else begin
-      seed_count <= seed_count + 2'(seed_valid) - 2'(seed_pop) - 2'(back_pass);
+      seed_count <= seed_count + 3'(seed_valid) - 3'(seed_remove);
     end
   end
 
@@ -217,22 +240,31 @@ module bfe_repl_engine (
   logic [15:0]  residue_group;
   logic [63:0]  residue_lowest;
   logic [7:0]   found_row;
-  logic [1:0]   head_slot;
+  logic [2:0]   head_slot;
   logic [5:0]   head_shift;
 
-  logic [1:0]   seed_live;
   logic         step;
 
-  // A head without a routed bit behind one that waits for the loop is passed from the second entry, so
-  // that the next head with copies can be loaded before the loop needs it. The engine takes or passes
+  // A head without a routed bit behind one that waits for the loop is passed from the first such entry,
+  // so that the next head with copies can be loaded before the loop needs it. The engine takes or passes
   // at most one head a cycle, which the release queue's reservations rely on.
-  assign seed_live[0] = seed_group[0] != 16'd0;
-  assign seed_live[1] = seed_group[1] != 16'd0;
-  assign head_take = seed_count != 2'd0 && seed_live[0] && !reading && !holding && release_space;
-  assign front_pass = seed_count != 2'd0 && !seed_live[0] && release_space;
-  assign back_pass = seed_count == 2'd2 && seed_live[0] && !seed_live[1] && !head_take && release_space;
+  assign head_take = seed_count != 3'd0 && seed_live[0] && !reading && !holding && release_space;
+  assign front_pass = seed_count != 3'd0 && !seed_live[0] && release_space;
+
+  always_comb begin
+    back_found = 1'b0;
+    back_entry = 2'd1;
+    for (int entry = SEEDS - 1; entry >= 1; entry--) begin
+      if (3'(entry) < seed_count && !seed_live[entry]) begin
+        back_found = 1'b1;
+        back_entry = 2'(entry);
+      end
+    end
+  end
+
+  assign back_pass = back_found && seed_live[0] && !head_take && release_space;
   assign head_pass = front_pass || back_pass;
-  assign pass_slot = front_pass ? seed_slot[0] : seed_slot[1];
+  assign pass_slot = seed_slot[remove_entry];
   assign step = reading && !token_valid;
 
   // Find-first-set. The group flags and the lowest bit of every group are kept beside the residue and

@@ -1,4 +1,4 @@
-// Rewrite. Heads are held in three working registers, each load taking a free one, until the token of
+// Rewrite. Heads are held in five working registers, each load taking a free one, until the token of
 // their last copy has been rewritten or the engine passes them without a copy. A token moves into the
 // rewrite register, which takes the working register's window with the copy's BitString inserted at its
 // offset and the hop limit decremented, and the neighbor row read for the token supplies the destination
@@ -15,7 +15,7 @@ module bfe_rewrite #(
   input  logic                      load_start,
   output logic                      slot_free,
   input  logic                      load_valid,
-  output logic [1:0]                load_slot,
+  output logic [2:0]                load_slot,
   // Only the handle is kept of the stored destination field
   // verilator lint_off UNUSEDSIGNAL
   input  logic [WINDOW_BYTES*8-1:0] load_window,
@@ -27,13 +27,13 @@ module bfe_rewrite #(
   input  logic                      token_end,
   input  logic [255:0]              token_bitstring,
   input  logic [5:0]                token_neighbor,
-  input  logic [1:0]                token_slot,
+  input  logic [2:0]                token_slot,
   input  logic [5:0]                token_shift,
   output logic                      token_advance,
 
   // Heads passed by the engine without a copy
   input  logic                      head_pass,
-  input  logic [1:0]                pass_slot,
+  input  logic [2:0]                pass_slot,
   output logic [19:0]               pass_handle,
 
   // Neighbor table lookups
@@ -63,24 +63,42 @@ module bfe_rewrite #(
   // Working register slots, the lowest free one allocated at load start and freed by the head's end token
   // or its pass. A direct load brings its window in the cycle of its load start. A buffered one brings it
   // in the next cycle, in which no other load can start, so its slot is the one allocated a cycle before.
-  logic [2:0] busy;
-  logic [1:0] allocate_slot;
-  logic [1:0] started_slot;
-  logic       slot_release;
+  // Five slots cover the four heads that the engine lets wait for the loop and the head in it.
+  localparam int SLOTS = 5;
 
-  assign slot_free = busy != 3'b111;
-  assign allocate_slot = !busy[0] ? 2'd0 : !busy[1] ? 2'd1 : 2'd2;
+  logic [SLOTS-1:0] busy;
+  logic [SLOTS-1:0] releasing;
+  logic [2:0]       allocate_slot;
+  logic [2:0]       started_slot;
+  logic             slot_release;
+
+  assign slot_free = busy != '1;
   assign load_slot = load_start ? allocate_slot : started_slot;
   assign slot_release = token_advance && token_end;
 
+  always_comb begin
+    allocate_slot = 3'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!busy[slot]) begin
+        allocate_slot = 3'(slot);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      releasing[slot] = slot_release && token_slot == 3'(slot) || head_pass && pass_slot == 3'(slot);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 3'b000;
+      busy <= '0;
     end else begin
-      for (int slot = 0; slot < 3; slot++) begin
-        if (load_start && allocate_slot == 2'(slot)) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (load_start && allocate_slot == 3'(slot)) begin
           busy[slot] <= 1'b1;
-        end else if (slot_release && token_slot == 2'(slot) || head_pass && pass_slot == 2'(slot)) begin
+        end else if (releasing[slot]) begin
           busy[slot] <= 1'b0;
         end
       end
@@ -94,11 +112,11 @@ module bfe_rewrite #(
   end
 
   // Working registers
-  logic [23:0][7:0]           work_front [3];
-  logic [TAIL_BYTES-1:0][7:0] work_tail [3];
-  logic [19:0]                work_handle [3];
+  logic [23:0][7:0]           work_front [SLOTS];
+  logic [TAIL_BYTES-1:0][7:0] work_tail [SLOTS];
+  logic [19:0]                work_handle [SLOTS];
 
-  for (genvar slot = 0; slot < 3; slot++) begin : gen_work
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_work
     logic                       work_clk;
     logic [23:0][7:0]           front;
     logic [TAIL_BYTES-1:0][7:0] tail;
@@ -106,7 +124,7 @@ module bfe_rewrite #(
 
     bfe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load_valid && load_slot == 2'(slot)),
+      .enable    (load_valid && load_slot == 3'(slot)),
       .scan_en   (scan_en),
       .gated_clk (work_clk)
     );
@@ -125,9 +143,11 @@ module bfe_rewrite #(
   // Handle of a passed head
   always_comb begin
     case (pass_slot)
-      2'd0: pass_handle = work_handle[0];
-      2'd1: pass_handle = work_handle[1];
-      default: pass_handle = work_handle[2];
+      3'd0: pass_handle = work_handle[0];
+      3'd1: pass_handle = work_handle[1];
+      3'd2: pass_handle = work_handle[2];
+      3'd3: pass_handle = work_handle[3];
+      default: pass_handle = work_handle[4];
     endcase
   end
 
@@ -138,20 +158,30 @@ module bfe_rewrite #(
 
   always_comb begin
     case (token_slot)
-      2'd0: begin
+      3'd0: begin
         token_front = work_front[0];
         token_tail = work_tail[0];
         token_handle = work_handle[0];
       end
-      2'd1: begin
+      3'd1: begin
         token_front = work_front[1];
         token_tail = work_tail[1];
         token_handle = work_handle[1];
       end
-      default: begin
+      3'd2: begin
         token_front = work_front[2];
         token_tail = work_tail[2];
         token_handle = work_handle[2];
+      end
+      3'd3: begin
+        token_front = work_front[3];
+        token_tail = work_tail[3];
+        token_handle = work_handle[3];
+      end
+      default: begin
+        token_front = work_front[4];
+        token_tail = work_tail[4];
+        token_handle = work_handle[4];
       end
     endcase
   end

@@ -97,7 +97,7 @@ module bfe_slice #(
   logic                      load_valid;
   logic [WINDOW_BYTES*8-1:0] load_window;
   logic [6:0]                load_offset;
-  logic [1:0]                load_slot;
+  logic [2:0]                load_slot;
 
   bfe_head_buffer #(
     .WINDOW_BYTES (WINDOW_BYTES)
@@ -140,7 +140,7 @@ module bfe_slice #(
   logic         release_space;
   logic         head_take;
   logic         head_pass;
-  logic [1:0]   pass_slot;
+  logic [2:0]   pass_slot;
   logic [19:0]  pass_handle;
   logic         bift_read;
   logic [7:0]   bift_row;
@@ -154,7 +154,7 @@ module bfe_slice #(
   logic         token_end;
   logic [255:0] token_bitstring;
   logic [5:0]   token_neighbor;
-  logic [1:0]   token_slot;
+  logic [2:0]   token_slot;
   logic [5:0]   token_shift;
   logic         token_advance;
   logic [7:0]   command_row;
