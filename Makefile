@@ -305,13 +305,46 @@ signoff-top: power-libs
 	signoff run signoff/bfe_top.toml -j 4 --out build/signoff/bfe_top
 include scripts/sim.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist and SPEF, and an
+# SDC for each mode and sign-off corner
 HANDOFF ?= build/handoff
+HANDOFF_LEVELS = bfe_slice bfe_top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_THREADS ?= 1
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# Liberty of each corner
+# The cell libraries are the files that the flow reads. The SRAM views are
+# typical only and serve every corner. At the top the slice is its Liberty
+# view of the same corner.
 HANDOFF_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HANDOFF_CELL_LIBS = $(wildcard $(HANDOFF_LIBERTY)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+HANDOFF_TAG_ss = SS
+HANDOFF_TAG_tt = TT
+HANDOFF_TAG_ff = FF
+HANDOFF_VIEW_ss = slow
+HANDOFF_VIEW_tt = typical
+HANDOFF_VIEW_ff = fast
+handoff_cell_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(HANDOFF_LIBERTY)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 HANDOFF_SRAM_LIBS = $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(HANDOFF_LIBERTY)/$(sram).lib)
+handoff_libs_bfe_slice = $(call handoff_cell_libs,$(HANDOFF_TAG_$(1))) $(HANDOFF_SRAM_LIBS)
+handoff_libs_bfe_top = $(call handoff_cell_libs,$(HANDOFF_TAG_$(1))) $(2)/bfe_slice_$(HANDOFF_VIEW_$(1)).lib
+
+# One SDC a session, named LEVEL_MODE_CORNER.sdc, two sessions at a time
+HANDOFF_DATABASE_bfe_slice = $(SLICE_RESULTS)/6_final
+HANDOFF_DATABASE_bfe_top = $(TOP_RESULTS)/6_final
+HANDOFF_SDC_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(level)-$(mode)-$(corner))))
+handoff_level = $(word 1,$(subst -, ,$*))
+handoff_mode = $(word 2,$(subst -, ,$*))
+handoff_corner = $(word 3,$(subst -, ,$*))
+.PHONY: $(HANDOFF_SDC_RUNS)
+
 handoff:
 	mkdir -p $(HANDOFF)/bfe_slice $(HANDOFF)/bfe_top
+	rm -f $(HANDOFF)/bfe_slice/*.sdc $(HANDOFF)/bfe_top/*.sdc
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/bfe_slice/
 	cp $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_*.lib $(HANDOFF)/bfe_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/bfe_top/
@@ -322,47 +355,60 @@ handoff:
 	  $(OPENROAD) scripts/top_views.tcl > $(HANDOFF)/bfe_top/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/bfe_top/views_$$corner.log; exit 1; }; \
 	done
-	for mode in func shift; do \
-	  LIBERTY="$(HANDOFF_CELL_LIBS) $(HANDOFF_SRAM_LIBS)" DATABASE=$(SLICE_RESULTS)/6_final.odb \
-	  SPEF=$(SLICE_RESULTS)/6_final.spef SDC=constraints/bfe_slice_$$mode.sdc CLOCKS=propagated \
-	  OUTPUT=$(HANDOFF)/bfe_slice/bfe_slice_$$mode.sdc \
-	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/bfe_slice/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/bfe_slice/sdc_$$mode.log; exit 1; }; \
-	  LIBERTY="$(HANDOFF_CELL_LIBS) $(TOP_VIEWS)/bfe_slice_slow.lib" DATABASE=$(TOP_RESULTS)/6_final.odb \
-	  SPEF=$(TOP_RESULTS)/6_final.spef SDC=constraints/bfe_top_$$mode.sdc CLOCKS=propagated \
-	  OUTPUT=$(HANDOFF)/bfe_top/bfe_top_$$mode.sdc \
-	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/bfe_top/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/bfe_top/sdc_$$mode.log; exit 1; }; \
-	done
+	$(MAKE) --no-print-directory -j 2 $(HANDOFF_SDC_RUNS)
 	$(MAKE) --no-print-directory check-handoff
 
-# Each hand-off SDC must read in plain OpenSTA with its level's netlist and
-# Liberty alone and give every port but the clocks a delay, and each damaged
-# SDC in tests/cases must fail that on the slice's netlist. The top's raw
-# resets carry only a set_max_delay in func, so they need no delay there.
+$(HANDOFF_SDC_RUNS): handoff-sdc-%:
+	LIBERTY="$(call handoff_libs_$(handoff_level),$(handoff_corner),$(TOP_VIEWS))" \
+	  DATABASE=$(HANDOFF_DATABASE_$(handoff_level)).odb SPEF=$(HANDOFF_DATABASE_$(handoff_level)).spef \
+	  SDC=constraints/$(handoff_level)_$(handoff_mode).sdc CLOCKS=propagated \
+	  OUTPUT=$(HANDOFF)/$(handoff_level)/$(subst -,_,$*).sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/$(handoff_level)/sdc_$(handoff_mode)_$(handoff_corner).log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(handoff_level)/sdc_$(handoff_mode)_$(handoff_corner).log; exit 1; }
+
+# The hand-off must hold exactly one SDC for each level, mode and corner. Each
+# must read in plain OpenSTA with its level's netlist and that corner's
+# Liberty alone and give every port but the clocks a delay. Each damaged file
+# list or SDC in tests/cases must fail its check, the SDCs on the slice's
+# netlist at SS. The top's raw resets carry only a set_max_delay in func, so
+# they need no delay there.
 HANDOFF_CHECKS = build/handoff_checks
 HANDOFF_SLICE_NETLIST ?= $(HANDOFF)/bfe_slice/6_final.v
 HANDOFF_TOP_NETLIST ?= $(HANDOFF)/bfe_top/6_final.v
-HANDOFF_CHECK_SLICE = LIBERTY="$(HANDOFF_CELL_LIBS) $(HANDOFF_SRAM_LIBS)" NETLIST=$(HANDOFF_SLICE_NETLIST) DESIGN=bfe_slice
-HANDOFF_CHECK_TOP = LIBERTY="$(HANDOFF_CELL_LIBS) $(HANDOFF)/bfe_slice/bfe_slice_slow.lib" NETLIST=$(HANDOFF_TOP_NETLIST) DESIGN=bfe_top
-.PHONY: check-handoff
+HANDOFF_NETLIST_bfe_slice = $(HANDOFF_SLICE_NETLIST)
+HANDOFF_NETLIST_bfe_top = $(HANDOFF_TOP_NETLIST)
+HANDOFF_FILES_CHECK = LEVELS="$(HANDOFF_LEVELS)" MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" \
+  tclsh scripts/check_handoff_files.tcl
+HANDOFF_CHECK_RUNS = $(patsubst handoff-sdc-%,check-handoff-%,$(HANDOFF_SDC_RUNS))
+.PHONY: check-handoff $(HANDOFF_CHECK_RUNS)
+
 check-handoff:
 	mkdir -p $(HANDOFF_CHECKS)
-	for mode in func shift; do \
-	  $(HANDOFF_CHECK_SLICE) SDC=$(HANDOFF)/bfe_slice/bfe_slice_$$mode.sdc UNDELAYED_PORTS= \
-	  $(STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/bfe_slice_$$mode.log 2>&1 \
-	    || { tail -3 $(HANDOFF_CHECKS)/bfe_slice_$$mode.log; exit 1; }; \
-	  $(HANDOFF_CHECK_TOP) SDC=$(HANDOFF)/bfe_top/bfe_top_$$mode.sdc \
-	  UNDELAYED_PORTS="$$([ $$mode = func ] && echo rst_n axil_rst_n)" \
-	  $(STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/bfe_top_$$mode.log 2>&1 \
-	    || { tail -3 $(HANDOFF_CHECKS)/bfe_top_$$mode.log; exit 1; }; \
-	done
-	tail -qn1 $(HANDOFF_CHECKS)/bfe_*.log
-	for case in tests/cases/handoff_*.sdc; do \
-	  log=$(HANDOFF_CHECKS)/$$(basename $$case .sdc).log; \
-	  $(HANDOFF_CHECK_SLICE) SDC=$$case $(STA) scripts/check_handoff_sdc.tcl > $$log 2>&1 \
+	FILES="$$(cd $(HANDOFF) && ls */*.sdc)" $(HANDOFF_FILES_CHECK)
+	$(MAKE) --no-print-directory -j 2 $(HANDOFF_CHECK_RUNS) STA_THREADS=1
+	tail -qn1 $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_CHECKS)/$(subst -,_,$(run:handoff-sdc-%=%)).log)
+	for case in tests/cases/handoff_files_*.txt; do \
+	  log=$(HANDOFF_CHECKS)/$$(basename $$case .txt).log; \
+	  FILES="$$(grep -v '^#' $$case)" $(HANDOFF_FILES_CHECK) > $$log 2>&1 \
 	    && { echo "$$case: not detected"; exit 1; }; \
 	  grep -qF "$$(sed -n 's/^# Expect: //p' $$case)" $$log \
 	    || { echo "$$case: failed for another reason"; tail -5 $$log; exit 1; }; \
 	  echo "$$case: detected"; \
 	done
+	for case in tests/cases/handoff_*.sdc; do \
+	  log=$(HANDOFF_CHECKS)/$$(basename $$case .sdc).log; \
+	  LIBERTY="$(call handoff_libs_bfe_slice,ss)" NETLIST=$(HANDOFF_NETLIST_bfe_slice) DESIGN=bfe_slice SDC=$$case \
+	  $(STA) scripts/check_handoff_sdc.tcl > $$log 2>&1 \
+	    && { echo "$$case: not detected"; exit 1; }; \
+	  grep -qF "$$(sed -n 's/^# Expect: //p' $$case)" $$log \
+	    || { echo "$$case: failed for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "$$case: detected"; \
+	done
+
+$(HANDOFF_CHECK_RUNS): check-handoff-%:
+	LIBERTY="$(call handoff_libs_$(handoff_level),$(handoff_corner),$(HANDOFF)/bfe_slice)" \
+	  NETLIST=$(HANDOFF_NETLIST_$(handoff_level)) DESIGN=$(handoff_level) \
+	  SDC=$(HANDOFF)/$(handoff_level)/$(subst -,_,$*).sdc \
+	  UNDELAYED_PORTS="$(if $(filter bfe_top-func,$(handoff_level)-$(handoff_mode)),rst_n axil_rst_n)" \
+	  $(STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/$(subst -,_,$*).log 2>&1 \
+	    || { tail -3 $(HANDOFF_CHECKS)/$(subst -,_,$*).log; exit 1; }

@@ -60,22 +60,53 @@ Views
 -----
 
 The hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF and SDC of each level) come from the routed
-databases with ``make handoff``, which no routed database has fed yet. Until then ``make top-views`` writes the slice's abstract LEF
-and its Liberty views, one corner a session and without a driving cell on the clock port, from the slice's
-latest database for the top's own flow. The top's timing uses that Liberty view, so its slack leaves out
-paths inside the slices, which flat timing of both levels' netlists has to cover.
+databases with ``make handoff``. The slice's abstract LEF and its Liberty views are the ones that ``make
+top-views`` writes for the top's own flow, one corner a session and without a driving cell on the clock
+port. The top's timing uses that Liberty view, so its slack leaves out paths inside the slices, which
+flat timing of both levels' netlists has to cover.
 
-The hand-off SDC of each level and mode (``bfe_slice_func.sdc``, ``bfe_top_shift.sdc`` and so on) is
-written by OpenSTA from the routed database with the level's constraints read, so it needs no other file.
-It holds the clocks, propagated, with their uncertainty, and the derates, drivers, loads, case analysis and
-exceptions. The clock pin offset stands in the top's func SDC as inter-clock uncertainty. The top's Liberty
-model keeps no register-to-register arc, so a chip-level run sees the crossings only through the netlist
-and this SDC.
+There is one hand-off SDC for each level, mode and sign-off corner (SS, TT and FF), named after all three
+(``bfe_slice_func_ss.sdc``, ``bfe_top_shift_ff.sdc`` and so on). OpenSTA writes each from the routed
+database with the level's constraints read and only that corner's Liberty loaded, so it needs no other
+file. It holds the clocks, propagated, with their uncertainty, and the derates, drivers, loads, case
+analysis and exceptions. The clock pin offset stands in the top's func SDC as inter-clock uncertainty.
+The top's Liberty model keeps no register-to-register arc, so a chip-level run sees the crossings only
+through the netlist and this SDC.
 
 Our constraints count each port budget from the clock arrival at the register nearest the mean of the
-level's registers. The hand-off SDC folds that arrival, taken at SS, into a plain number, as OpenSTA takes
-it: the late arrival for a maximum delay and the early one for a minimum, added to an input delay and
-taken from an output delay. For a register whose clock arrives 500 ps after the edge, a head input's
-410 ps becomes 910 ps and a copy output's 455 ps becomes -45 ps. The clock arrives earlier at FF, so these
-numbers hold at SS only, and at FF they would make the hold of an input look better than it is.
-``make check-handoff`` reads each file in plain ``sta`` with its level's netlist and Liberty alone.
+level's registers. The hand-off SDC folds that arrival into a plain number, as OpenSTA takes it: the late
+arrival for a maximum delay and the early one for a minimum, added to an input delay and taken from an
+output delay. The arrival is that of the file's own corner, so each file gives the port timing of our
+sign-off at that corner, and a chip-level run must read the file of the corner that it times. For
+example, the top's func files on run top-21 give these delays (ps) for a head input (budget 410 ps) and
+a copy output (budget 455 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Early arrival
+     - Late arrival
+     - ``head_data[0]`` min, max
+     - ``copy_data[0]`` min, max
+   * - SS
+     - 714.3
+     - 816.8
+     - 714.3, 1226.8
+     - -714.3, -361.8
+   * - TT
+     - 551.7
+     - 633.6
+     - 551.7, 1043.6
+     - -551.7, -178.6
+   * - FF
+     - 459.6
+     - 528.8
+     - 459.6, 938.8
+     - -459.6, -73.8
+
+Read at FF, the SS file would make the hold of every input and the setup of every output look better
+than they are, at the top by 255 to 327 ps and by 288 to 379 ps (run top-21). ``make check-handoff``
+fails unless the hand-off holds exactly one SDC for each level, mode and corner, and reads each in plain
+``sta`` with its level's netlist and the Liberty of its corner alone (at the top, the slice's Liberty
+view of that corner).

@@ -1,5 +1,8 @@
-# Hand-off SDC of one level and mode, resolved on its database
+# Hand-off SDC of one level, mode and corner, resolved on its database
 
+# The Liberty is one corner's alone, because that corner's clock arrivals go
+# into the numbers. With several corners in one session, the fast corner gets
+# the slow corner's delays.
 foreach library $::env(LIBERTY) {
   read_liberty $library
 }

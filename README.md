@@ -76,10 +76,10 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
   the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
   no layout has been closed or signed off with it yet.
-- Hand-off SDC: `make handoff` writes each level's constraints as resolved on the routed database
-  (`scripts/handoff_sdc.tcl`) and reads them back in plain OpenSTA (`make check-handoff`). The slice's
-  half ran on run slice-8's routed database and passed; the top's waits for a routed top of the new
-  RTL.
+- Hand-off SDC: `make handoff` writes one SDC for each level, mode and sign-off corner, each resolved on
+  the routed database with that corner's Liberty alone (`scripts/handoff_sdc.tcl`), and `make
+  check-handoff` reads each back in plain OpenSTA with its corner's Liberty. Both ran on runs slice-8 and
+  top-21 and passed; neither layout is signed off.
 
 - Top drc: on run top-19's GDS the deck found two rules broken beyond the stock list, M9.W.5 (the 16 um
   bump pads against M9's 2 um maximum width) and M7.W.3 (two short double-width clock pieces). The final
