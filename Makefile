@@ -104,9 +104,10 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 # met, and left 11 router violations. SLICE_ROUTED_REPAIR=0 skips the
 # repair. The top's own repair (ROUTED_REPAIR, flow/bfe_top/top.mk) stays off.
 SLICE_ROUTED_REPAIR ?= 1
-SLICE_REPAIR_SETTINGS = DETAILED_ROUTE_END_ITERATION=6 ROUTED_REPAIR_REROUTE=all ROUTED_REPAIR_SETUP_MARGIN=50 ROUTED_REPAIR_HOLD_MARGIN=20
+SLICE_REPAIR_SETTINGS = DETAILED_ROUTE_END_ITERATION=6 ROUTED_REPAIR_REROUTE=all ROUTED_REPAIR_SETUP_MARGIN=50 ROUTED_REPAIR_HOLD_MARGIN=20 \
+  ROUTED_REPAIR_EDITS=$(CURDIR)/flow/bfe_slice/repair_edits.tcl
 $(SLICE_STAMPS)/repair: FORCE
-	@scripts/stamp.sh $@ flow/common/repair_routed.tcl
+	@scripts/stamp.sh $@ flow/common/repair_routed.tcl flow/bfe_slice/repair_edits.tcl flow/bfe_slice/edits.tcl
 
 # The repair comes in two sessions: the first writes the repaired database
 # with its guides (5_4_repair.odb, make slice-repair), the second routes it.
@@ -144,7 +145,7 @@ SLICE_ECO = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bfe_slice/eco.tcl
 slice-eco: $(SLICE_LOGS)/5_5_eco.log
 
 $(SLICE_STAMPS)/eco: FORCE
-	@scripts/stamp.sh $@ flow/bfe_slice/eco.tcl
+	@scripts/stamp.sh $@ flow/bfe_slice/eco.tcl flow/bfe_slice/edits.tcl
 
 $(SLICE_LOGS)/5_5_eco.log: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/eco
 	test -f $(SLICE_ROUTED) || { cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_ROUTED) && \

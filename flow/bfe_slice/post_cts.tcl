@@ -76,7 +76,17 @@ foreach entry $sram_clock_pins {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  $buffer setLocation [expr {$pin_x - round(4 * $dbu)}] [expr {$pin_y}]
+  # The buffer goes on the pin's side of the macro. Beside a mirrored BIFT
+  # macro it landed at the row's end against the macro, with a tree buffer
+  # on the same rail, and run slice-8's static IR drop peaked there (2.83 mV
+  # on VSS), so it sits 6 um into the row instead.
+  set macro_box [$inst getBBox]
+  if {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax]} {
+    set buffer_x [expr {$pin_x + round(6 * $dbu)}]
+  } else {
+    set buffer_x [expr {$pin_x - round(4 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 952 "[$inst getName]/clk on $name from [$source getName]."
 }

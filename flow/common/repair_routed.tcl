@@ -22,6 +22,19 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# A level's own edits, from the file in ROUTED_REPAIR_EDITS, which may define
+# repair_edits_extracted (on the extracted wires at the start),
+# repair_edits_design (after the slew repair) and repair_edits_hold (after the
+# hold repair)
+if {[env_var_exists_and_non_empty ROUTED_REPAIR_EDITS]} {
+  source $::env(ROUTED_REPAIR_EDITS)
+}
+proc run_edits {name} {
+  if {[info procs $name] ne ""} {
+    $name
+  }
+}
+
 proc report_stage {label} {
   puts "Repair $label"
   report_worst_slack -max -digits 1
@@ -42,6 +55,7 @@ proc read_extracted {name} {
 if {$part ne "route"} {
   read_extracted 5_4_repair_start
   report_stage "start, extracted"
+  run_edits repair_edits_extracted
 
   # Repair works on the global routes, which it keeps up to date as it
   # changes nets.
@@ -78,8 +92,11 @@ if {$part ne "route"} {
   set hold_margin [expr {[env_var_exists_and_non_empty ROUTED_REPAIR_HOLD_MARGIN] ? $::env(ROUTED_REPAIR_HOLD_MARGIN) : 10}]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+  run_edits repair_edits_design
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
+  run_edits repair_edits_hold
+  report_stage "after the edits, new nets unrouted"
 
   # Cells that repair left alone are locked while the new and resized ones are
   # legalized, so that their wires stay.
