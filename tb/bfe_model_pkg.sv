@@ -565,6 +565,29 @@ package bfe_model_pkg;
     return spec;
   endfunction
 
+  // Gaps from copy first onwards in which copies wait: at least two heads with a routed bit accepted
+  // and without a copy yet. Times are the cycles of a head's last beat, of a copy's first beat and of
+  // a head's first copy (NOT_DONE for a head that sent none). A gap is counted by the heads waiting
+  // at its start, after the copy that opens it and any head accepted in the same cycle.
+  function automatic void waiting_gaps(longint copy_times[$], int first, longint accept_times[$],
+                                       longint first_copy_times[$], int first_head, output longint cycles,
+                                       output int gaps); /*verilator no_inline_task*/
+    int waiting;
+    cycles = 0;
+    gaps = 0;
+    for (int j = first; j + 1 < copy_times.size(); j++) begin
+      waiting = 0;
+      for (int h = first_head; h < accept_times.size(); h++) begin
+        waiting += int'(first_copy_times[h] != NOT_DONE && accept_times[h] <= copy_times[j] &&
+                        first_copy_times[h] > copy_times[j]);
+      end
+      if (waiting >= 2) begin
+        cycles += copy_times[j + 1] - copy_times[j];
+        gaps++;
+      end
+    end
+  endfunction
+
   // Slice state: tables with their commit history, staging register, heads waiting for copies
   // or release, and event totals. Commits are kept as versions so that a lookup that meets a
   // commit can be accepted with the old or the new row, as the interface allows.

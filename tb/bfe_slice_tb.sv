@@ -144,6 +144,8 @@ module bfe_slice_tb;
   longint     accept_times[$];
   longint     first_times[$];
   longint     copy_times[$];
+  longint     first_copy_times[$];
+  int         accept_index[handle_t];
   longint     first_beat_cycle[handle_t];
   bit         first_copy_seen[handle_t];
   int         max_latency;
@@ -284,7 +286,9 @@ module bfe_slice_tb;
     if (head_last) begin
       model.head_accepted(in_window, in_handle, in_beat != BEATS - 1, in_first_cycle);
       first_beat_cycle[in_handle] = in_first_cycle;
+      accept_index[in_handle] = accept_times.size();
       accept_times.push_back(cycle);
+      first_copy_times.push_back(NOT_DONE);
       in_beat = 0;
     end else begin
       in_beat++;
@@ -303,6 +307,7 @@ module bfe_slice_tb;
       copy_times.push_back(cycle);
       if (first_beat_cycle.exists(copy_handle) && !first_copy_seen.exists(copy_handle)) begin
         first_copy_seen[copy_handle] = 1'b1;
+        first_copy_times[accept_index[copy_handle]] = cycle;
         latency = int'(cycle - first_beat_cycle[copy_handle]);
         latency_samples++;
         if (latency > max_latency) begin
@@ -1324,10 +1329,13 @@ module bfe_slice_tb;
   endtask
 
   // Copy rate of groups with H heads and C copies, limited to one copy every 2 cycles or one head
-  // every 4 cycles, whichever is slower
-  task automatic copy_mix(int group[$]);
+  // every head_cycles cycles, whichever is slower. In the gaps in which copies wait it is one copy
+  // every 2 cycles.
+  task automatic copy_mix(int group[$], int groups = MIX_GROUPS, int head_cycles = 4);
     int     copies;
+    int     first_head;
     int     first_copy;
+    int     gaps;
     longint span;
     longint limit;
     real    interval;
@@ -1335,18 +1343,33 @@ module bfe_slice_tb;
     foreach (group[i]) begin
       copies += (group[i] > 0) ? group[i] : 0;
     end
-    limit = (2 * copies > 4 * group.size()) ? 2 * copies * MIX_GROUPS : 4 * group.size() * MIX_GROUPS;
+    limit = (2 * copies > head_cycles * group.size()) ? 2 * copies * groups : head_cycles * group.size() * groups;
+    first_head = accept_times.size();
     first_copy = copy_times.size() + MIX_WARMUP_GROUPS * copies;
-    send_mix(group, (MIX_WARMUP_GROUPS + MIX_GROUPS + 2) * group.size());
+    send_mix(group, (MIX_WARMUP_GROUPS + groups + 2) * group.size());
     wait_drained();
-    span = copy_times[first_copy + MIX_GROUPS * copies] - copy_times[first_copy];
-    interval = real'(span) / real'(MIX_GROUPS * copies);
+    span = copy_times[first_copy + groups * copies] - copy_times[first_copy];
+    interval = real'(span) / real'(groups * copies);
     $display("copy mix %s: %0d cycles for %0d copies, one copy every %0.2f cycles", mix_name(group), span,
-             MIX_GROUPS * copies, interval);
+             groups * copies, interval);
     if (span > limit) begin
       model.error($sformatf("copy mix %s: one copy every %0.2f cycles (%0d cycles for %0d copies), expected %0.2f",
-                            mix_name(group), interval, span, MIX_GROUPS * copies,
-                            real'(limit) / real'(MIX_GROUPS * copies)));
+                            mix_name(group), interval, span, groups * copies,
+                            real'(limit) / real'(groups * copies)));
+    end
+
+    // Gaps with copies waiting
+    waiting_gaps(copy_times, first_copy, accept_times, first_copy_times, first_head, span, gaps);
+    if (gaps == 0) begin
+      $display("copy mix %s: no gap with copies waiting", mix_name(group));
+      return;
+    end
+    interval = real'(span) / real'(gaps);
+    $display("copy mix %s, copies waiting: %0d cycles over %0d gaps, one copy every %0.2f cycles", mix_name(group),
+             span, gaps, interval);
+    if (span > 2 * gaps) begin
+      model.error($sformatf("copy mix %s, copies waiting: one copy every %0.2f cycles (%0d cycles over %0d gaps), expected 2.00",
+                            mix_name(group), interval, span, gaps));
     end
   endtask
 
@@ -1385,6 +1408,15 @@ module bfe_slice_tb;
 
     // Passed heads free their working register while other heads are still copied from theirs
     copy_mix('{8, 0, 1, 0});
+
+    // Short heads between many-copy heads, about 100 heads a group. Heads with more than two copies
+    // may be taken five cycles apart, so the whole run alone need not show a miss.
+    copy_mix('{1, 1, 5}, 33, 5);
+    copy_mix('{1, 1, 1, 5}, 25, 5);
+    copy_mix('{1, 1, 0, 8}, 25, 5);
+    copy_mix('{1, 3, 0, 0, 8}, 20, 5);
+    copy_mix('{1, 8, 0, 1, 1}, 20, 5);
+    copy_mix('{2, 0, 2, 0, 8}, 20, 5);
   endtask
 
   // BitString whose lowest routed group is group, with its lowest bit at low and the other bits of

@@ -47,6 +47,7 @@ module bfe_top_tb;
 
   typedef struct {
     int      serial;
+    int      accept_index;
     handle_t handle;
     int      copies_left;
     longint  done_cycle;
@@ -141,6 +142,7 @@ module bfe_top_tb;
   bit             random_pressure = 1'b0;
   longint         accept_cycles [SLICES][$];
   longint         copy_cycles [SLICES][$];
+  longint         first_copy_cycles [SLICES][$];
   longint         latency_worst = 0;
   longint         heads_total = 0;
   longint         copies_total = 0;
@@ -265,6 +267,7 @@ module bfe_top_tb;
     end
     head_serial[s]++;
     record.serial = head_serial[s];
+    record.accept_index = accept_cycles[s].size();
     record.handle = head.handle;
     record.copies_left = copies.size();
     record.done_cycle = cycle;
@@ -279,6 +282,7 @@ module bfe_top_tb;
       copy_expected[s].push_back(expected);
     end
     accept_cycles[s].push_back(cycle);
+    first_copy_cycles[s].push_back(NOT_DONE);
     heads_total++;
   endfunction
 
@@ -328,6 +332,7 @@ module bfe_top_tb;
       copy_cycles[s].push_back(cycle);
       if (index >= 0 && !records[s][index].first_copy_seen) begin
         records[s][index].first_copy_seen = 1'b1;
+        first_copy_cycles[s][records[s][index].accept_index] = cycle;
         if (cycle - records[s][index].first_cycle > latency_worst) begin
           latency_worst = cycle - records[s][index].first_cycle;
         end
@@ -1190,6 +1195,7 @@ module bfe_top_tb;
     foreach (accept_cycles[s]) begin
       accept_cycles[s].delete();
       copy_cycles[s].delete();
+      first_copy_cycles[s].delete();
     end
     start_cycle = cycle;
     $display("FIGURE virus_start_ns %0d", longint'($realtime));
@@ -1797,10 +1803,14 @@ module bfe_top_tb;
   endtask
 
   // Copy rate of groups with H heads and C copies, limited to one copy every 2 cycles or one head
-  // every 4 cycles, whichever is slower
-  task automatic copy_mix(int group[$]);
+  // every head_cycles cycles, whichever is slower. In the gaps in which copies wait it is one copy
+  // every 2 cycles.
+  task automatic copy_mix(int group[$], int groups = MIX_GROUPS, int head_cycles = 4);
+    int     first_head [SLICES];
     int     first [SLICES];
     int     copies;
+    int     gaps;
+    int     worst_gaps;
     longint span;
     longint limit;
     longint worst;
@@ -1810,17 +1820,18 @@ module bfe_top_tb;
     foreach (group[i]) begin
       copies += (group[i] > 0) ? group[i] : 0;
     end
-    limit = (2 * copies > 4 * group.size()) ? 2 * copies * MIX_GROUPS : 4 * group.size() * MIX_GROUPS;
+    limit = (2 * copies > head_cycles * group.size()) ? 2 * copies * groups : head_cycles * group.size() * groups;
     foreach (first[s]) begin
+      first_head[s] = accept_cycles[s].size();
       first[s] = copy_cycles[s].size() + MIX_WARMUP_GROUPS * copies;
     end
-    queue_mix(group, (MIX_WARMUP_GROUPS + MIX_GROUPS + 2) * group.size());
+    queue_mix(group, (MIX_WARMUP_GROUPS + groups + 2) * group.size());
     drain();
     worst = 0;
     worst_slice = 0;
     over = 0;
     for (int s = 0; s < SLICES; s++) begin
-      span = copy_cycles[s][first[s] + MIX_GROUPS * copies] - copy_cycles[s][first[s]];
+      span = copy_cycles[s][first[s] + groups * copies] - copy_cycles[s][first[s]];
       over += int'(span > limit);
       if (span > worst) begin
         worst = span;
@@ -1828,11 +1839,35 @@ module bfe_top_tb;
       end
     end
     $display("copy mix %s: worst slice %0d, %0d cycles for %0d copies, one copy every %0.2f cycles", mix_name(group),
-             worst_slice, worst, MIX_GROUPS * copies, real'(worst) / real'(MIX_GROUPS * copies));
+             worst_slice, worst, groups * copies, real'(worst) / real'(groups * copies));
     if (over > 0) begin
       fail($sformatf("copy mix %s: one copy every %0.2f cycles (%0d cycles for %0d copies) on slice %0d, expected %0.2f; %0d slices over",
-                     mix_name(group), real'(worst) / real'(MIX_GROUPS * copies), worst, MIX_GROUPS * copies,
-                     worst_slice, real'(limit) / real'(MIX_GROUPS * copies), over));
+                     mix_name(group), real'(worst) / real'(groups * copies), worst, groups * copies,
+                     worst_slice, real'(limit) / real'(groups * copies), over));
+    end
+
+    // Gaps with copies waiting, the worst slice by cycles a gap
+    worst = 0;
+    worst_gaps = 0;
+    over = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      waiting_gaps(copy_cycles[s], first[s], accept_cycles[s], first_copy_cycles[s], first_head[s], span, gaps);
+      over += int'(span > 2 * gaps);
+      if (gaps > 0 && (worst_gaps == 0 || span * worst_gaps > worst * gaps)) begin
+        worst = span;
+        worst_gaps = gaps;
+        worst_slice = s;
+      end
+    end
+    if (worst_gaps == 0) begin
+      $display("copy mix %s: no gap with copies waiting", mix_name(group));
+      return;
+    end
+    $display("copy mix %s, copies waiting: worst slice %0d, %0d cycles over %0d gaps, one copy every %0.2f cycles",
+             mix_name(group), worst_slice, worst, worst_gaps, real'(worst) / real'(worst_gaps));
+    if (over > 0) begin
+      fail($sformatf("copy mix %s, copies waiting: one copy every %0.2f cycles (%0d cycles over %0d gaps) on slice %0d, expected 2.00; %0d slices over",
+                     mix_name(group), real'(worst) / real'(worst_gaps), worst, worst_gaps, worst_slice, over));
     end
   endtask
 
@@ -1893,6 +1928,15 @@ module bfe_top_tb;
 
     // Passed heads free their working register while other heads are still copied from theirs
     copy_mix('{8, 0, 1, 0});
+
+    // Short heads between many-copy heads, about 100 heads a group. Heads with more than two copies
+    // may be taken five cycles apart, so the whole run alone need not show a miss.
+    copy_mix('{1, 1, 5}, 33, 5);
+    copy_mix('{1, 1, 1, 5}, 25, 5);
+    copy_mix('{1, 1, 0, 8}, 25, 5);
+    copy_mix('{1, 3, 0, 0, 8}, 20, 5);
+    copy_mix('{1, 8, 0, 1, 1}, 20, 5);
+    copy_mix('{2, 0, 2, 0, 8}, 20, 5);
 
     held_releases();
     check_counters(1'b0);
