@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in
 it. Each finding below was shown with a concrete failing case, and the plan was changed for each. A second
-review of the plan added findings 19 to 23. Findings 24 and 25 were shown on the RTL with mixed head
+review of the plan added findings 19 to 23. Findings 24 to 26 were shown on the RTL with mixed head
 streams, and the design was changed for each. The last column names the bench run or flow step that covers
 the finding. Bench runs are named as ``level:run``, for example ``slice:workload`` is the run
 ``+test=workload`` of ``tb/bfe_slice_tb.sv``.
@@ -172,3 +172,13 @@ the finding. Bench runs are named as ``level:run``, for example ``slice:workload
      - Such a head is passed to the release queue beside the loop from either seed entry, and a load
        takes the lowest free working register.
      - ``slice:backlog`` and ``top:mixes`` copy mixes, max(2, 4H/C) cycles a copy
+   * - 26
+     - A load needs four cycles before its head can enter the loop, and the engine let only two loaded
+       heads wait while the three working registers were held by the head in the loop and the heads
+       behind it. After a long head, one-copy heads and heads without a routed bit left the next long
+       head's load too late, so groups of 1, 1 and 5 copies sent a copy every 2.14 cycles while copies
+       waited.
+     - serious
+     - A four-entry seed queue, from which a head without a routed bit is passed from any entry behind
+       a routed front head, and five working registers.
+     - ``slice:backlog`` and ``top:mixes`` waiting-copy mixes, 2.00 cycles a copy while copies wait
