@@ -1025,6 +1025,18 @@ module bfe_slice_tb;
       end
     end
 
+    // BIER header at 104 behind four 16-byte headers, found in the walk's fifth step
+    for (int pad = 0; pad < 8; pad++) begin
+      spec = chain_spec(4, 0);
+      for (int i = 0; i < 4; i++) begin
+        spec.header_type[i] = (i == 2) ? NH_DEST_OPTIONS : NH_ROUTING;
+        spec.header_length[i] = 16'd16;
+      end
+      spec.padding = (pad == 0) ? PAD_NONE : (pad == 1) ? PAD_ONE : PAD_N;
+      spec.padn_length = pad - 2;
+      expect_head(build_head(spec, random_window()), DROP_BITSTRING_PAST_WINDOW, "BIER header at 104 after four");
+    end
+
     // Destination Options headers whose first bytes come close to a BIER option
     for (int position = 40; position <= 96; position += 8) begin
       for (int i = 0; i < 5; i++) begin
