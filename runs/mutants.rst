@@ -19,8 +19,15 @@ slice bench already caught the queue depth (``slice:backpressure``) and the slot
 30 mutants (96.7%) and 17 of 20 in control logic (85%), all three above in ``top:mixes``. The
 ``back_pass`` mutant was drawn in ``u_slice_0`` this time and the other two in ``u_slice_4``. The
 survivors were 16, 96, 97 and 106. Numbers follow the RTL, so 106 is the skid buffer load listed as 103
-below. Survivor 96 (``~s_axil_wvalid`` stuck at 1 in the AXI slave's write offer, which returns to idle
-while the write data is late) has not been traced yet.
+below. Survivor 96 is traced in the table.
+
+``signoff run signoff/bfe_slice.toml --only lock,design,bench,coverage,mutants`` on the RTL of 951a8ab
+caught 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%), with every line and branch covered.
+It left survivors 24 and 108, and the same run with the parser heads named in the table gave the same
+figures and survivors. For these two and for top 96 we built the mutated design beside the real
+one, drove both with the same inputs and compared every output in every cycle: the whole slice over the
+twelve slice runs, and the AXI slave alone under random AXI traffic with core and AXI resets. None of the
+three changes anything that the specification fixes, so they stay listed here.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +87,31 @@ while the write data is late) has not been traced yet.
      - caught by ``top:mixes`` and ``slice:backlog`` with copy mix 6 1 0, where the empty head sits behind
        a one-copy head and the loop runs dry (``one copy every 2.43 cycles ... on slice 4, expected
        2.00``)
+   * - slice 24
+     - bit 1 of the BitString offset that the walk's fifth step reads for a header at byte 104 stuck at 1
+     - survives, like slice 21: the fifth step finds a BIER option at byte 104 only behind four skipped
+       headers, and its BitString then starts at byte 120 or later and ends past the window, so the head is
+       dropped and its offset is never loaded. ``slice:parser`` now sends such heads with every padding.
+       Four of them change the parse result's offset, and no slice output differed in any cycle of the
+       twelve slice runs
+   * - slice 108
+     - ``pending_valid`` stuck at 0 in the release queue's ``push``, so a completed head alone does not
+       raise ``release_valid`` at once
+     - survives: a completed head that enters an empty queue alone is presented one cycle later. The
+       interface requires the release after the last beat of the head's last copy and gives no bound after
+       it. Over the twelve slice runs, and eight seeds of a run that stalls copies in bursts under heads of
+       zero to five copies, dropped and unrouted heads with ``release_ready`` held high, only
+       ``release_valid`` and ``release_handle`` differed, and copies, ``head_ready``, the configuration
+       port and the events were the same in every cycle. Where ``release_ready`` stayed high
+       (``slice:workload``, ``slice:backlog`` and three seeds of the stall run) each release came 0 or 1
+       cycle late
+   * - top 96
+     - ``~s_axil_wvalid`` stuck at 1 in the write offer, so the slave goes back to idle in every cycle of
+       the offer without a transfer
+     - survives: the offer passes a cycle without a transfer only while its ready is held low for a core
+       reset. The mutated slave then alternates between idle and the offer, picks the same waiting write
+       each time, and raises ``awready`` and ``wready`` up to one ``axil_clk`` cycle later after the core
+       leaves reset. The interface fixes the order of waiting requests, which stays the same, and the
+       earliest rise of a ready, not the latest. In 200 random runs of the slave alone, every first
+       difference was this late ready with a whole write waiting. ``top:axil_order`` offers writes and
+       reads through a core reset, and passed with the mutant in that mutant run
