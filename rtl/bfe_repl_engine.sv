@@ -45,6 +45,7 @@ module bfe_repl_engine (
   output logic [255:0] token_bitstring,
   output logic [5:0]   token_neighbor,
   output logic [2:0]   token_slot,
+  output logic [4:0]   token_select,
   output logic [5:0]   token_shift,
   input  logic         token_advance,
 
@@ -367,6 +368,7 @@ module bfe_repl_engine (
       token_copy <= bift_valid;
       token_end <= remaining_zero;
       token_slot <= head_slot;
+      token_select <= 5'(1) << head_slot;
       token_shift <= head_shift;
     end
   end

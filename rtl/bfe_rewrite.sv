@@ -28,6 +28,7 @@ module bfe_rewrite #(
   input  logic [255:0]              token_bitstring,
   input  logic [5:0]                token_neighbor,
   input  logic [2:0]                token_slot,
+  input  logic [4:0]                token_select,
   input  logic [5:0]                token_shift,
   output logic                      token_advance,
 
@@ -111,6 +112,28 @@ module bfe_rewrite #(
     end
   end
 
+  // Clock enables of the working registers. A buffered load starts without its window, which comes in
+  // the next cycle, so its enable is taken from a flop and the head buffer's late controls stay off the
+  // clock gates. A direct load's enable comes with its start.
+  logic [SLOTS-1:0] buffered_load;
+  logic [SLOTS-1:0] work_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffered_load <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        buffered_load[slot] <= load_start && !load_valid && allocate_slot == 3'(slot);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      work_enable[slot] = buffered_load[slot] || load_start && load_valid && allocate_slot == 3'(slot);
+    end
+  end
+
   // Working registers
   logic [23:0][7:0]           work_front [SLOTS];
   logic [TAIL_BYTES-1:0][7:0] work_tail [SLOTS];
@@ -124,7 +147,7 @@ module bfe_rewrite #(
 
     bfe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load_valid && load_slot == 3'(slot)),
+      .enable    (work_enable[slot]),
       .scan_en   (scan_en),
       .gated_clk (work_clk)
     );
@@ -156,34 +179,17 @@ module bfe_rewrite #(
   logic [TAIL_BYTES-1:0][7:0] token_tail;
   logic [19:0]                token_handle;
 
+  // The engine gives the token's register as one flop per slot, so each select drives only its own
+  // register's bits.
   always_comb begin
-    case (token_slot)
-      3'd0: begin
-        token_front = work_front[0];
-        token_tail = work_tail[0];
-        token_handle = work_handle[0];
-      end
-      3'd1: begin
-        token_front = work_front[1];
-        token_tail = work_tail[1];
-        token_handle = work_handle[1];
-      end
-      3'd2: begin
-        token_front = work_front[2];
-        token_tail = work_tail[2];
-        token_handle = work_handle[2];
-      end
-      3'd3: begin
-        token_front = work_front[3];
-        token_tail = work_tail[3];
-        token_handle = work_handle[3];
-      end
-      default: begin
-        token_front = work_front[4];
-        token_tail = work_tail[4];
-        token_handle = work_handle[4];
-      end
-    endcase
+    token_front = '0;
+    token_tail = '0;
+    token_handle = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      token_front = token_front | work_front[slot] & {24 * 8{token_select[slot]}};
+      token_tail = token_tail | work_tail[slot] & {TAIL_BYTES * 8{token_select[slot]}};
+      token_handle = token_handle | work_handle[slot] & {20{token_select[slot]}};
+    end
   end
 
   // BitString insert

@@ -155,6 +155,7 @@ module bfe_slice #(
   logic [255:0] token_bitstring;
   logic [5:0]   token_neighbor;
   logic [2:0]   token_slot;
+  logic [4:0]   token_select;
   logic [5:0]   token_shift;
   logic         token_advance;
   logic [7:0]   command_row;
@@ -191,6 +192,7 @@ module bfe_slice #(
     .token_bitstring (token_bitstring),
     .token_neighbor  (token_neighbor),
     .token_slot      (token_slot),
+    .token_select    (token_select),
     .token_shift     (token_shift),
     .token_advance   (token_advance),
     .stat_noroute    (stat_noroute)
@@ -241,6 +243,7 @@ module bfe_slice #(
     .token_bitstring (token_bitstring),
     .token_neighbor  (token_neighbor),
     .token_slot      (token_slot),
+    .token_select    (token_select),
     .token_shift     (token_shift),
     .token_advance   (token_advance),
     .head_pass       (head_pass),
