@@ -173,9 +173,17 @@ module bfe_head_buffer #(
   end
 
   // Load bus
+  // The window's select has a flop of its own, without reset, so that its thousand loads stay off
+  // second_arrives, which reaches the working registers' clock gates through direct_ready.
+  logic window_from_memory;
+
+  always_ff @(posedge clk) begin
+    window_from_memory <= read_second;
+  end
+
   assign load_valid = direct || second_arrives;
-  assign load_window = second_arrives ? {held_row, memory_read_data[511 -: SECOND_BITS]}
-                                      : {first_row, second_row};
+  assign load_window = window_from_memory ? {held_row, memory_read_data[511 -: SECOND_BITS]}
+                                           : {first_row, second_row};
   assign load_offset = load_window[WINDOW_BYTES*8-213 -: 7];
 
 endmodule
