@@ -30,6 +30,7 @@ module bfe_head_buffer #(
   // Loads into a working register and the extract shifter
   input  logic                      load_space,
   output logic                      load_start,
+  output logic                      direct_waiting,
   output logic                      load_valid,
   output logic [WINDOW_BYTES*8-1:0] load_window,
   output logic [6:0]                load_offset
@@ -66,6 +67,7 @@ module bfe_head_buffer #(
   logic read_second;
   logic write_free;
   logic write_first;
+  logic buffer_idle;
   logic direct_ready;
   logic direct;
 
@@ -73,9 +75,12 @@ module bfe_head_buffer #(
   assign read_second = (first_arrives || held) && load_space;
   assign read_first = count != 6'd0 && !first_arrives && !held;
   assign write_free = !read_first && !read_second;
-  assign direct_ready = count == 6'd0 && !write_second && !first_arrives && !held && !second_arrives
-                        && load_space;
+  assign buffer_idle = count == 6'd0 && !write_second && !first_arrives && !held && !second_arrives;
+  assign direct_ready = buffer_idle && load_space;
   assign direct = head_waiting && direct_ready;
+
+  // A direct load waits only for load_space, which the rewrite and the engine decide
+  assign direct_waiting = head_waiting && buffer_idle;
 
   // A head whose first row is held still owns its second row
   assign write_first = head_waiting && !direct_ready && !write_second && write_free
@@ -174,7 +179,7 @@ module bfe_head_buffer #(
 
   // Load bus
   // The window's select has a flop of its own, without reset, so that its thousand loads stay off
-  // second_arrives, which reaches the working registers' clock gates through direct_ready.
+  // second_arrives, which reaches the working registers' clock gates through direct_waiting.
   logic window_from_memory;
 
   always_ff @(posedge clk) begin

@@ -14,6 +14,8 @@ module bfe_rewrite #(
   // Loads from the head buffer
   input  logic                      load_start,
   output logic                      slot_free,
+  input  logic                      direct_waiting,
+  input  logic                      seed_space,
   input  logic                      load_valid,
   output logic [2:0]                load_slot,
   // Only the handle is kept of the stored destination field
@@ -114,7 +116,9 @@ module bfe_rewrite #(
 
   // Clock enables of the working registers. A buffered load starts without its window, which comes in
   // the next cycle, so its enable is taken from a flop and the head buffer's late controls stay off the
-  // clock gates. A direct load's enable comes with its start.
+  // clock gates. A direct load's enable comes with its start, formed here from the head buffer's
+  // direct_waiting and the engine's seed_space, because the direct load itself waits for slot_free, which
+  // would go to the head buffer and back.
   logic [SLOTS-1:0] buffered_load;
   logic [SLOTS-1:0] work_enable;
 
@@ -130,7 +134,8 @@ module bfe_rewrite #(
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      work_enable[slot] = buffered_load[slot] || load_start && load_valid && allocate_slot == 3'(slot);
+      work_enable[slot] = buffered_load[slot]
+                          || direct_waiting && seed_space && !busy[slot] && allocate_slot == 3'(slot);
     end
   end
 

@@ -94,6 +94,7 @@ module bfe_slice #(
   logic                      slot_free;
   logic                      seed_space;
   logic                      load_start;
+  logic                      direct_waiting;
   logic                      load_valid;
   logic [WINDOW_BYTES*8-1:0] load_window;
   logic [6:0]                load_offset;
@@ -116,6 +117,7 @@ module bfe_slice #(
     .drop_ready    (drop_ready),
     .load_space    (slot_free && seed_space),
     .load_start    (load_start),
+    .direct_waiting (direct_waiting),
     .load_valid    (load_valid),
     .load_window   (load_window),
     .load_offset   (load_offset)
@@ -234,6 +236,8 @@ module bfe_slice #(
     .scan_en         (scan_en),
     .load_start      (load_start),
     .slot_free       (slot_free),
+    .direct_waiting  (direct_waiting),
+    .seed_space      (seed_space),
     .load_valid      (load_valid),
     .load_slot       (load_slot),
     .load_window     (load_window),
