@@ -825,3 +825,80 @@ was stopped after 17 minutes to leave the memory to the top's detailed route, so
 routed result. The stage now removes every signal net's wires after a stop of this kind, as the
 routed-database repair does, and ends the route after six rounds.
 
+
+Run slice-9: the waiting-copy RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a long head, groups of one-copy heads and heads without a routed bit left copies waiting more
+than two cycles apart (2.14 cycles a copy for groups of 1, 1 and 5 copies, 2.30 for 1, 1, an empty head
+and 8). A load takes four cycles to bring its head into the loop and the buffer starts one every two
+cycles, so the heads behind a long head must be loaded while it is still in the loop, and the engine
+let only two loaded heads wait, with three working registers. The engine now has a four-entry seed
+queue and the rewrite five working registers (doc/design_review.rst, finding 26). The benches' six new
+groups (``slice:backlog``, ``top:mixes``) failed on the old RTL and give 2.00 on the new one.
+
+The first synthesis of that RTL (commit 951a8ab) gave 61,373 cells against run slice-8's 54,138, and
+the outline that follows from it at 54% is a core of 146.988 x 222.480 um and a die of 149.148 x
+226.800 um (142.668 x 216.000 um before). Placement read 53.5%. The tree's repair put in 9,660 hold
+buffers (5,523 on run slice-8) and left setup at -127.8 ps at ``u_rewrite/gen_work[4].u_gate``'s enable.
+Global routing (``make slice-grt NUM_CORES=8``) stopped after 1 h 26 min on GRT-0116 with 23
+overflowing cells, 21 of them on M5 in the north of the middle channel and over the head buffer's bank
+0. Two probes from the same tree database followed, side by side on six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change
+     - Result
+   * - slice-9a
+     - placement density add-on 0.05 instead of 0.10
+     - stopped after the tree (9,571 hold buffers) once slice-9b had converged
+   * - slice-9b
+     - M5 reserve of global routing 5% instead of 10%
+     - zero overflow after 22 rounds, 36 minutes, 1,110,647 um of wire
+
+The 5% reserve is now in ``flow/bfe_slice/pre_global_route.tcl``. On slice-9b's global routes the worst
+paths were::
+
+    u_rewrite/gen_work[2].u_gate/u_icg/ENA    -179.7 ps   second_arrives (clock 468 ps) into the gate (142 ps)
+    u_rewrite/rewrite_tail[319]/D             -187.8 ps   token_slot through a 64-load buffer tree
+    172 endpoints under -50 ps: 111 rewrite_tail, 23 gen_work front, 16 first_beat, 5 gate enables
+
+so the working registers' clock enables are now taken from a flop for buffered loads, and the engine
+registers the token's slot one-hot for the rewrite's select (commit 7db35c3). slice-9b's detailed route
+was stopped and the slice went back to synthesis with that RTL. Each later synthesis ran in the same
+folder with the same thread counts, and each was judged after its tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Cells after synthesis
+     - Die (um)
+     - After the tree
+   * - 951a8ab
+     - four seed entries, five working registers
+     - 61,373
+     - 149.148 x 226.800
+     - -127.8 ps at a working register's gate enable, 9,660 hold buffers
+   * - 7db35c3
+     - registered enable for buffered loads, one-hot token select
+     - 56,901
+     - 148.068 x 224.640
+     - -159.0 ps at a gate enable, from ``second_arrives``, which also selected the 1,024-bit load
+       window; 8,546 hold buffers
+   * - 6fbfd90
+     - the load window's select on a flop of its own
+     - not kept
+     - 147.960 x 224.640
+     - -85.5 ps at a gate enable, from ``u_rewrite/busy`` through ``load_space`` to the head buffer and
+       back; 8,613 hold buffers
+   * - 7036732
+     - a direct load's enable formed in the rewrite from the head buffer's ``direct_waiting``
+     - 56,828
+     - 147.960 x 224.640
+     - see below
+
+The one-hot select took 4,500 cells off the five-way select of the working registers.

@@ -511,11 +511,23 @@ Overflow is the global placer's density overflow until global routing has run.
    * - top-21
      - bfe_top
      - release-queue RTL against run slice-8's views, clock pin offset in the SDC; synthesis through
-       detailed routing and the final stage's database and GDS; sign-off not run
-     - -109.4 (global routes, after repair)
-     - -10.53 (global routes)
-     - +10.1 (global routes)
+       detailed routing, the final stage's database and GDS, full sign-off (SIGNOFF FAIL on items that
+       no pending row covered)
+     - -209.9 (sign-off, extracted)
+     - -16.12 (sign-off)
+     - -14.7 (sign-off, FF, shift)
      - 234 after global routing
-     - 5 after six rounds (4 shorts on M2 and M3, 1 M7 spacing)
-     - 44,115 cells after synthesis
-     - bfe_top_route.rst (run top-21)
+     - 5 after six rounds; sign-off: 4 shorts, 2 M7 spacing markers
+     - 44,107 cells, 11,173 um2, 420.7 mW (record)
+     - bfe_top_route.rst (run top-21, run top-21's full sign-off)
+   * - slice-9
+     - bfe_slice
+     - waiting-copy RTL: four seed entries, five working registers; four syntheses, each judged after
+       its tree; global route converged with a 5% M5 reserve (probe slice-9b)
+     - -85.5 after the tree (commit 6fbfd90), see the record for the latest
+     - not kept
+     - +15 margin met after the tree (8,613 buffers)
+     - 23 cells (10% M5 reserve), 0 (5%)
+     - not routed
+     - 56,828 cells after synthesis (commit 7036732)
+     - bfe_slice_route.rst (run slice-9)

@@ -27,7 +27,10 @@ It left survivors 24 and 108, and the same run with the parser heads named in th
 figures and survivors. For these two and for top 96 we built the mutated design beside the real
 one, drove both with the same inputs and compared every output in every cycle: the whole slice over the
 twelve slice runs, and the AXI slave alone under random AXI traffic with core and AXI resets. None of the
-three changes anything that the specification fixes, so they stay listed here.
+three changes anything that the specification fixes, so they stay listed here. The same check on the RTL of
+7db35c3 (one-hot token select, registered working-register enables) caught 29 of 30 and 19 of 20 again,
+with every line and branch covered, and left survivors 24 and 107, where 107 is the ``push`` mutation
+listed as 108 below.
 
 .. list-table::
    :header-rows: 1
