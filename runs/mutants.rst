@@ -30,7 +30,9 @@ twelve slice runs, and the AXI slave alone under random AXI traffic with core an
 three changes anything that the specification fixes, so they stay listed here. The same check on the RTL of
 7db35c3 (one-hot token select, registered working-register enables) caught 29 of 30 and 19 of 20 again,
 with every line and branch covered, and left survivors 24 and 107, where 107 is the ``push`` mutation
-listed as 108 below.
+listed as 108 below. On the RTL of 7036732 (a direct load's clock enable formed in the rewrite) it caught 28
+of 30 and 19 of 20, again with every line and branch covered, and left 25 (the parser bit listed as 24
+below), 107 and a new survivor 0, listed below.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,9 @@ listed as 108 below.
        earliest rise of a ready, not the latest. In 200 random runs of the slave alone, every first
        difference was this late ready with a whole write waiting. ``top:axil_order`` offers writes and
        reads through a core reset, and passed with the mutant in that mutant run
+   * - slice 0 (RTL of 7036732)
+     - ``allocate_slot == 3'(slot)`` stuck at 1 in a direct load's working-register enable
+     - survives: the enable is still held to slots whose busy flag is clear, so a direct load also writes
+       its window into the other free working registers. A free register's window is never read before a
+       load into it writes it again, so no port can show the change. This was reasoned from the RTL and
+       not simulated

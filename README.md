@@ -15,15 +15,18 @@ and parser along the north edge, the rewrite and output stages in the south.
 
 ## Status
 
-The design is **not signed off**. Bench runs with mixed head streams found two rate misses in the
-frozen RTL: a dropped head waited for room in the release queue behind two-copy heads, and a head
-without a routed bit cost a loop turn and a copy-port cycle. The RTL was changed for both (the release
-queue holds eight heads and takes three in a cycle, and such heads are passed beside the loop), and both
-benches now measure these mixes. The new RTL's slice (run slice-8) is laid out to GDS and its sign-off
-reads SIGNOFF OPEN: 20 checks pass, and its misses stand in [signoff/pending](signoff/pending) with their
-figures. The top (run top-21) is laid out against run slice-8's views with the clock pin offset in its SDC
-to its final database and GDS (5 router violations left); its sign-off has not run, so the top's figures below are still run top-19m's, of the previous RTL
-with slice-6b. Results are in [runs/](runs/index.rst).
+The design is **not signed off**. Bench runs with mixed head streams found three rate misses in the
+frozen RTL: a dropped head waited for room in the release queue behind two-copy heads, a head without a
+routed bit cost a loop turn and a copy-port cycle, and after a long head the loads of short heads came
+too late for the loop, so copies that waited left less often than one every two cycles. The RTL was
+changed for each (an eight-place release queue that takes three heads in a cycle, heads without a routed
+bit passed beside the loop, a four-entry seed queue and five working registers), and the benches measure
+each case. The last RTL (commit 7036732) passes both benches but has no layout yet: its slice (run
+slice-9) is being placed, after three earlier syntheses of it were judged after their trees and sent
+back for RTL timing changes. The latest layouts are of the RTL before the last rate change: run slice-8
+reads SIGNOFF OPEN, and the top against it (run top-21) reads SIGNOFF FAIL on items that its narrower
+pending rows no longer cover. Every miss is in [signoff/pending](signoff/pending) with its figure.
+Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The release
@@ -38,38 +41,46 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice); 2.00 in the mixes with heads without a routed bit (slice `backlog`, top `mixes`) | benches `workload`, `backlog` and `mixes`, commit e849ddf |
-| Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`, commit e849ddf |
-| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`, commit e849ddf |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.0% | signoff coverage, commit e849ddf (CI run) |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (RTL of 951a8ab), top 29 of 30 and 17 of 20 (commit 6ec7daf) | signoff mutants |
-| Setup at SS, slice | closed in both modes | -68.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[44]`), 154 endpoints, TNS -3.25 ns | signoff slack, run slice-8 (routed-database repair) |
+| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice); 2.00 while copies wait in the six groups with short heads between many-copy heads, and in the mixes with heads without a routed bit (slice `backlog`, top `mixes`) | benches `workload`, `backlog` and `mixes`: signoff bench, slice on commit 7036732, top on 6fbfd90 |
+| Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`: signoff bench, slice on commit 7036732, top on 6fbfd90 |
+| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`: slice on commit 7036732, top on 6fbfd90 |
+| Coverage | 90% of lines and branches | slice 100% and 100% (commit 7036732), top 99.8% and 99.1% (6fbfd90) | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20 (commit 7036732), top 28 of 30 and 15 of 20 (6fbfd90) | signoff mutants; survivors in [runs/mutants.rst](runs/mutants.rst) |
+| Setup at SS, slice | closed in both modes | -68.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[44]`), 154 endpoints, TNS -3.25 ns, on the RTL before the last rate change | signoff slack, run slice-8 (routed-database repair) |
 | Hold, slice | closed | -10.9 ps at SS, -31.2 ps at TT, -39.1 ps at FF (95 endpoints), at a window register's scan input, both modes | signoff slack, run slice-8 |
-| Setup and hold, top | closed in both modes | -204.2 ps setup at SS (`head_data[4073]` into `u_slice_7`), 296 endpoints, TNS -13.95 ns; -74.0 ps at TT, -6.5 ps at FF; hold met at SS, -6.5 ps at FF, -9.6 ps in shift at FF | signoff slack, run top-19m (repaired on the global routes, not on the routed database) |
+| Setup and hold, top | closed in both modes | setup -209.9 ps at SS (`head_data[4073]` into `u_slice_7`), 337 endpoints, TNS -16.12 ns; -77.7 ps at TT, -5.5 ps at FF; hold -12.6 ps at SS (`scan_in[8]` into the AXI slave), -14.3 ps at FF, -14.7 ps in shift at FF | signoff slack, run top-21 (repaired on the global routes, not on the routed database) |
 | Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.21 ns); hold -12.5 ps in func at SS, -23.6 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19m with slice-6b |
 | SLVT share | at most 25% of cells | slice 16.3% (slice-8), top 0.0% (routed, top-19m) | `make vt-share` |
 | Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 484.8 ps (slice-8) | make clock-insertion, make clock-insertion-slice |
 | Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 349.1 ps, its SRAMs' clock pins included (slice-8) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.83 mV VSS (0.405%, over the slice's own 0.3% limit) at 46.25 mW (slice-8); top 10.8 mV VDD, 9.50 mV VSS (top-19m); estimates (typical-only SRAM models) | signoff power and ir, runs slice-8 and top-19m; `make ir-maps` |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.83 mV VSS (0.405%, over the slice's own 0.3% limit) at 46.25 mW (slice-8); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21); estimates (typical-only SRAM models) | signoff power and ir, runs slice-8 and top-21; `make ir-maps` |
 | Slice starting utilization | 54% | 60.5% routed (cells and macros over the core, slice-8); top cells 20.0% of the free area (top-19m) | `make utilization` |
-| Slice cells | planned 52,000 | 54,132 after synthesis of the release-queue RTL (53,493 for the frozen RTL, run slice-5) | signoff record, run slice-8 |
-| Top cells of its own | planned 32,000 | 44,115 after synthesis | flow synthesis report, run top-15 |
+| Slice cells | planned 52,000 | 56,828 after synthesis of the last RTL (commit 7036732; 54,132 for run slice-8's RTL, 53,493 for the frozen RTL) | flow synthesis report, run slice-9 |
+| Top cells of its own | planned 32,000 | 44,107 after synthesis | signoff record, run top-21 |
 
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- New RTL: run slice-8's sign-off (SIGNOFF OPEN) misses setup (-68.1 ps), hold at a window register's
-  scan input (-39.1 ps at FF), clock port skew (57.5 ps at SS) and clock slew at two pins (106.7 ps at
-  TT), 154 slew pins, buffers on three scan outputs, 5 supply-to-signal shorts on M3 (seen by routing and
-  LVS), static IR drop (0.405%, an estimate) and the rtl check's pairing of the release queue's
-  registers, which synthesis writes as two 80-bit words; equiv and gatesim pass on the same netlist. The
-  top against it (run top-21) is routed to GDS but not yet signed off.
-- Copy rate beyond the benches' mixes: groups with one-copy heads in close succession, or with several
-  heads without a routed bit, still send copies more than two cycles apart while copies wait (about 2.14
-  cycles for groups of 1, 1 and 5 copies, 2.17 for 1, 3, two empty heads and 8, 2.09 for 1, 8, an empty
-  head, 1 and 1). These figures come from simulations outside the benches during the RTL change and its
-  tests; no bench run measures them.
+- Last RTL (commit 7036732): no layout yet. Run slice-9 took it through synthesis (56,828 cells) and
+  is at placement; its die follows from the larger cell area at 54% (147.960 x 224.640 um against
+  142.668 x 216.000 um), so the top is floorplanned again against it. Its global route needs a 5% M5
+  reserve to converge (probe slice-9b). The earlier syntheses of this RTL left 86 to 159 ps of setup
+  missing at the working registers' clock gate enables after the tree, which the last two RTL changes
+  address; the tree of commit 7036732 has not been judged yet.
+- Run slice-8 (the RTL before the last change), SIGNOFF OPEN: setup -68.1 ps, hold at a window
+  register's scan input -39.1 ps at FF, clock port skew 57.5 ps at SS, clock slew at two pins 106.7 ps at
+  TT, 154 slew pins, buffers on three scan outputs, 5 supply-to-signal shorts on M3 (seen by routing and
+  LVS), static IR drop 0.405% (an estimate) and the rtl check's pairing of the release queue's registers.
+  The routed-database repair now runs the ECO stage's edits for the hold endpoints, scan outputs, clock
+  pins and late port registers before it routes every net again, and the SRAM clock buffer beside a
+  mirrored BIFT macro stands 6 um into the row; neither has run on a layout yet, and the release queue's
+  handles are declared packed for the rtl check, also without a layout.
+- Run top-21 (against run slice-8), SIGNOFF FAIL: setup -209.9 ps at SS (a south-row head input routed
+  down the east margin), hold -12.6 ps at SS on a scan input of the AXI slave and -14.7 ps at FF in
+  shift on `copy_ready` into the retiming stages, clock port skew 78.5 ps at SS, 699 slew pins at SS, 4
+  router shorts on M2 and M3 at x 357.3 um (2 in LVS) and 2 M7 spacing markers on the clock trunk. IR
+  drop, drc on its windows, crossings, equiv, gatesim and the clock checks other than port skew pass.
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
   the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
   no layout has been closed or signed off with it yet.
@@ -84,41 +95,33 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   multiple of the minimum width (`flow/bfe_top/final_metal.tcl`), and on run top-19m the deck finds
   nothing beyond the stock rules in the 644 of the die's 3,216 windows that the command draws (1 h 10 min
   at `-j 8`); the other windows were not drawn.
-- Top routing: run top-19 (`runs/bfe_top_routed.png`) routed with no violation after five rounds, and
-  sign-off's routing check passes on it and on run top-19m (no rule broken, no open, no short). The
-  shorts at the slices' west-edge pins (192 in run top-16) are gone since global routing blocks M5 and
-  M7 in the routing cells that hold those pins and 3 um into the slice (`TOP_PIN_STRIP_KEEP`,
-  `TOP_PIN_CELL_BLOCK`, `TOP_PIN_CELL_REACH`), and LVS on run top-19 finds no short. Its wells item counts 4,440 n-wells without a tap, which are
-  the 555 n-wells of each of the eight slice copies: the command takes as taps only the tap masters that
-  the top itself places (TAPCELL_ASAP7_75t_R), and the slices' taps are TAPCELL_ASAP7_75t_L. That item
-  stays open with a `tool:` reason in signoff/pending, and the project's `make wells` stands in for it:
-  on run top-19's GDS it reads 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and finds
-  none without a tap.
-- Top timing (run top-19m, repaired on the global routes, not on the routed database): setup -204.2 ps
-  at SS over 296 endpoints (TNS -13.95 ns), -74.0 ps at TT and -6.5 ps at FF; hold met at SS, -6.5 ps at
-  FF and -9.6 ps in shift at FF, all on `copy_ready` into a retiming stage's `release_skid_ahead`. The
-  worst setup path is a south row's head input whose route runs 224 um down the east margin on M3
-  instead of over the north row on M7 (905 ps of slew at the slice pin). After the tree and at global route
-  the worst were the enables of the retiming stages' copy clock gates (-97.7 and -95.3 ps), which
-  `copy_ready` reaches late while the gate is clocked 270 ps ahead of its registers. Six probes (runs
-  top-20 to top-20f) moved that miss but did not remove it, and none is adopted.
-- Top slew (runs top-19 and top-19m): 793 pins at SS, worst 647.8 ps, mostly the north row's copy buses where they
+- Top routing: run top-19 (`runs/bfe_top_routed.png`) routed with no violation after five rounds; run
+  top-21 left 4 shorts on M2 and M3 at x 357.3 um and 2 M7 spacing markers on the clock trunk (routing
+  check), 2 of them shorts in the GDS (LVS). The shorts at the slices' west-edge pins (192 in run top-16)
+  are gone since global routing blocks M5 and M7 in the routing cells that hold those pins and 3 um into
+  the slice (`TOP_PIN_STRIP_KEEP`, `TOP_PIN_CELL_BLOCK`, `TOP_PIN_CELL_REACH`). LVS's wells item counts
+  4,440 n-wells without a tap on runs top-19 and top-21, which are the 555 n-wells of each of the eight
+  slice copies: the command takes as taps only the tap masters that the top itself places
+  (TAPCELL_ASAP7_75t_R), and the slices' taps are TAPCELL_ASAP7_75t_L. That item stays open with a
+  `tool:` reason in signoff/pending, and the project's `make wells` stands in for it: on run top-19m's
+  GDS it reads 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and finds none without a
+  tap. `make wells` has not run on run top-21.
+- Top timing: the worst setup path of runs top-19 and top-21 is a south row's head input whose route
+  runs down the east margin on M3 instead of over the north row on M7. After the tree and at global
+  route the worst were the enables of the retiming stages' copy clock gates, which `copy_ready` reaches
+  late while the gate is clocked 270 ps ahead of its registers. Six probes (runs top-20 to top-20f)
+  moved that miss but did not remove it, and none is adopted. `make flat-timing` and `make
+  clock-insertion` have not run on run top-21; their last figures are run top-19m's with slice-6b
+  (setup -342.8 ps flat, clock insertion 922.1 ps and skew 197.2 ps against 595 and 100 ps).
+- Top slew (run top-21): 699 pins at SS, worst 659.9 ps, mostly the north row's copy buses where they
   reach the south strip's retiming registers after crossing the south row on M7.
-- Top clock checks: sign-off's sdc, constrained and exceptions checks pass on run top-19m. Its clocks
-  check failed on top-15 on port skew (82.1 ps at SS against 45.45 ps); on run top-19m it was started
-  (`--only clocks -j 2`) and stopped unfinished after 3 h 25 min, so it has no result there. The
-  project's own `make clock-insertion` reads 922.1 ps of insertion and 197.2 ps of skew (run top-19m)
-  against 595 ps and 100 ps.
-- Top record: runs/signoff.csv holds run top-8h's top figures, since run top-19m's checks ran as three
-  partial runs of the command, which record nothing; sign-off's record check fails on it (listed).
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
-  from the repaired guides (run slice-8). An ECO stage on its routed database (`make slice-eco`,
-  `flow/bfe_slice/eco.tcl`; part of `make slice-final` only with `SLICE_ECO_STAGE=1`) buffers slews,
-  scan ports, late port registers' clocks, clock pins over 55 ps and the hold endpoints that repair
-  leaves. On run slice-8 (run slice-8e) its edits read setup +20.1 ps and hold +5.0 ps with the new nets
-  unextracted, but its detailed route stopped three times on pins without access (DRT-1231) and has no
-  result; the stage now routes every net again after such a stop. It stays off, and the slice is run
-  slice-8 (runs/bfe_slice_route.rst).
+  from the repaired guides. The repair now also makes the edits of `flow/bfe_slice/edits.tcl` (buffers
+  on slow nets, bare scan outputs and clock pins over 55 ps, late port registers moved to an earlier
+  leaf, BUFx2 chains on the hold endpoints that repair leaves). The same edits make up the ECO stage on
+  the routed database (`make slice-eco`, part of `make slice-final` only with `SLICE_ECO_STAGE=1`), whose
+  detailed route on run slice-8 (run slice-8e) stopped three times on pins without access (DRT-1231); it
+  stays off.
 - Clock: the slice takes 484.8 ps of insertion and 349.1 ps of skew, its SRAMs' clock pins included
   (slice-8), against its 200 ps and 30 ps budgets; the flat figures above carry slice-6b's 495.9 and
   140.3 ps.
