@@ -425,6 +425,11 @@ floorplan.
 The synthesis before the freeze (51,753 cells) gave a core of 139.104 x 209.520 um and a die of 141.264 x
 213.840 um, which the first routed pass (runs slice-4 and top-6) was built on.
 
+The RTL changes after the freeze for the head and copy rates (four seed entries and five working
+registers, commit 7036732) raise the synthesis to 56,828 cells and 9,241.5 um2 of cells at scan size. The
+same sum then gives a core of 145.800 x 220.320 um and a die of 147.960 x 224.640 um (run slice-9, ``make
+slice-floorplan``), and the top's outline follows from that die. No top has been built on it yet.
+
 The top outline is four slice widths and three channels plus the west strip, and two slice heights and
 one channel plus the north and south strips. Slice origins, channels and strips sit on the top's track grid
 (1.728 um across, 8.64 um up), which pin access on the slices' pins needs. With the frozen slice
