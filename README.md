@@ -31,7 +31,7 @@ Results are in [runs/](runs/index.rst).
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
 request register. Later RTL changes need a reason from a report, a review or a failing test. The release
 queue and the passing of heads without a routed bit changed after the mixed-stream runs failed
-(doc/design_review.rst, findings 24 and 25), and synthesis of that RTL gives 54,138 cells (run slice-8). The
+(doc/design_review.rst, findings 24 and 25), and synthesis of that RTL gives 54,138 cells (run slice-8). The seed queue and the working registers changed after finding 26, with the timing changes that the first trees of that RTL called for, and the synthesis of commit 7036732 gives 56,828 cells (run slice-9). The
 counter read of `bfe_counters` was split into two stages after run top-14's sign-off, whose worst path
 it was (runs/bfe_top_route.rst, run top-15); a counter read now ends a cycle later. The frozen
 synthesis (run slice-5) has 53,493 cells, 8,029.1 um2 of cells with flip-flops at scan size and 7,828.4
