@@ -899,6 +899,8 @@ folder with the same thread counts, and each was judged after its tree:
      - a direct load's enable formed in the rewrite from the head buffer's ``direct_waiting``
      - 56,828
      - 147.960 x 224.640
-     - see below
+     - setup met (+0.05 ps, no endpoint under), 7,214 hold buffers
 
-The one-hot select took 4,500 cells off the five-way select of the working registers.
+The one-hot select took 4,500 cells off the five-way select of the working registers. With commit
+7036732 the tree's repair met setup and the 15 ps hold margin, and the slice went on to global routing
+with the 5% M5 reserve (``make slice-grt NUM_CORES=8``).

@@ -524,9 +524,9 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_slice
      - waiting-copy RTL: four seed entries, five working registers; four syntheses, each judged after
        its tree; global route converged with a 5% M5 reserve (probe slice-9b)
-     - -85.5 after the tree (commit 6fbfd90), see the record for the latest
-     - not kept
-     - +15 margin met after the tree (8,613 buffers)
+     - +0.05 after the tree (commit 7036732; -85.5 for 6fbfd90)
+     - 0 after the tree
+     - +15 margin met after the tree (7,214 buffers)
      - 23 cells (10% M5 reserve), 0 (5%)
      - not routed
      - 56,828 cells after synthesis (commit 7036732)
