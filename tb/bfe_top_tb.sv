@@ -1938,8 +1938,22 @@ module bfe_top_tb;
     copy_mix('{1, 8, 0, 1, 1}, 20, 5);
     copy_mix('{2, 0, 2, 0, 8}, 20, 5);
 
+    held_copies();
     held_releases();
     check_counters(1'b0);
+  endtask
+
+  // Copies held back under many-copy heads. The four heads that wait for the loop and the head in it
+  // then fill all five working registers of every slice, and stay full while the head buffer drains, so
+  // a busy register that is loaded again shows in the later copies of its head.
+  task automatic held_copies();
+    set_pressure(0, 100);
+    queue_mix('{8, 6, 2, 8, 1}, 30);
+    repeat (200) @(posedge clk);
+    set_pressure(50, 100);
+    repeat (300) @(posedge clk);
+    set_pressure(100, 100);
+    drain();
   endtask
 
   // Releases held back while routed, empty, unrouted and dropped heads arrive, so the release queue of
