@@ -1,6 +1,5 @@
 Mutant survivors
 ================
-
 ``signoff run --only coverage,mutants`` was run at both levels with the benches of commit 16a233a, and again
 after the benches gained a ``seeds`` run each (both passed the bars both times). Each survivor of the first
 runs was traced to what it changes at the ports. Four are now caught. Five change nothing that a port shows
@@ -33,6 +32,16 @@ with every line and branch covered, and left survivors 24 and 107, where 107 is 
 listed as 108 below. On the RTL of 7036732 (a direct load's clock enable formed in the rewrite) it caught 28
 of 30 and 19 of 20, again with every line and branch covered, and left 25 (the parser bit listed as 24
 below), 107 and a new survivor 0, listed below.
+
+``signoff run signoff/bfe_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of 6fbfd90,
+in which the working registers take their clock enables from ``buffered_load``, caught 28 of 30 mutants
+and 15 of 20 in control logic. Besides 16, 95, 96 and 104 (listed below as 16, 95, 96 and 103) it left
+24, 101 and 102. Yosys unrolls the loops over slots and queue entries, so each of these hits one copy of
+the expression: 24 the slot 3 compare, 102 the slot 1 compare and 101 the entry 7 compare. We applied
+them by hand to a copy of the RTL in every slice, 24 and 102 at every slot and 101 at entry 7 (and at
+entry 6 for comparison), built the top bench with Verilator and ran ``top:mixes``, which now holds copies
+back with every working register busy before it holds releases back. Only the slot 0 copy of 24 and 102
+changes the copies, and that copy was already caught by the older copy mixes.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +135,27 @@ below), 107 and a new survivor 0, listed below.
        its window into the other free working registers. A free register's window is never read before a
        load into it writes it again, so no port can show the change. This was reasoned from the RTL and
        not simulated
+   * - top 24
+     - ``load_start`` stuck at 1 in the slot 3 ``buffered_load`` term of slice 6, so working register 3
+       is clocked in the cycle after any cycle without a load while slot 3 is the lowest free slot
+     - survives: ``allocate_slot`` names slot 3 only while it is free, and a free register is loaded again
+       before any token or pass reads it. The slot 0 copy is the harmful one, because ``allocate_slot``
+       falls back to 0 when all five slots are busy. With the mutation at every slot of every slice
+       ``top:mixes`` fails (``slice 0 copy of 0x00dd8 beat 0: byte 0 expected 0x67, seen 0x6f``), already
+       in copy mix 6 0. In a slice bench built on a copy of the RTL with the mutation at one slot,
+       ``slice:backlog`` and ``slice:backpressure`` fail at slot 0 (``head 0x80e80 ended by a copy of
+       the later head 0x535ee``) and pass at slot 3, as does ``slice:seeds``
+   * - top 102
+     - ``load_start && load_valid`` stuck at 1 in the slot 1 ``work_enable`` term of slice 6, so working
+       register 1 is clocked in every cycle in which slot 1 is the lowest free slot
+     - survives, as top 24: slot 1 is then free. The slot 0 copy fails ``top:mixes``, ``slice:backlog``
+       and ``slice:backpressure`` in the same way, and at slot 1 those slice runs and ``slice:seeds`` pass
+   * - top 101
+     - the entry 7 compare of the dropped head's place inverted in slice 0's release queue, so every
+       dropped head is also written into entry 7
+     - survives: a drop needs fewer than seven reserved places and every head in the queue holds one, so a
+       drop lands at place 6 at most and entry 7 is never live when it is written. Entry 7 is loaded
+       correctly when a completed or passed head is placed there. The stale value can reach the slice's
+       ``release_handle`` only while ``release_valid`` is low, and the top's retiming stage loads a handle
+       only with ``release_valid``, so no top port changes. ``top:mixes`` drops heads while releases are
+       held back and passed with the mutation in every slice. At entry 6 the same inversion also passed
