@@ -232,8 +232,8 @@ Release
 Every accepted head is released exactly once on ``release_valid``/``release_handle``. A head with copies
 is released after the last beat of its last copy has transferred on the copy port. A head without copies
 (dropped, without routed bits, or whose remaining rows were all invalidated) is released without a copy.
-Releases of different heads may leave in any order. The slice holds at most 44 heads that are not yet
-released: two in the input stage, 32 in the head buffer, two loaded for the engine and eight with a place
+Releases of different heads may leave in any order. The slice holds at most 46 heads that are not yet
+released: two in the input stage, 32 in the head buffer, four loaded for the engine and eight with a place
 in the release queue. ``head_ready`` can fall while ``release_ready`` holds releases back, and copies can
 stop while ``copy_ready`` is low.
 
