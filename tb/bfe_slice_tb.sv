@@ -840,6 +840,11 @@ module bfe_slice_tb;
     if (max_latency > 23) begin
       model.error($sformatf("first copy latency %0d cycles, limit 23 at the slice", max_latency));
     end
+    // An isolated head goes straight to a working register, and the pipeline table gives its first copy
+    // beat in cycle 14 at the slice's pins.
+    if (latency_samples > 0 && max_latency != 14) begin
+      model.error($sformatf("first copy latency %0d cycles on an idle slice, the pipeline gives 14", max_latency));
+    end
   endtask
 
   // Head with an outcome stated by the test, which the model must give too

@@ -1287,6 +1287,10 @@ module bfe_top_tb;
     if (latency_worst > 24) begin
       fail($sformatf("first copy latency %0d cycles, more than 24", latency_worst));
     end
+    // Every slice is idle for each head, so each first copy beat leaves in cycle 15 of the pipeline table
+    if (latency_worst != 0 && latency_worst != 15) begin
+      fail($sformatf("first copy latency %0d cycles on idle slices, the pipeline gives 15", latency_worst));
+    end
     if (latency_worst == 0) begin
       fail("no copy seen for the latency");
     end
