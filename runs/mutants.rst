@@ -33,6 +33,16 @@ listed as 108 below. On the RTL of 7036732 (a direct load's clock enable formed 
 of 30 and 19 of 20, again with every line and branch covered, and left 25 (the parser bit listed as 24
 below), 107 and a new survivor 0, listed below.
 
+The top's mutant run on that RTL (CI of commit 45352ab) caught 28 of 30 and 15 of 20 and left 16, 24,
+91, 96, 97, 102 and 104. Survivor 91, ``buffer_idle`` stuck at 0 in slice 7's ``direct_ready``, loads
+every head through the buffer, which passed the latency runs' bound of 24 cycles. The latency runs now
+require the pipeline table's cycle on idle slices (14 at the slice, 15 at the top): with ``direct_ready``
+held at 0 in every slice, ``top:latency`` fails at 19 cycles and ``slice:latency`` at 18. On commit
+d07a619 the top run caught 28 of 30 and 16 of 20 and left 16, 24, 96, 97, 102 (the entry 7 compare of the
+dropped head's place, listed as 101 below) and 104, and the slice run caught 28 of 30 and 19 of 20 with
+survivors 0, 25 and 107. Every line and branch of the slice is covered, and 99.8% of the top's lines and
+99.1% of its branches.
+
 ``signoff run signoff/bfe_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of 6fbfd90,
 in which the working registers take their clock enables from ``buffered_load``, caught 28 of 30 mutants
 and 15 of 20 in control logic. Besides 16, 95, 96 and 104 (listed below as 16, 95, 96 and 103) it left

@@ -41,11 +41,11 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice); 2.00 while copies wait in the six groups with short heads between many-copy heads, and in the mixes with heads without a routed bit (slice `backlog`, top `mixes`) | benches `workload`, `backlog` and `mixes`: signoff bench, slice on commit 7036732, top on 6fbfd90 |
-| Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`: signoff bench, slice on commit 7036732, top on 6fbfd90 |
-| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency`: slice on commit 7036732, top on 6fbfd90 |
-| Coverage | 90% of lines and branches | slice 100% and 100% (commit 7036732), top 99.8% and 99.1% (6fbfd90) | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20 (commit 7036732), top 28 of 30 and 15 of 20 (6fbfd90) | signoff mutants; survivors in [runs/mutants.rst](runs/mutants.rst) |
+| Copy rate, one slice | one copy every 2 cycles | 2.00 cycles (slice), 2.00 (top, worst slice); 2.00 while copies wait in the six groups with short heads between many-copy heads, and in the mixes with heads without a routed bit (slice `backlog`, top `mixes`) | benches `workload`, `backlog` and `mixes`: signoff bench on commit d07a619 at both levels |
+| Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`: signoff bench on commit d07a619 at both levels |
+| First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency` (exactly the pipeline table's 14 and 15 on idle slices): signoff bench on commit d07a619 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.1% | signoff coverage, commit d07a619 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | signoff mutants, commit d07a619; survivors in [runs/mutants.rst](runs/mutants.rst) |
 | Setup at SS, slice | closed in both modes | -68.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[44]`), 154 endpoints, TNS -3.25 ns, on the RTL before the last rate change | signoff slack, run slice-8 (routed-database repair) |
 | Hold, slice | closed | -10.9 ps at SS, -31.2 ps at TT, -39.1 ps at FF (95 endpoints), at a window register's scan input, both modes | signoff slack, run slice-8 |
 | Setup and hold, top | closed in both modes | setup -209.9 ps at SS (`head_data[4073]` into `u_slice_7`), 337 endpoints, TNS -16.12 ns; -77.7 ps at TT, -5.5 ps at FF; hold -12.6 ps at SS (`scan_in[8]` into the AXI slave), -14.3 ps at FF, -14.7 ps in shift at FF | signoff slack, run top-21 (repaired on the global routes, not on the routed database) |
