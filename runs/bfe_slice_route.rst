@@ -903,4 +903,14 @@ folder with the same thread counts, and each was judged after its tree:
 
 The one-hot select took 4,500 cells off the five-way select of the working registers. With commit
 7036732 the tree's repair met setup and the 15 ps hold margin, and the slice went on to global routing
-with the 5% M5 reserve (``make slice-grt NUM_CORES=8``).
+with the 5% M5 reserve (``make slice-grt NUM_CORES=8``), which reached zero overflow in 13 min 45 s with
+1,036,723 um of wire (M3 at 62.1% of its capacity, M5 at 45.6%). Its detailed route (``make slice-route
+NUM_CORES=10``) started from there; after its first round it had 36,697 violations (run slice-8:
+34,481).
+
+.. image:: bfe_slice_9_placed.png
+   :width: 300
+
+Run slice-9's placement (commit 7036732; drawn with ``flow/bfe_top/picture_boxes.tcl`` and
+``flow/bfe_top/picture.py`` on its ``3_place.odb``): the same macro columns as run slice-5 on the larger
+die, with the engine column a third of the extra width wider.
