@@ -905,8 +905,18 @@ The one-hot select took 4,500 cells off the five-way select of the working regis
 7036732 the tree's repair met setup and the 15 ps hold margin, and the slice went on to global routing
 with the 5% M5 reserve (``make slice-grt NUM_CORES=8``), which reached zero overflow in 13 min 45 s with
 1,036,723 um of wire (M3 at 62.1% of its capacity, M5 at 45.6%). Its detailed route (``make slice-route
-NUM_CORES=10``) started from there; after its first round it had 36,697 violations (run slice-8:
-34,481).
+NUM_CORES=10``, 1 h 30 min) left 36,697, 8,619, 6,464, 280 and 66 violations after its five rounds (run
+slice-8: 34,481, 6,796, 5,098, 138 and 6) and wrote ``5_route.odb``. The routed-database repair then
+started (``make slice-repair NUM_CORES=4``) and read, before its edits::
+
+    Repair start, extracted          worst slack max -267.5   min -81.2   TNS -29,413.9 ps
+    Repair start, global routes      worst slack max -182.1   min -58.9   TNS -7,563.2 ps
+    edits                            103 slew nets on the extracted wires, 99 split buffers,
+                                     scan_out[0] to [2] buffered, 3 clock pins over 55 ps buffered,
+                                     late beat_data registers moved to an earlier leaf
+
+It was stopped there with the session, so the repair, its route of every net and the final stage have
+not run on run slice-9.
 
 .. image:: bfe_slice_9_placed.png
    :width: 300
