@@ -57,7 +57,7 @@ $(TOP_VIEWS)/bfe_slice.lef:
 TOP_RTL_PATHS = $(foreach module,bfe_reset_sync bfe_clock_gate bfe_axil_slave bfe_cfg_bridge bfe_copy_retime bfe_counters bfe_top,$(TOP_ROOT)/rtl/$(module).sv)
 TOP_SYNTH_INPUTS = $(TOP_RTL_PATHS) $(TOP_ROOT)/constraints/bfe_top_func.sdc $(TOP_ROOT)/constraints/bfe_top_flow.sdc \
   $(TOP_VIEWS)/bfe_slice.lef $(TOP_VIEWS)/bfe_slice_slow.lib $(TOP_VIEWS)/bfe_slice_fast.lib
-TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_SCRIPTS)/,outline.tcl floorplan.tcl pdn.tcl post_pdn.tcl bump_pads.tcl pins.tcl) \
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_SCRIPTS)/,outline.tcl floorplan.tcl margin.tcl pdn.tcl post_pdn.tcl bump_pads.tcl pins.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_SCRIPTS)/,layer_rc.tcl pre_global_place.tcl scan_stitch.tcl pre_resize.tcl trunk.tcl pre_detail_place.tcl corridors.tcl)
 TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl corridors.tcl scan_reorder.tcl) \
