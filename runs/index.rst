@@ -520,6 +520,17 @@ Overflow is the global placer's density overflow until global routing has run.
      - 5 after six rounds; sign-off: 4 shorts, 2 M7 spacing markers
      - 44,107 cells, 11,173 um2, 420.7 mW (record)
      - bfe_top_route.rst (run top-21, run top-21's full sign-off)
+   * - probes 22a to 22e
+     - bfe_top
+     - global routes without repair on run top-21's tree: M3 and M5 kept out of the channels and the east
+       margin by region adjustments (22a to 22d) or obstructed in the east margin (22e, adopted)
+     - not timed
+     - not timed
+     - not timed
+     - 6,218 (22a), 4,422 (22b), 1,881 (22c), 234 (22d, 22e)
+     - not routed
+     - as top-21
+     - bfe_top_route.rst (probes 22a to 22e)
    * - slice-9
      - bfe_slice
      - waiting-copy RTL: four seed entries, five working registers; four syntheses, each judged after
