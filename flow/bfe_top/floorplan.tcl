@@ -57,6 +57,6 @@ dict for {index inst} $slices {
 puts [format "Slices at column pitch %.3f um, rows at y %.3f and %.3f um" \
   [expr {double($column_pitch) / $dbu}] [expr {double($south_row_y) / $dbu}] [expr {double($north_row_y) / $dbu}]]
 
-# East margin beside the rows: no cells and no M3 or M5 (margin.tcl)
+# East margin beside the rows: no M3 or M5 (margin.tcl)
 source $::env(TOP_FLOW_DIR)/margin.tcl
 block_east_margin

@@ -43,6 +43,10 @@ set width [sites_up [expr {$west + 3 * $column_pitch + $slice_width + $east}] $s
 set height [sites_up [expr {$south + $row_pitch + $slice_height + $north}] $row_height]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-# Rows stop one row short of the north and south edges, so the outer rails stay on the die
-set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height $width [expr {$height - $row_height}]]
+# Rows stop one row short of the north and south edges, so the outer rails stay on the die,
+# and at the east slices' edge, so that the east margin holds no rails and no cells
+# (margin.tcl obstructs its M3 and M5; with rails there the grid's channel repair
+# fails, PDN-0179)
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height [expr {$west + 3 * $column_pitch + $slice_width}] \
+  [expr {$height - $row_height}]]
 puts [format "Slice %.3f x %.3f um, die %.3f x %.3f um" $slice_width $slice_height $width $height]
