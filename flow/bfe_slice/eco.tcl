@@ -181,6 +181,13 @@ global_route -start_incremental
 # Slew repair, then the edits of edits.tcl
 set slew_nets [slew_nets]
 repair_design -slew_margin 10 -cap_margin 10
+# A net that repair_design left without a driving cell is no longer one to
+# split: on run slice-9 one such net stopped split_slow_nets (invalid command
+# name "NULL" on its missing driver).
+set block [ord::get_db_block]
+set slew_nets [dict filter $slew_nets script {name state} {
+  expr {[set net [$block findNet $name]] ne "NULL" && [$net getFirstOutput] ne "NULL"}
+}]
 split_slow_nets $slew_nets
 buffer_bare_ports
 buffer_slow_clock_pins 55
