@@ -534,11 +534,24 @@ Overflow is the global placer's density overflow until global routing has run.
    * - slice-9
      - bfe_slice
      - waiting-copy RTL: four seed entries, five working registers; four syntheses, each judged after
-       its tree; global route converged with a 5% M5 reserve (probe slice-9b)
-     - +0.05 after the tree (commit 7036732; -85.5 for 6fbfd90)
-     - 0 after the tree
-     - +15 margin met after the tree (7,214 buffers)
+       its tree; global route converged with a 5% M5 reserve (probe slice-9b); routed-database repair
+       with the ECO stage's edits, every net routed again, GDS, full sign-off (SIGNOFF FAIL on rows that
+       matched nothing, then OPEN with the rows rekeyed) with ``--record``
+     - -167.1 (sign-off); +0.05 after the tree; -267.5 before repair
+     - -1.04 (sign-off)
+     - -17.3 at FF (sign-off)
      - 23 cells (10% M5 reserve), 0 (5%)
+     - 212 after the repair's six rounds; sign-off: 47 shorts, one hotspot
+     - 56,822 cells, 11,465 um2, 46.39 mW (record)
+     - bfe_slice_route.rst (run slice-9, run slice-9's full sign-off)
+   * - top-22
+     - bfe_top
+     - last RTL against run slice-9's views; east margin without rows, obstructed on M3 and M5;
+       synthesis through the tree, global routing stopped with the session
+     - -146.6 after the tree
+     - -75.0 after the tree (endpoints)
+     - +14.4 after the tree (15 ps margin)
+     - not finished
      - not routed
-     - 56,828 cells after synthesis (commit 7036732)
-     - bfe_slice_route.rst (run slice-9)
+     - as top-21
+     - bfe_top_route.rst (run top-22)

@@ -21,11 +21,13 @@ routed bit cost a loop turn and a copy-port cycle, and after a long head the loa
 too late for the loop, so copies that waited left less often than one every two cycles. The RTL was
 changed for each (an eight-place release queue that takes three heads in a cycle, heads without a routed
 bit passed beside the loop, a four-entry seed queue and five working registers), and the benches measure
-each case. The last RTL (commit 7036732) passes both benches but has no layout yet: its slice (run
-slice-9) is being placed, after three earlier syntheses of it were judged after their trees and sent
-back for RTL timing changes. The latest layouts are of the RTL before the last rate change: run slice-8
-reads SIGNOFF OPEN, and the top against it (run top-21) reads SIGNOFF FAIL on items that its narrower
-pending rows no longer cover. Every miss is in [signoff/pending](signoff/pending) with its figure.
+each case. The last RTL (commit 7036732) passes both benches, and its slice (run slice-9) is routed
+and signed off with misses (setup -167.1 ps at SS over 50 endpoints, hold -17.3 ps at FF, a routing
+hotspot east of the BIFT's middle SRAM). The top has no layout against it yet: run top-22 starts from
+its views, with the east margin beside the slice rows obstructed on M3 and M5. The last top layout, run
+top-21, is against run slice-8 (the RTL before the last rate change) and reads SIGNOFF FAIL on items
+that its narrower pending rows no longer cover. Every miss is in [signoff/pending](signoff/pending)
+with its figure.
 Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
@@ -46,41 +48,39 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency` (exactly the pipeline table's 14 and 15 on idle slices): signoff bench on commit d07a619 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.1% | signoff coverage, commit d07a619 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | signoff mutants, commit d07a619; survivors in [runs/mutants.rst](runs/mutants.rst) |
-| Setup at SS, slice | closed in both modes | -68.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[44]`), 154 endpoints, TNS -3.25 ns, on the RTL before the last rate change | signoff slack, run slice-8 (routed-database repair) |
-| Hold, slice | closed | -10.9 ps at SS, -31.2 ps at TT, -39.1 ps at FF (95 endpoints), at a window register's scan input, both modes | signoff slack, run slice-8 |
+| Setup at SS, slice | closed in both modes | -167.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[265]`), 50 endpoints, TNS -1.04 ns | signoff slack, run slice-9 (routed-database repair) |
+| Hold, slice | closed | met at SS; -2.9 ps at TT (2 endpoints), -17.3 ps at FF (8 endpoints), both modes | signoff slack, run slice-9 |
 | Setup and hold, top | closed in both modes | setup -209.9 ps at SS (`head_data[4073]` into `u_slice_7`), 337 endpoints, TNS -16.12 ns; -77.7 ps at TT, -5.5 ps at FF; hold -12.6 ps at SS (`scan_in[8]` into the AXI slave), -14.3 ps at FF, -14.7 ps in shift at FF | signoff slack, run top-21 (repaired on the global routes, not on the routed database) |
 | Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.21 ns); hold -12.5 ps in func at SS, -23.6 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19m with slice-6b |
-| SLVT share | at most 25% of cells | slice 16.3% (slice-8), top 0.0% (routed, top-19m) | `make vt-share` |
-| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 484.8 ps (slice-8) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 349.1 ps, its SRAMs' clock pins included (slice-8) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.83 mV VSS (0.405%, over the slice's own 0.3% limit) at 46.25 mW (slice-8); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21); estimates (typical-only SRAM models) | signoff power and ir, runs slice-8 and top-21; `make ir-maps` |
-| Slice starting utilization | 54% | 60.5% routed (cells and macros over the core, slice-8); top cells 20.0% of the free area (top-19m) | `make utilization` |
-| Slice cells | planned 52,000 | 56,828 after synthesis of the last RTL (commit 7036732; 54,132 for run slice-8's RTL, 53,493 for the frozen RTL) | flow synthesis report, run slice-9 |
+| SLVT share | at most 25% of cells | slice 15.3% (slice-9), top 0.0% (routed, top-19m) | `make vt-share` (its slice command on run slice-9) |
+| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 509.6 ps (slice-9) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 264.7 ps, its SRAMs' clock pins included (slice-9) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.40 mV VDD (0.342%, over the slice's own 0.3% limit; VSS within it) at 46.39 mW (slice-9); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21, slice-8's views); estimates (typical-only SRAM models) | signoff power and ir, runs slice-9 and top-21; `make ir-maps` |
+| Slice starting utilization | 54% | 60.4% routed (cells and macros over the core, slice-9); top cells 20.0% of the free area (top-19m) | `make utilization` (its slice command on run slice-9) |
+| Slice cells | planned 52,000 | 56,822 after synthesis of the last RTL (commit 7036732; 54,132 for run slice-8's RTL, 53,493 for the frozen RTL) | signoff record, run slice-9 |
 | Top cells of its own | planned 32,000 | 44,107 after synthesis | signoff record, run top-21 |
 
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Last RTL (commit 7036732): no layout yet. Run slice-9 took it through synthesis (56,828 cells) and
-  is at placement; its die follows from the larger cell area at 54% (147.960 x 224.640 um against
-  142.668 x 216.000 um), so the top is floorplanned again against it. Its global route needs a 5% M5
-  reserve to converge (probe slice-9b). The earlier syntheses of this RTL left 86 to 159 ps of setup
-  missing at the working registers' clock gate enables after the tree, which the last two RTL changes
-  address; the tree of commit 7036732 has not been judged yet.
-- Run slice-8 (the RTL before the last change), SIGNOFF OPEN: setup -68.1 ps, hold at a window
-  register's scan input -39.1 ps at FF, clock port skew 57.5 ps at SS, clock slew at two pins 106.7 ps at
-  TT, 154 slew pins, buffers on three scan outputs, 5 supply-to-signal shorts on M3 (seen by routing and
-  LVS), static IR drop 0.405% (an estimate) and the rtl check's pairing of the release queue's registers.
-  The routed-database repair now runs the ECO stage's edits for the hold endpoints, scan outputs, clock
-  pins and late port registers before it routes every net again, and the SRAM clock buffer beside a
-  mirrored BIFT macro stands 6 um into the row; neither has run on a layout yet, and the release queue's
-  handles are declared packed for the rtl check, also without a layout.
+- Run slice-9 (last RTL, commit 7036732; die 147.960 x 224.640 um), SIGNOFF OPEN once its rows were
+  rekeyed: setup -167.1 ps at SS (50 endpoints, TNS -1.04 ns; the worst path runs through two of the
+  repair's hold buffers), hold -2.9 ps at TT and -17.3 ps at FF, 15 slew pins, clock slew 95.8 ps at TT
+  at one seed-queue register, static IR drop 0.342% on VDD (an estimate), and the router's last 212
+  violations in one hotspot east of the BIFT's middle SRAM (47 shorts, 11 of them in LVS, 6 deck
+  markers). The repair's estimates on the global routes read +16.2 ps after its edits, against -167.1
+  ps extracted once routed. Port skew, the scan port buffers, the VSS drop and the rtl register pairing,
+  which run slice-8 missed, pass. The ECO stage (`make slice-eco SLICE_ECO_STAGE=1`) runs on a copy of
+  run slice-9 (run slice-9e); it has no result yet.
 - Run top-21 (against run slice-8), SIGNOFF FAIL: setup -209.9 ps at SS (a south-row head input routed
   down the east margin), hold -12.6 ps at SS on a scan input of the AXI slave and -14.7 ps at FF in
   shift on `copy_ready` into the retiming stages, clock port skew 78.5 ps at SS, 699 slew pins at SS, 4
   router shorts on M2 and M3 at x 357.3 um (2 in LVS) and 2 M7 spacing markers on the clock trunk. IR
   drop, drc on its windows, crossings, equiv, gatesim and the clock checks other than port skew pass.
+- Run top-22 (against run slice-9's views): the top from synthesis with the east margin beside the
+  slice rows obstructed on M3 and M5 and holding no rows (`flow/bfe_top/margin.tcl`; probes 22a to 22e
+  on run top-21's tree); it has reached its tree, not global routing.
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
   the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
   no layout has been closed or signed off with it yet.
@@ -107,7 +107,10 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   GDS it reads 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and finds none without a
   tap. `make wells` has not run on run top-21.
 - Top timing: the worst setup path of runs top-19 and top-21 is a south row's head input whose route
-  runs down the east margin on M3 instead of over the north row on M7. After the tree and at global
+  runs down the east margin on M3 instead of over the north row on M7; run top-22's floorplan obstructs
+  M3 and M5 there, which in probe 22e took every such net up to M7. The column channels hold logic and
+  keep their M3 and M5 (probes 21c, 22b, 22c overflowed with less), so 211 nets still run 200 um or
+  more down them on M3 or M5 in probe 22e. After the tree and at global
   route the worst were the enables of the retiming stages' copy clock gates, which `copy_ready` reaches
   late while the gate is clocked 270 ps ahead of its registers. Six probes (runs top-20 to top-20f)
   moved that miss but did not remove it, and none is adopted. `make flat-timing` and `make
@@ -122,9 +125,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   the routed database (`make slice-eco`, part of `make slice-final` only with `SLICE_ECO_STAGE=1`), whose
   detailed route on run slice-8 (run slice-8e) stopped three times on pins without access (DRT-1231); it
   stays off.
-- Clock: the slice takes 484.8 ps of insertion and 349.1 ps of skew, its SRAMs' clock pins included
-  (slice-8), against its 200 ps and 30 ps budgets; the flat figures above carry slice-6b's 495.9 and
-  140.3 ps.
+- Clock: the slice takes 509.6 ps of insertion and 264.7 ps of skew, its SRAMs' clock pins included
+  (slice-9, `make clock-insertion-slice`), against its 200 ps and 30 ps budgets; the flat figures above
+  carry slice-6b's 495.9 and 140.3 ps.
 - The top's antennas are not repaired: the platform has no diode cell, and the kit has no antenna rules
   (sign-off's antenna check is N/A at the top).
 - The `[[crossing]]` entry for `rst_n` into the slices is of scheme `other`, taken on its reason, since
