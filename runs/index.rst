@@ -551,7 +551,7 @@ Overflow is the global placer's density overflow until global routing has run.
      - -146.6 after the tree
      - -75.0 after the tree (endpoints)
      - +14.4 after the tree (15 ps margin)
-     - not finished
+     - 463 without repair (probe 22f); the stage's own route stopped
      - not routed
      - as top-21
      - bfe_top_route.rst (run top-22)

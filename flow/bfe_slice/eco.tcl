@@ -121,6 +121,21 @@ if {$part eq "route"} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(SLICE_FLOW)/edits.tcl
 
+# The routed-database repair makes the same edits with the same names
+# (eco_split_1, eco_clock_1 and so on), so on its database the ECO's new cells
+# and nets take the first free name after them: with a name already taken,
+# dbNet_create returned NULL and the stage stopped in split_slow_nets on run
+# slice-9.
+rename buffer_loads buffer_loads_named
+proc buffer_loads {net loads master_name name x y} {
+  set block [ord::get_db_block]
+  set free $name
+  for {set step 2} {[$block findInst $free] ne "NULL" || [$block findNet ${free}_net] ne "NULL"} {incr step} {
+    set free ${name}_$step
+  }
+  return [buffer_loads_named $net $loads $master_name $free $x $y]
+}
+
 if {$part eq "report"} {
   read_db $::env(RESULTS_DIR)/6_1_fill.odb
   extract_routed $::env(RESULTS_DIR)/5_5_eco_end.spef
@@ -181,13 +196,6 @@ global_route -start_incremental
 # Slew repair, then the edits of edits.tcl
 set slew_nets [slew_nets]
 repair_design -slew_margin 10 -cap_margin 10
-# A net that repair_design left without a driving cell is no longer one to
-# split: on run slice-9 one such net stopped split_slow_nets (invalid command
-# name "NULL" on its missing driver).
-set block [ord::get_db_block]
-set slew_nets [dict filter $slew_nets script {name state} {
-  expr {[set net [$block findNet $name]] ne "NULL" && [$net getFirstOutput] ne "NULL"}
-}]
 split_slow_nets $slew_nets
 buffer_bare_ports
 buffer_slow_clock_pins 55
