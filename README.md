@@ -71,8 +71,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   violations in one hotspot east of the BIFT's middle SRAM (47 shorts, 11 of them in LVS, 6 deck
   markers). The repair's estimates on the global routes read +16.2 ps after its edits, against -167.1
   ps extracted once routed. Port skew, the scan port buffers, the VSS drop and the rtl register pairing,
-  which run slice-8 missed, pass. The ECO stage (`make slice-eco SLICE_ECO_STAGE=1`) runs on a copy of
-  run slice-9 (run slice-9e); it has no result yet.
+  which run slice-8 missed, pass. The ECO stage (`make slice-eco SLICE_ECO_STAGE=1`) on a copy of run
+  slice-9 (run slice-9e) read +20.2 ps setup and +5.2 ps hold after its edits, before its route of 390
+  nets; it has no routed result yet.
 - Run top-21 (against run slice-8), SIGNOFF FAIL: setup -209.9 ps at SS (a south-row head input routed
   down the east margin), hold -12.6 ps at SS on a scan input of the AXI slave and -14.7 ps at FF in
   shift on `copy_ready` into the retiming stages, clock port skew 78.5 ps at SS, 699 slew pins at SS, 4
