@@ -73,7 +73,8 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   ps extracted once routed. Port skew, the scan port buffers, the VSS drop and the rtl register pairing,
   which run slice-8 missed, pass. The ECO stage (`make slice-eco SLICE_ECO_STAGE=1`) on a copy of run
   slice-9 (run slice-9e) read +20.2 ps setup and +5.2 ps hold after its edits, before its route of 390
-  nets; it has no routed result yet.
+  nets; that route stopped on two pins without access (DRT-1231), and the route of every net that
+  follows such a stop did not end before the session did, so it has no routed result.
 - Run top-21 (against run slice-8), SIGNOFF FAIL: setup -209.9 ps at SS (a south-row head input routed
   down the east margin), hold -12.6 ps at SS on a scan input of the AXI slave and -14.7 ps at FF in
   shift on `copy_ready` into the retiming stages, clock port skew 78.5 ps at SS, 699 slew pins at SS, 4
