@@ -267,7 +267,8 @@ Top
    * - copy retiming
      - ``bfe_copy_retime``
      - one stage on each copy bus, a two-entry skid buffer so that valid and ready are both registered,
-       and the same on the release bus
+       and the same on the release bus; each copy register is clocked through one gate for every 32
+       bits, and each skid register takes every beat that arrives while it is empty
    * - counters
      - ``bfe_counters``
      - ten 48-bit counters a slice, read through the bridge
@@ -467,6 +468,14 @@ test, which its run record names. The first routed pass called for these changes
    * - a whole write that arrives while a read waits unoffered is taken first (``bfe_axil_slave``)
      - the interface's rule for a write and a read both waiting, which the slave broke
 
+After the freeze, the retiming stage (``bfe_copy_retime``) changed once for timing: each copy register
+(541 bits) is clocked through 17 gates of 32 bits instead of one, and each skid register, of copies and
+of releases, takes every beat that arrives while it is empty, so that its gate's enable no longer reads
+``copy_ready`` or ``release_ready``. The report that called for it is run top-22's tree, whose worst
+endpoints were these gates' enables (-146.6 ps, with the gates clocked about 190 ps ahead of their 541
+registers); the ports behave cycle for cycle as before (``runs/bfe_top_route.rst``, runs top-23 and
+top-24).
+
 Port budgets
 ------------
 
@@ -539,7 +548,10 @@ trunk runs on M7 and M6 with a double-width rule, at about 0.35 ps/um with its b
 
 The 65 ps left under the 595 ps limit covers the 5% late derate (27 ps on 530 ps) and the corner spread.
 Top registers take taps balanced to the slices' registers, and the ``axil_clk`` tree is built to the same
-insertion as the top's ``clk`` registers, so the crossings see under 25 ps of skew. Insertion and skew are
+insertion as the top's ``clk`` registers, so the crossings see under 25 ps of skew. A clock gate with up to
+64 registers within 60 um drives one leaf buffer and no tree, and each gate is padded on its own to the
+registers' target, so that a gate is clocked only its own gate and buffer delay (about 75 ps) ahead of its
+registers and its enable keeps the rest of the cycle. Insertion and skew are
 measured from the corner entry at SS with derates, by flat timing of both levels' netlists.
 
 Power

@@ -1,5 +1,8 @@
 // One retiming stage between a slice's copy and release ports and the south pins.
 // Each bus passes a two-entry skid buffer, so valid and ready are registered on both sides.
+// Each copy register is clocked through one gate for every GATE_BITS bits: a gate
+// clocks a small cluster of flip-flops, so its clock comes shortly before theirs and its
+// enable, which copy_ready reaches from the port, keeps most of the cycle.
 // Every release entry counts the copy beats that were already in the copy buffer when it arrived,
 // and it is presented only once that count has run down to zero, so a release never overtakes a
 // copy beat that left the slice before it.
@@ -33,6 +36,8 @@ module bfe_copy_retime (
 );
 
   localparam int unsigned COPY_BITS = 541;
+  localparam int unsigned GATE_BITS = 32;
+  localparam int unsigned GATES     = (COPY_BITS + GATE_BITS - 1) / GATE_BITS;
 
   // Copy buffer
   logic [COPY_BITS-1:0] copy_in;
@@ -45,8 +50,6 @@ module bfe_copy_retime (
   logic                 copy_skid_valid_next;
   logic                 copy_main_load;
   logic                 copy_skid_load;
-  logic                 copy_main_clk;
-  logic                 copy_skid_clk;
   logic                 copy_leave;
   logic [1:0]           copy_count_next;
 
@@ -60,7 +63,10 @@ module bfe_copy_retime (
   assign copy_count_next      = {1'b0, copy_main_valid_next} + {1'b0, copy_skid_valid_next};
 
   assign copy_main_load = copy_main_free & (copy_skid_valid | slice_copy_valid);
-  assign copy_skid_load = ~copy_main_free & ~copy_skid_valid & slice_copy_valid;
+  // The skid register takes every beat that arrives while it is empty, and holds a valid beat only
+  // when the main register could not take it, so its clock gate's enable comes from flip-flops and
+  // the slice's valid alone, without copy_ready.
+  assign copy_skid_load = ~copy_skid_valid & slice_copy_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -72,26 +78,39 @@ module bfe_copy_retime (
     end
   end
 
-  bfe_clock_gate u_copy_main_gate (
-    .clk       (clk),
-    .enable    (copy_main_load),
-    .scan_en   (scan_en),
-    .gated_clk (copy_main_clk)
-  );
+  for (genvar gate = 0; gate < GATES; gate++) begin : gen_copy_gate
+    localparam int unsigned LOW   = gate * GATE_BITS;
+    localparam int unsigned WIDTH = (COPY_BITS - LOW < GATE_BITS) ? COPY_BITS - LOW : GATE_BITS;
 
-  bfe_clock_gate u_copy_skid_gate (
-    .clk       (clk),
-    .enable    (copy_skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (copy_skid_clk)
-  );
+    logic             main_clk;
+    logic             skid_clk;
+    logic [WIDTH-1:0] main_part;
+    logic [WIDTH-1:0] skid_part;
 
-  always_ff @(posedge copy_main_clk) begin
-    copy_main <= copy_skid_valid ? copy_skid : copy_in;
-  end
+    bfe_clock_gate u_main_gate (
+      .clk       (clk),
+      .enable    (copy_main_load),
+      .scan_en   (scan_en),
+      .gated_clk (main_clk)
+    );
 
-  always_ff @(posedge copy_skid_clk) begin
-    copy_skid <= copy_in;
+    bfe_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    (copy_skid_load),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_part <= copy_skid_valid ? skid_part : copy_in[LOW +: WIDTH];
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_part <= copy_in[LOW +: WIDTH];
+    end
+
+    assign copy_main[LOW +: WIDTH] = main_part;
+    assign copy_skid[LOW +: WIDTH] = skid_part;
   end
 
   assign slice_copy_ready = ~copy_skid_valid;
@@ -148,7 +167,8 @@ module bfe_copy_retime (
   end
 
   assign release_main_load = release_main_free & (release_skid_valid | slice_release_valid);
-  assign release_skid_load = ~release_main_free & ~release_skid_valid & slice_release_valid;
+  // As for copies, the skid register takes every release that arrives while it is empty.
+  assign release_skid_load = ~release_skid_valid & slice_release_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -226,17 +226,67 @@ global_connect
 # Tree builder
 # Only the nets under the taps and the clock gates get a tree, so the trunk
 # stays as built here.
+#
+# Under a clock gate of a few registers close together, the tree builder put
+# two levels of BUFx24 (run top-23: about 180 ps from the gate's clock to its
+# registers), so the gate was clocked that far ahead of them, and its enable,
+# which copy_ready and release_ready reach from their ports, lost as much of
+# the cycle. Such a net gets one buffer at its registers' centroid instead,
+# and no tree.
+set ::leaf_cell BUFx12f_ASAP7_75t_L
+set ::leaf_limit 64
+set ::leaf_span 60.0
+set ::leaf_count 0
+
+proc hand_built_leaf {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    if {[is_gate $iterm] || ![[[$iterm getInst] getMaster] isSequential]} {
+      return 0
+    }
+    lappend sinks $iterm
+  }
+  if {![llength $sinks] || [llength $sinks] > $::leaf_limit} {
+    return 0
+  }
+  set xs [lmap iterm $sinks {lindex [iterm_location $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [iterm_location $iterm] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $::leaf_span} {
+    return 0
+  }
+  lassign [centroid $sinks] x y
+  set buffer [place_buffer gated_leaf_[incr ::leaf_count] $::leaf_cell $x $y $net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [output_of $buffer]
+  }
+  [output_of $buffer] setSigType CLOCK
+  return 1
+}
+
 set leaf_nets {}
+set hand_built 0
 foreach tap $taps {
   set net [output_of $tap]
   $net setSigType CLOCK
   lappend leaf_nets [$net getName]
   foreach iterm [$net getITerms] {
     if {[is_gate $iterm] && [$iterm isInputSignal]} {
-      lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+      if {[hand_built_leaf [$iterm getInst]]} {
+        incr hand_built
+      } else {
+        lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+      }
     }
   }
 }
+utl::info FLW 979 "$hand_built clock gates drive one leaf buffer each, without a tree"
 # The tree builder splits the list at spaces and takes each word as a name.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join [lsort -unique $leaf_nets] " "]]
 utl::info FLW 974 "Clock trunk: [llength $trunk_nets] nets, [llength $taps] taps, [llength [lsort -unique $leaf_nets]] nets for the tree builder"

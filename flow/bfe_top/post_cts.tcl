@@ -23,10 +23,11 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Register clock pins under a tap, through the tree's buffers and clock gates
-proc tap_registers {tap} {
+# Register clock pins below a clock output pin, through the tree's buffers and
+# clock gates
+proc registers_below {output} {
   set registers {}
-  set outputs [list [get_pins [$tap getName]/Y]]
+  set outputs [list $output]
   while {[llength $outputs]} {
     set output [lindex $outputs 0]
     set outputs [lrange $outputs 1 end]
@@ -42,6 +43,35 @@ proc tap_registers {tap} {
   return $registers
 }
 
+proc tap_registers {tap} {
+  return [registers_below [get_pins [$tap getName]/Y]]
+}
+
+# Clock gates under a tap, through the tree's buffers, each as its instance
+# and its output pin
+proc tap_gates {tap} {
+  set gates {}
+  set outputs [list [get_pins [$tap getName]/Y]]
+  while {[llength $outputs]} {
+    set output [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set inst [[sta::sta_to_db_pin $load] getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates [list $inst [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+      } elseif {[string match BUF* $master]} {
+        lappend outputs [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      }
+    }
+  }
+  return $gates
+}
+
+proc gate_registers {gate} {
+  return [registers_below [lindex $gate 1]]
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -50,72 +80,124 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# A delay buffer between a tap and its input. The trunk nets are held from
-# repair, so the buffer is put in by hand.
-proc insert_pad {tap name} {
+# Arrival of a padding point: the latest mean of its register groups. A tap
+# of flip-flops has one group; a tap of clock gates has one a gate, so that
+# the gate with the deepest tree below it reaches the target and every other
+# gate is padded on its own after it.
+proc point_arrival {groups} {
+  set means [lmap pins $groups {
+    if {![llength $pins]} continue
+    mean_arrival $pins
+  }]
+  return [tcl::mathfunc::max {*}$means]
+}
+
+# A delay buffer ahead of a tap's or a clock gate's clock input. The trunk
+# nets are held from repair, so the buffer is put in by hand.
+proc insert_pad {inst pin name} {
   global block pad_cell
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
-  $pad setLocation {*}[$tap getLocation]
+  $pad setLocation {*}[$inst getLocation]
   $pad setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  set input [$tap findITerm A]
-  set trunk_net [$input getNet]
-  $trunk_net setDoNotTouch 0
-  [$pad findITerm A] connect $trunk_net
+  set input [$inst findITerm $pin]
+  set feed_net [$input getNet]
+  set held [$feed_net isDoNotTouch]
+  $feed_net setDoNotTouch 0
+  [$pad findITerm A] connect $feed_net
   $input disconnect
-  $trunk_net setDoNotTouch 1
+  $feed_net setDoNotTouch $held
   [$pad findITerm Y] connect $net
   $input connect $net
 }
 
-# Delay buffers ahead of taps until their registers reach a target, in ps.
-# Every round pads all taps at once, because each estimate of the parasitics
-# takes half a minute: one buffer first to measure its delay, then as many as
-# the rest needs, then a correction. A tap within half a buffer's usual delay
-# of the target takes none, since a buffer can't be taken out again.
-proc pad_taps {taps target} {
-  set registers [dict create]
+# Delay buffers ahead of padding points until their registers reach a target,
+# in ps. Each point is an instance, its clock input pin and its register
+# groups. Every round pads all points at once, because each estimate of the
+# parasitics takes half a minute: one buffer first to measure its delay, then
+# as many as the rest needs, then a correction. A point within half a
+# buffer's usual delay of the target takes none, since a buffer can't be
+# taken out again.
+proc pad_points {points target} {
   set pads [dict create]
   set step [dict create]
-  foreach tap $taps {
-    dict set registers $tap [tap_registers $tap]
-    dict set pads $tap 0
-    dict set step $tap 0.0
+  dict for {inst point} $points {
+    dict set pads $inst 0
+    dict set step $inst 0.0
   }
   for {set round 0} {$round < 4} {incr round} {
-    set means [dict map {tap pins} $registers {mean_arrival $pins}]
     set added [dict create]
-    foreach tap $taps {
-      set missing [expr {$target - [dict get $means $tap]}]
-      set delay [dict get $step $tap]
+    set before [dict create]
+    dict for {inst point} $points {
+      lassign $point pin groups
+      set now [point_arrival $groups]
+      dict set before $inst $now
+      set missing [expr {$target - $now}]
+      set delay [dict get $step $inst]
       if {$missing < max($::pad_delay / 2, $delay / 2)} {
         continue
       }
       set count [expr {$delay > 0 ? max(1, int(round($missing / $delay))) : 1}]
       for {set index 0} {$index < $count} {incr index} {
-        insert_pad $tap [$tap getName]_pad_[dict get $pads $tap]
-        dict incr pads $tap
+        insert_pad $inst $pin [$inst getName]_pad_[dict get $pads $inst]
+        dict incr pads $inst
       }
-      dict set step $tap [expr {-[dict get $means $tap]}]
-      dict set added $tap $count
+      dict set added $inst $count
     }
     if {![dict size $added]} {
       break
     }
     estimate_parasitics -placement
-    foreach tap $taps {
-      if {[dict exists $added $tap]} {
-        set gained [expr {[mean_arrival [dict get $registers $tap]] + [dict get $step $tap]}]
-        dict set step $tap [expr {max(1.0, $gained / [dict get $added $tap])}]
+    dict for {inst count} $added {
+      set gained [expr {[point_arrival [lindex [dict get $points $inst] 1]] - [dict get $before $inst]}]
+      dict set step $inst [expr {max(1.0, $gained / $count)}]
+    }
+  }
+  set registers {}
+  dict for {inst point} $points {
+    set groups [lindex $point 1]
+    set pins [concat {*}$groups]
+    utl::info FLW 981 [format "%s: %d registers at %.1f ps (latest group %.1f ps) after %d pad buffers" \
+      [$inst getName] [llength $pins] [mean_arrival $pins] [point_arrival $groups] [dict get $pads $inst]]
+    lappend registers {*}$pins
+  }
+  return $registers
+}
+
+# Taps, each with its flip-flops or with its clock gates' registers as groups
+proc pad_taps {taps target} {
+  set points [dict create]
+  foreach tap $taps {
+    set gates [tap_gates $tap]
+    set groups [lmap gate $gates {
+      set registers [gate_registers $gate]
+      if {![llength $registers]} continue
+      set registers
+    }]
+    if {![llength $groups]} {
+      set groups [list [tap_registers $tap]]
+    }
+    dict set points $tap [list A $groups]
+  }
+  return [pad_points $points $target]
+}
+
+# Clock gates under taps, each padded on its own once its tap is
+proc pad_gates {taps target} {
+  set points [dict create]
+  foreach tap $taps {
+    foreach gate [tap_gates $tap] {
+      set registers [gate_registers $gate]
+      if {[llength $registers]} {
+        dict set points [lindex $gate 0] [list CLK [list $registers]]
       }
     }
   }
-  foreach tap $taps {
-    utl::info FLW 981 [format "%s: %d registers at %.1f ps after %d pad buffers" [$tap getName] \
-      [llength [dict get $registers $tap]] [mean_arrival [dict get $registers $tap]] [dict get $pads $tap]]
+  if {![dict size $points]} {
+    return {}
   }
-  return [concat {*}[dict values $registers]]
+  return [pad_points $points $target]
 }
 
 # Targets
@@ -147,9 +229,11 @@ if {$latest > $target} {
   set target $latest
 }
 set clock_registers [pad_taps $clock_taps $target]
+pad_gates $clock_taps $target
 set clock_mean [mean_arrival $clock_registers]
 utl::info FLW 982 [format "clk registers at %.1f ps on average" $clock_mean]
 pad_taps $axil_taps $clock_mean
+pad_gates $axil_taps $clock_mean
 
 global_connect
 
