@@ -110,6 +110,11 @@ proc place_edge_pin {port layer_name edge position} {
 # A top port bit maps to slice bit / (width / 8) and to that slice's pin of the
 # remaining bit. Each pin takes the free track nearest the slice pin, on M5 where
 # it faces its own slice and on M7 where its bus crosses the other row.
+# copy_valid and copy_ready stand at the middle of their copy bus instead. Over
+# the slice's own pins, at the bus's west end, copy_ready ran 127 um east to
+# the retiming stage's control logic beside the release pins (66 ps on its port
+# net), and the enable made from it ran back 117 um to the 17 copy gates (95
+# ps), the worst endpoints of run top-24's tree.
 set bus_widths [dict create]
 foreach bterm [$block getBTerms] {
   if {[regexp {^(\w+)\[\d+\]$} [$bterm getName] -> bus]} {
@@ -142,7 +147,13 @@ proc place_bus_at_slices {pattern edge} {
     set slice_pin [expr {$lane_width == 1 ? $bus : "$bus\[[expr {$bit % $lane_width}]\]"}]
     set own_row [expr {($edge eq "north") == ($index < 4)}]
     set layer_name [expr {$own_row ? "M5" : "M7"}]
-    set x [free_track $edge $layer_name [slice_pin_x [dict get $slices $index] $slice_pin]]
+    set inst [dict get $slices $index]
+    if {$bus in {copy_valid copy_ready}} {
+      set along [expr {([slice_pin_x $inst {copy_data[0]}] + [slice_pin_x $inst {copy_data[511]}]) / 2}]
+    } else {
+      set along [slice_pin_x $inst $slice_pin]
+    }
+    set x [free_track $edge $layer_name $along]
     place_edge_pin $port $layer_name $edge $x
     incr count
   }
