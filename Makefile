@@ -161,12 +161,12 @@ $(SLICE_LOGS)/5_5_eco.log: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/eco
 	$(SLICE_ECO) ECO_PART=report RUN_LOG_NAME_STEM=5_5_eco
 	touch $@
 
-# The ECO stage is off by default (SLICE_ECO_STAGE=1 turns it on): its run
-# (slice-7, runs/bfe_slice_route.rst) mended the slews, the port skew and the
-# scan ports but missed setup by more and broke the clock slew limit, so the
-# slice's product stays run slice-6b's routed database. Once it has run, the
+# The ECO stage is on by default (SLICE_ECO_STAGE=0 turns it off): on run
+# slice-9's routed database (run slice-9e, runs/bfe_slice_route.rst) it took
+# extracted setup from -167.1 to -110.2 ps and hold from -17.3 to -0.9 ps, and
+# its route of every net left 87 violations against 212. Once it has run, the
 # folder's 6_1_fill.odb is the ECO's; 5_5_routed.odb keeps the route's own.
-SLICE_ECO_STAGE ?= 0
+SLICE_ECO_STAGE ?= 1
 ifeq ($(SLICE_ECO_STAGE),1)
 SLICE_REPORT_INPUT = $(SLICE_LOGS)/5_5_eco.log
 else

@@ -551,7 +551,41 @@ Overflow is the global placer's density overflow until global routing has run.
      - -146.6 after the tree
      - -75.0 after the tree (endpoints)
      - +14.4 after the tree (15 ps margin)
-     - 463 without repair (probe 22f); the stage's own route stopped
+     - 463 without repair (probe 22f); 463 in a second start, stopped in its hold repair (setup -101.7
+       after its setup repair)
      - not routed
      - as top-21
      - bfe_top_route.rst (run top-22)
+   * - slice-9e
+     - bfe_slice
+     - the ECO stage on run slice-9's routed database: edits on the extracted wires, then every net routed
+       again (two pins without access stopped the route of the edited nets); the slice's product
+     - -110.2 (extracted, ECO end)
+     - -0.31
+     - -0.9
+     - as slice-9
+     - 87 after six rounds
+     - as slice-9
+     - bfe_slice_route.rst (run slice-9e)
+   * - top-23
+     - bfe_top
+     - copy registers clocked through 17 gates of 32 bits, skid registers loaded while empty, clock gates
+       padded one by one; synthesis through the tree, global routing stopped for run top-24
+     - -129.1 after the tree
+     - -20.0 after the tree (endpoints)
+     - +14.7 after the tree
+     - not routed
+     - not routed
+     - as top-22
+     - bfe_top_route.rst (runs top-23 and top-24)
+   * - top-24
+     - bfe_top
+     - top-23 with one leaf buffer under each small clock gate instead of a tree; from run top-23's
+       placement
+     - -87.6 after the tree
+     - -11.4 after the tree (endpoints)
+     - +14.3 after the tree
+     - 465 at global route
+     - in progress
+     - as top-22
+     - bfe_top_route.rst (runs top-23 and top-24)
