@@ -4,19 +4,19 @@ bfe_slice,bench_first_copy_latency_cycles,14
 bfe_slice,bench_head_interval_cycles,4
 bfe_slice,bench_sustained_end_ns,1417.3
 bfe_slice,bench_sustained_start_ns,834.9
-bfe_slice,cell_area_um2,11465.4
+bfe_slice,cell_area_um2,11476.5
 bfe_slice,core_area_um2,32122.7
 bfe_slice,die_area_um2,33237.7
 bfe_slice,excepted_endpoints,4
 bfe_slice,exceptions,7
-bfe_slice,hold_slack_ns,-0.017277
+bfe_slice,hold_slack_ns,-0.000884
 bfe_slice,max_delays_ns,0.909
 bfe_slice,period_ns,0.909
-bfe_slice,power_mw,46.391
-bfe_slice,setup_slack_ns,-0.167055
+bfe_slice,power_mw,46.4031
+bfe_slice,setup_slack_ns,-0.110163
 bfe_slice,synth_cells,56822
 bfe_slice,timed_endpoints,59930
-bfe_slice,wire_length_um,914668
+bfe_slice,wire_length_um,914597
 bfe_top,bench_copy_interval_cycles,2
 bfe_top,bench_cycles,6918
 bfe_top,bench_first_copy_latency_cycles,15

@@ -21,13 +21,18 @@ routed bit cost a loop turn and a copy-port cycle, and after a long head the loa
 too late for the loop, so copies that waited left less often than one every two cycles. The RTL was
 changed for each (an eight-place release queue that takes three heads in a cycle, heads without a routed
 bit passed beside the loop, a four-entry seed queue and five working registers), and the benches measure
-each case. The last RTL (commit 7036732) passes both benches, and its slice (run slice-9) is routed
-and signed off with misses (setup -167.1 ps at SS over 50 endpoints, hold -17.3 ps at FF, a routing
-hotspot east of the BIFT's middle SRAM). The top has no layout against it yet: run top-22 starts from
-its views, with the east margin beside the slice rows obstructed on M3 and M5. The last top layout, run
-top-21, is against run slice-8 (the RTL before the last rate change) and reads SIGNOFF FAIL on items
-that its narrower pending rows no longer cover. Every miss is in [signoff/pending](signoff/pending)
-with its figure.
+each case. The slice RTL of commit 7036732 and the top RTL of commit 7624f4a (the retiming stage's copy
+registers clocked through a gate per 32 bits) pass both benches. The slice (run slice-9e: run slice-9's
+routed database after the ECO stage, every net routed again) is signed off with misses: setup -110.2 ps
+at SS over 12 endpoints, hold -0.9 ps at FF over 3, 4 slew pins, the VDD drop (an estimate), and a
+routing hotspot east of the BIFT's middle SRAM. The top has no routed layout against this slice yet.
+Runs top-23 and top-24 (against run slice-9's views) built the new tree structure, which took setup
+after the tree from -146.6 ps (run top-22) to -87.6 ps and -73.9 ps at global route; run top-24's
+detailed route was stopped by the machine's memory limit. Run top-25, against run slice-9e's views with
+the copy handshake pins at the middle of their bus, reached -45.5 ps after its tree and is in global
+routing. The last top layout that was signed off, run top-21, is against run slice-8 (the RTL before
+the last rate change) and reads SIGNOFF FAIL on items that its narrower pending rows no longer cover.
+Every miss is in [signoff/pending](signoff/pending) with its figure.
 Results are in [runs/](runs/index.rst).
 
 RTL freeze: the RTL is frozen from the commit that added the slice's copy skid buffer and configuration
@@ -48,41 +53,42 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency` (exactly the pipeline table's 14 and 15 on idle slices): signoff bench on commit d07a619 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.1% | signoff coverage, commit d07a619 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | signoff mutants, commit d07a619; survivors in [runs/mutants.rst](runs/mutants.rst) |
-| Setup at SS, slice | closed in both modes | -167.1 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[265]`), 50 endpoints, TNS -1.04 ns | signoff slack, run slice-9 (routed-database repair) |
-| Hold, slice | closed | met at SS; -2.9 ps at TT (2 endpoints), -17.3 ps at FF (8 endpoints), both modes | signoff slack, run slice-9 |
+| Setup at SS, slice | closed in both modes | -110.2 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[265]`), 12 endpoints, TNS -0.31 ns | signoff slack, run slice-9e (the ECO stage on run slice-9's routed database) |
+| Hold, slice | closed | met at SS and TT; -0.9 ps at FF (3 endpoints), both modes | signoff slack, run slice-9e |
 | Setup and hold, top | closed in both modes | setup -209.9 ps at SS (`head_data[4073]` into `u_slice_7`), 337 endpoints, TNS -16.12 ns; -77.7 ps at TT, -5.5 ps at FF; hold -12.6 ps at SS (`scan_in[8]` into the AXI slave), -14.3 ps at FF, -14.7 ps in shift at FF | signoff slack, run top-21 (repaired on the global routes, not on the routed database) |
 | Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.21 ns); hold -12.5 ps in func at SS, -23.6 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19m with slice-6b |
-| SLVT share | at most 25% of cells | slice 15.3% (slice-9), top 0.0% (routed, top-19m) | `make vt-share` (its slice command on run slice-9) |
-| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 509.6 ps (slice-9) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 264.7 ps, its SRAMs' clock pins included (slice-9) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.40 mV VDD (0.342%, over the slice's own 0.3% limit; VSS within it) at 46.39 mW (slice-9); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21, slice-8's views); estimates (typical-only SRAM models) | signoff power and ir, runs slice-9 and top-21; `make ir-maps` |
-| Slice starting utilization | 54% | 60.4% routed (cells and macros over the core, slice-9); top cells 20.0% of the free area (top-19m) | `make utilization` (its slice command on run slice-9) |
-| Slice cells | planned 52,000 | 56,822 after synthesis of the last RTL (commit 7036732; 54,132 for run slice-8's RTL, 53,493 for the frozen RTL) | signoff record, run slice-9 |
+| SLVT share | at most 25% of cells | slice 15.4% (slice-9e), top 0.0% (routed, top-19m) | `make vt-share` (its slice command on run slice-9e) |
+| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 512.0 ps (slice-9e) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 266.0 ps, its SRAMs' clock pins included (slice-9e) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.39 mV VDD (0.342%, over the slice's own 0.3% limit; VSS within it) at 46.40 mW (slice-9e); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21, slice-8's views); estimates (typical-only SRAM models) | signoff power and ir, runs slice-9e and top-21; `make ir-maps` |
+| Slice starting utilization | 54% | 60.4% routed (cells and macros over the core, slice-9e); top cells 20.0% of the free area (top-19m) | `make utilization` (its slice command on run slice-9e) |
+| Slice cells | planned 52,000 | 56,822 after synthesis of the last RTL (commit 7036732; 54,132 for run slice-8's RTL, 53,493 for the frozen RTL) | signoff record, run slice-9e |
 | Top cells of its own | planned 32,000 | 44,107 after synthesis | signoff record, run top-21 |
 
 ## Open items
 
 The misses are listed in [signoff/pending](signoff/pending) with their figures.
 
-- Run slice-9 (last RTL, commit 7036732; die 147.960 x 224.640 um), SIGNOFF OPEN once its rows were
-  rekeyed: setup -167.1 ps at SS (50 endpoints, TNS -1.04 ns; the worst path runs through two of the
-  repair's hold buffers), hold -2.9 ps at TT and -17.3 ps at FF, 15 slew pins, clock slew 95.8 ps at TT
-  at one seed-queue register, static IR drop 0.342% on VDD (an estimate), and the router's last 212
-  violations in one hotspot east of the BIFT's middle SRAM (47 shorts, 11 of them in LVS, 6 deck
-  markers). The repair's estimates on the global routes read +16.2 ps after its edits, against -167.1
-  ps extracted once routed. Port skew, the scan port buffers, the VSS drop and the rtl register pairing,
-  which run slice-8 missed, pass. The ECO stage (`make slice-eco SLICE_ECO_STAGE=1`) on a copy of run
-  slice-9 (run slice-9e) read +20.2 ps setup and +5.2 ps hold after its edits, before its route of 390
-  nets; that route stopped on two pins without access (DRT-1231), and the route of every net that
-  follows such a stop did not end before the session did, so it has no routed result.
+- Run slice-9e (last slice RTL, commit 7036732; die 147.960 x 224.640 um): run slice-9's routed
+  database after the ECO stage (edits on the extracted wires, then every net routed again), SIGNOFF OPEN
+  with 22 checks passing once its rows were rekeyed: setup -110.2 ps at SS (12 endpoints, TNS -0.31
+  ns), hold -0.9 ps at FF (3 endpoints; SS and TT meet hold), 4 slew pins at SS and 1 at TT on the scan
+  enable tree, static IR drop 0.342% on VDD (an estimate), and the router's last 87 violations, all but
+  two in one hotspot east of the BIFT's middle SRAM (22 shorts, 10 of them in LVS). Clock slew and the
+  deck's M4 spacing, which run slice-9 missed, pass. Run slice-9 before it read -167.1 ps, -17.3 ps, 15
+  slew pins and 212 router violations.
 - Run top-21 (against run slice-8), SIGNOFF FAIL: setup -209.9 ps at SS (a south-row head input routed
   down the east margin), hold -12.6 ps at SS on a scan input of the AXI slave and -14.7 ps at FF in
   shift on `copy_ready` into the retiming stages, clock port skew 78.5 ps at SS, 699 slew pins at SS, 4
   router shorts on M2 and M3 at x 357.3 um (2 in LVS) and 2 M7 spacing markers on the clock trunk. IR
   drop, drc on its windows, crossings, equiv, gatesim and the clock checks other than port skew pass.
-- Run top-22 (against run slice-9's views): the top from synthesis with the east margin beside the
-  slice rows obstructed on M3 and M5 and holding no rows (`flow/bfe_top/margin.tcl`; probes 22a to 22e
-  on run top-21's tree); it has reached its tree, not global routing.
+- Runs top-22 to top-25: the top from synthesis with the east margin beside the slice rows obstructed
+  on M3 and M5 and holding no rows (`flow/bfe_top/margin.tcl`). Runs top-22 to top-24 are against run
+  slice-9's views: run top-22's tree missed by -146.6 ps at the copy gates' enables; runs top-23 and
+  top-24 split the copy gates, load the skid registers without the ready inputs and give small gates one
+  leaf buffer each (-87.6 ps after the tree, -73.9 ps at global route, overflow 465). Run top-25 is
+  against run slice-9e's views with the copy handshake pins at the bus middle. None of them is routed
+  and signed off yet (runs/bfe_top_route.rst).
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
   the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
   no layout has been closed or signed off with it yet.
@@ -124,11 +130,12 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   from the repaired guides. The repair now also makes the edits of `flow/bfe_slice/edits.tcl` (buffers
   on slow nets, bare scan outputs and clock pins over 55 ps, late port registers moved to an earlier
   leaf, BUFx2 chains on the hold endpoints that repair leaves). The same edits make up the ECO stage on
-  the routed database (`make slice-eco`, part of `make slice-final` only with `SLICE_ECO_STAGE=1`), whose
-  detailed route on run slice-8 (run slice-8e) stopped three times on pins without access (DRT-1231); it
-  stays off.
-- Clock: the slice takes 509.6 ps of insertion and 264.7 ps of skew, its SRAMs' clock pins included
-  (slice-9, `make clock-insertion-slice`), against its 200 ps and 30 ps budgets; the flat figures above
+  the routed database (`make slice-eco`, part of `make slice-final` unless `SLICE_ECO_STAGE=0`). Its
+  route of the edited nets stops on pins without access (DRT-1231) on nets that it did not touch, as on
+  runs slice-8e and slice-9e, and then every signal net is routed again from its guides (1 h 29 min on
+  run slice-9e).
+- Clock: the slice takes 512.0 ps of insertion and 266.0 ps of skew, its SRAMs' clock pins included
+  (slice-9e, `make clock-insertion-slice`), against its 200 ps and 30 ps budgets; the flat figures above
   carry slice-6b's 495.9 and 140.3 ps.
 - The top's antennas are not repaired: the platform has no diode cell, and the kit has no antenna rules
   (sign-off's antenna check is N/A at the top).
