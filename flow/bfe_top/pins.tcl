@@ -114,7 +114,10 @@ proc place_edge_pin {port layer_name edge position} {
 # the slice's own pins, at the bus's west end, copy_ready ran 127 um east to
 # the retiming stage's control logic beside the release pins (66 ps on its port
 # net), and the enable made from it ran back 117 um to the 17 copy gates (95
-# ps), the worst endpoints of run top-24's tree.
+# ps), the worst endpoints of run top-24's tree. The release pins stand beside
+# them, since the release logic counts the copy beats that leave: with the
+# release pins over the slice's, at the bus's east end, copy_ready into
+# release_valid missed by 78.4 ps on run top-25's global routes.
 set bus_widths [dict create]
 foreach bterm [$block getBTerms] {
   if {[regexp {^(\w+)\[\d+\]$} [$bterm getName] -> bus]} {
@@ -148,7 +151,7 @@ proc place_bus_at_slices {pattern edge} {
     set own_row [expr {($edge eq "north") == ($index < 4)}]
     set layer_name [expr {$own_row ? "M5" : "M7"}]
     set inst [dict get $slices $index]
-    if {$bus in {copy_valid copy_ready}} {
+    if {$bus in {copy_valid copy_ready release_valid release_ready release_handle}} {
       set along [expr {([slice_pin_x $inst {copy_data[0]}] + [slice_pin_x $inst {copy_data[511]}]) / 2}]
     } else {
       set along [slice_pin_x $inst $slice_pin]

@@ -105,12 +105,15 @@ puts "Scan enable tree: $first_level buffers at the flip-flops, $second_level ab
 # where legalization moved them away, and the two eastern slices of the south
 # row missed their bound. The tree is built here instead, along the middle
 # channel with a branch up and down each column's channel, and held from
-# repair.
+# repair. At a step of 160 um each hop along the middle channel took 178 ps
+# on run top-25's global routes (108 ps on placement estimates), and the two
+# eastern slices' rst_n missed its 909 ps bound by 115.4 and 47.5 ps; the
+# step is halved.
 source $::env(TOP_FLOW_DIR)/trunk.tcl
 global node_x middle_y slices
 
 set reset_cell BUFx12f_ASAP7_75t_L
-set reset_step 160.0
+set reset_step 80.0
 set reset_port [$block findBTerm rst_n]
 set reset_net [$reset_port getNet]
 set reset_buffer [[lindex [lmap iterm [$reset_net getITerms] {
