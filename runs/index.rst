@@ -582,10 +582,21 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_top
      - top-23 with one leaf buffer under each small clock gate instead of a tree; from run top-23's
        placement
-     - -87.6 after the tree
-     - -11.4 after the tree (endpoints)
-     - +14.3 after the tree
+     - -87.6 after the tree; -73.9 at global route
+     - -11.4 after the tree, -6.64 at global route (endpoints)
+     - +14.3 after the tree, +13.2 at global route
      - 465 at global route
-     - in progress
+     - 17 after five rounds (east edge of column 0)
      - as top-22
      - bfe_top_route.rst (runs top-23 and top-24)
+   * - top-25
+     - bfe_top
+     - against run slice-9e's views, copy handshake pins at the bus middle; synthesis through global
+       routing
+     - -45.5 after the tree (before its corridor buffers); -115.4 at global route (``u_slice_3/rst_n``)
+     - -5.1 after the tree, -3.09 at global route (endpoints)
+     - -52.5 after the tree, +15.1 at global route
+     - 463 at global route
+     - not routed
+     - as top-22
+     - bfe_top_route.rst (run top-25)
