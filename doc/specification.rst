@@ -473,8 +473,8 @@ After the freeze, the retiming stage (``bfe_copy_retime``) changed once for timi
 of releases, takes every beat that arrives while it is empty, so that its gate's enable no longer reads
 ``copy_ready`` or ``release_ready``. The report that called for it is run top-22's tree, whose worst
 endpoints were these gates' enables (-146.6 ps, with the gates clocked about 190 ps ahead of their 541
-registers); the ports behave cycle for cycle as before (``runs/bfe_top_route.rst``, runs top-23 and
-top-24).
+registers); a random compare of 200,000 cycles against the previous module found no difference at the
+ports (``runs/bfe_top_route.rst``, runs top-23 and top-24).
 
 Port budgets
 ------------

@@ -582,7 +582,7 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_top
      - top-23 with one leaf buffer under each small clock gate instead of a tree; from run top-23's
        placement
-     - -87.6 after the tree; -73.9 at global route
+     - -87.6 after the tree; -73.9 at global route; -170.7 routed (OpenSTA on the SPEF, SS)
      - -11.4 after the tree, -6.64 at global route (endpoints)
      - +14.3 after the tree, +13.2 at global route
      - 465 at global route
@@ -600,3 +600,14 @@ Overflow is the global placer's density overflow until global routing has run.
      - not routed
      - as top-22
      - bfe_top_route.rst (run top-25)
+   * - top-26
+     - bfe_top
+     - top-25 with the release pins at the bus middle and the reset tree buffered every 80 um; floorplan
+       through global routing
+     - -26.9 after the tree (before its corridor buffers); -53.8 at global route
+     - -1.43 after the tree, -3.37 at global route (endpoints)
+     - -76.4 after the tree, -47.9 at global route
+     - 464 at global route
+     - not routed
+     - as top-22
+     - bfe_top_route.rst (run top-26)

@@ -26,11 +26,14 @@ registers clocked through a gate per 32 bits) pass both benches. The slice (run 
 routed database after the ECO stage, every net routed again) is signed off with misses: setup -110.2 ps
 at SS over 12 endpoints, hold -0.9 ps at FF over 3, 4 slew pins, the VDD drop (an estimate), and a
 routing hotspot east of the BIFT's middle SRAM. The top has no routed layout against this slice yet.
-Runs top-23 and top-24 (against run slice-9's views) built the new tree structure, which took setup
-after the tree from -146.6 ps (run top-22) to -87.6 ps and -73.9 ps at global route; run top-24's
-detailed route was stopped by the machine's memory limit. Run top-25, against run slice-9e's views with
-the copy handshake pins at the middle of their bus, reached -45.5 ps after its tree and is in global
-routing. The last top layout that was signed off, run top-21, is against run slice-8 (the RTL before
+Runs top-23 and top-24 (against run slice-9's views) split the retiming stage's copy clock gates and
+built small gates without a tree, which took setup after the tree from -146.6 ps (run top-22) to -87.6
+ps; run top-24 reached -73.9 ps at global route and routed with 17 violations, all at the east edge of
+column 0's slices, and its extracted wires read -170.7 ps at SS on the south row's head inputs. Runs top-25 and top-26 are against run slice-9e's views with the copy and release
+handshake pins at the middle of each copy bus and, in run top-26, the reset tree buffered every 80 um:
+run top-26 reads -53.8 ps of setup at global route (run top-25: -115.4 ps on the reset tree) and -47.9
+ps of hold at FF from `copy_ready` into the release counts, which its repair could not mend; its
+detailed route comes next. The last top layout that was signed off, run top-21, is against run slice-8 (the RTL before
 the last rate change) and reads SIGNOFF FAIL on items that its narrower pending rows no longer cover.
 Every miss is in [signoff/pending](signoff/pending) with its figure.
 Results are in [runs/](runs/index.rst).
@@ -40,7 +43,7 @@ request register. Later RTL changes need a reason from a report, a review or a f
 queue and the passing of heads without a routed bit changed after the mixed-stream runs failed
 (doc/design_review.rst, findings 24 and 25), and synthesis of that RTL gives 54,138 cells (run slice-8). The seed queue and the working registers changed after finding 26, with the timing changes that the first trees of that RTL called for, and the synthesis of commit 7036732 gives 56,828 cells (run slice-9). The
 counter read of `bfe_counters` was split into two stages after run top-14's sign-off, whose worst path
-it was (runs/bfe_top_route.rst, run top-15); a counter read now ends a cycle later. The frozen
+it was (runs/bfe_top_route.rst, run top-15); a counter read now ends a cycle later. After run top-22's tree, whose worst endpoints were the retiming stages' copy gate enables, each copy register of `bfe_copy_retime` is clocked through a gate per 32 bits and its skid registers take every beat while empty; a random compare of 200,000 cycles against the previous module found no difference at the ports (runs/bfe_top_route.rst, runs top-23 and top-24). The frozen
 synthesis (run slice-5) has 53,493 cells, 8,029.1 um2 of cells with flip-flops at scan size and 7,828.4
 um2 of macros, so the slice core at 54% is 140.508 x 211.680 um (29,743 um2) and its die 142.668 x 216.000
 um (30,816 um2). The top die that follows, with the west strip widened to 60 um after runs top-7 and top-8b, is 669.546 x 474.660 um (317,807 um2). The derivation and the
@@ -86,9 +89,12 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   on M3 and M5 and holding no rows (`flow/bfe_top/margin.tcl`). Runs top-22 to top-24 are against run
   slice-9's views: run top-22's tree missed by -146.6 ps at the copy gates' enables; runs top-23 and
   top-24 split the copy gates, load the skid registers without the ready inputs and give small gates one
-  leaf buffer each (-87.6 ps after the tree, -73.9 ps at global route, overflow 465). Run top-25 is
-  against run slice-9e's views with the copy handshake pins at the bus middle. None of them is routed
-  and signed off yet (runs/bfe_top_route.rst).
+  leaf buffer each (-87.6 ps after the tree, -73.9 ps at global route, overflow 465); run top-24 routed
+  with 17 violations at the east edge of column 0's slices, on corridor and wire buffer nets in the
+  channel between columns 0 and 1. Runs top-25 and top-26 are against run slice-9e's views with the copy
+  and release handshake pins at the bus middle; run top-26 also buffers the reset tree every 80 um
+  (-53.8 ps at global route, against -115.4 ps for run top-25 on the reset tree's hops). None of them is
+  signed off yet (runs/bfe_top_route.rst).
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
   the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
   no layout has been closed or signed off with it yet.
@@ -114,16 +120,14 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   `tool:` reason in signoff/pending, and the project's `make wells` stands in for it: on run top-19m's
   GDS it reads 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and finds none without a
   tap. `make wells` has not run on run top-21.
-- Top timing: the worst setup path of runs top-19 and top-21 is a south row's head input whose route
-  runs down the east margin on M3 instead of over the north row on M7; run top-22's floorplan obstructs
-  M3 and M5 there, which in probe 22e took every such net up to M7. The column channels hold logic and
-  keep their M3 and M5 (probes 21c, 22b, 22c overflowed with less), so 211 nets still run 200 um or
-  more down them on M3 or M5 in probe 22e. After the tree and at global
-  route the worst were the enables of the retiming stages' copy clock gates, which `copy_ready` reaches
-  late while the gate is clocked 270 ps ahead of its registers. Six probes (runs top-20 to top-20f)
-  moved that miss but did not remove it, and none is adopted. `make flat-timing` and `make
-  clock-insertion` have not run on run top-21; their last figures are run top-19m's with slice-6b
-  (setup -342.8 ps flat, clock insertion 922.1 ps and skew 197.2 ps against 595 and 100 ps).
+- Top timing: the worst setup path of runs top-19 and top-21 was a south row's head input routed down
+  the east margin on M3; the floorplan now obstructs M3 and M5 there (`flow/bfe_top/margin.tcl`). On run
+  top-24's extracted wires the south row's head inputs miss again (-170.7 ps at SS, OpenSTA on its SPEF),
+  and their routes have not been read. The retiming stages' copy gate enables, the worst endpoints from
+  run top-19 to run top-22, are no longer the worst since the gates were split and given leaf buffers
+  (runs top-23 and top-24). `make flat-timing` and `make clock-insertion` have not run on any top since
+  run top-19m; their last figures are run top-19m's with slice-6b (setup -342.8 ps flat, clock
+  insertion 922.1 ps and skew 197.2 ps against 595 and 100 ps).
 - Top slew (run top-21): 699 pins at SS, worst 659.9 ps, mostly the north row's copy buses where they
   reach the south strip's retiming registers after crossing the south row on M7.
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
