@@ -122,8 +122,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   tap. `make wells` has not run on run top-21.
 - Top timing: the worst setup path of runs top-19 and top-21 was a south row's head input routed down
   the east margin on M3; the floorplan now obstructs M3 and M5 there (`flow/bfe_top/margin.tcl`). On run
-  top-24's extracted wires the south row's head inputs miss again (-170.7 ps at SS, OpenSTA on its SPEF),
-  and their routes have not been read. The retiming stages' copy gate enables, the worst endpoints from
+  top-24's extracted wires the south row's head inputs miss again (-170.7 ps at SS, OpenSTA on its SPEF):
+  the worst is driven by its BUFx8 port buffer alone across the north row, 56.2 fF with a 954 ps slew
+  at the slice pin; the routes of these nets have not been read. The retiming stages' copy gate enables, the worst endpoints from
   run top-19 to run top-22, are no longer the worst since the gates were split and given leaf buffers
   (runs top-23 and top-24). `make flat-timing` and `make clock-insertion` have not run on any top since
   run top-19m; their last figures are run top-19m's with slice-6b (setup -342.8 ps flat, clock
