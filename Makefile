@@ -145,7 +145,7 @@ SLICE_ECO = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bfe_slice/eco.tcl
 slice-eco: $(SLICE_LOGS)/5_5_eco.log
 
 $(SLICE_STAMPS)/eco: FORCE
-	@scripts/stamp.sh $@ flow/bfe_slice/eco.tcl flow/bfe_slice/edits.tcl
+	@scripts/stamp.sh $@ flow/bfe_slice/eco.tcl flow/bfe_slice/edits.tcl flow/common/eco_procs.tcl
 
 $(SLICE_LOGS)/5_5_eco.log: $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_STAMPS)/eco
 	test -f $(SLICE_ROUTED) || { cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_ROUTED) && \

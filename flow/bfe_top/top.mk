@@ -63,7 +63,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_SCRIPTS)/,layer_rc.tcl pre_global_place.tcl
 TOP_CTS_INPUTS = $(addprefix $(TOP_SCRIPTS)/,clock_tree.tcl trunk.tcl post_cts.tcl corridors.tcl scan_reorder.tcl) \
   $(TOP_ROOT)/flow/common/scan_reorder.tcl $(wildcard $(TOP_VIEWS)/bfe_slice_slow.latency)
 TOP_GRT_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl sideways.tcl corridors.tcl)
-TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl final_metal.tcl) $(TOP_ROOT)/flow/common/repair_routed.tcl \
+TOP_FINAL_INPUTS = $(addprefix $(TOP_SCRIPTS)/,pre_final_report.tcl net_names.tcl final_metal.tcl) $(TOP_ROOT)/flow/common/repair_routed.tcl \
   $(wildcard $(TOP_SLICE_GDS))
 
 $(TOP_STAMPS)/%: FORCE
@@ -104,6 +104,38 @@ TOP_ROUTE_ROUNDS ?= 5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database (flow/bfe_top/eco.tcl): slew, setup and hold
+# repaired on the extracted wires, and only the nets that changed routed
+# again, in four sessions. The route needs the most memory and runs alone. A
+# route that stops on a pin without access (DRT-1231) is run again with every
+# signal net's wires removed. The stage writes 6_1_fill.odb, which the final
+# report and GDS steps read. TOP_ECO_STAGE = 1 turns it on.
+TOP_ECO_STAGE ?= 0
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/bfe_top/base
+TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl
+TOP_ECO_INPUTS = $(addprefix $(TOP_SCRIPTS)/,eco.tcl net_names.tcl pre_global_route.tcl sideways.tcl corridors.tcl layer_rc.tcl) \
+  $(TOP_ROOT)/flow/bfe_slice/edits.tcl $(TOP_ROOT)/flow/common/eco_procs.tcl
+.PHONY: top-eco
+top-eco: $(TOP_LOGS)/5_5_eco.log
+
+$(TOP_LOGS)/5_5_eco.log: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
+	$(TOP_ECO) ECO_PART=extract RUN_LOG_NAME_STEM=5_5_eco_extract
+	$(TOP_ECO) ECO_PART=edit RUN_LOG_NAME_STEM=5_5_eco_edit
+	rm -f $(TOP_RESULTS)/5_5_eco_no_access.txt
+	for attempt in 1 2 3; do \
+	  $(TOP_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) && break; \
+	  test $$attempt -lt 3 && grep -q FLW-0988 $(TOP_LOGS)/5_5_eco_route.log || exit 1; \
+	  cp $(TOP_LOGS)/5_5_eco_route.log $(TOP_LOGS)/5_5_eco_route_$$attempt.log; \
+	done
+	$(TOP_ECO) ECO_PART=report RUN_LOG_NAME_STEM=5_5_eco
+	touch $@
+
+ifeq ($(TOP_ECO_STAGE),1)
+# Final report and GDS of the ECO's database
+$(TOP_RESULTS)/6_final.gds: $(TOP_LOGS)/5_5_eco.log $(TOP_STAMPS)/final
+	$(TOP_FLOW) do-6_final.sdc do-6_report
+	$(TOP_FLOW) do-gds
+else
 # Repair of the routed database (ROUTED_REPAIR = 1, off by default), final
 # report and the GDS with the slices' own merged in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
@@ -115,6 +147,7 @@ else
 	$(TOP_FLOW) do-finish
 endif
 	$(TOP_FLOW) do-gds
+endif
 
 # Bump feed points for sign-off, from the pads of the top's power grid
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
