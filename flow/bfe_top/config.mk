@@ -156,6 +156,10 @@ export TOP_PIN_CELL_BLOCK ?= 1
 # routing cell just past the blocked ones (probe 19a), as the 76 shorts of run
 # top-17 did; at 3.0 none did, with overflow 230 against 231 (probe 19b).
 export TOP_PIN_CELL_REACH ?= 3.0
+# With 1, global routing takes no M5 or M7 in the routing cells across the
+# slices' east edges (pre_global_route.tcl), where runs top-24 and top-26
+# routed via stacks through column 0's obstruction.
+export TOP_EAST_EDGE_BLOCK ?= 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose -resistance_aware
 
 # Repair of the routed database (flow/common/repair_routed.tcl) reroutes

@@ -71,6 +71,34 @@ if {$strip_keep < 1.0 || $pin_cell_block} {
   utl::info FLW 976 "Slices' west edges: the $strip_width um strip keeps $strip_keep of M3, M5 and M7; pin cells without M5 and M7: [expr {$pin_cell_block ? "yes, to $pin_cell_reach um inside" : {no}}]."
 }
 
+# Routing cells across the slices' east edges
+# The 0.57 um routing cell across column 0's east edge (208.05 to 208.62 um)
+# lies 0.39 um inside the slice. The detailed route of runs top-24 and top-26
+# ran vertical M7 there over the slice and dropped via stacks to M2, M4 and M6
+# through its obstruction on nets of the channel beside it: 17 and 18 shorts,
+# all at x 207.2 to 208.4 um in slices 0 and 4; the other columns' edge cells
+# lie 0.28 and 0.34 um inside, and none were found there. With
+# TOP_EAST_EDGE_BLOCK = 1 the cells across every slice's east edge, 0.9 um
+# each way, carry no M5 or M7.
+if {[info exists ::env(TOP_EAST_EDGE_BLOCK)] && $::env(TOP_EAST_EDGE_BLOCK)} {
+  set east_block [ord::get_db_block]
+  set east_dbu [$east_block getDbUnitsPerMicron]
+  set east_count 0
+  foreach inst [$east_block getInsts] {
+    if {[[$inst getMaster] getName] ne "bfe_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {double([$box xMax]) / $east_dbu}]
+    foreach layer {M5 M7} {
+      set_global_routing_region_adjustment [list [expr {$edge - 0.9}] [expr {double([$box yMin]) / $east_dbu}] \
+        [expr {$edge + 0.9}] [expr {double([$box yMax]) / $east_dbu}]] -layer $layer -adjustment 1.0
+    }
+    incr east_count
+  }
+  utl::info FLW 977 "Slices' east edges: routing cells across $east_count edges without M5 and M7."
+}
+
 # Nets that would have to cross a slice sideways, which the corridor buffers
 # of the placement and tree stages should have left at none
 source $::env(TOP_FLOW_DIR)/sideways.tcl

@@ -76,6 +76,21 @@ close $latency
 # Views
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name bfe_slice_$corner $views/bfe_slice_$corner.lib
+
+# The model gives the slice's pins no slew limit, so no repair or check at the
+# top saw a slow wire that ends at a slice: on run top-24's extracted wires a
+# south-row head input reached its slice pin with 954 ps of slew. Each pin is
+# held to the cell libraries' default of 320 ps, the limit of the slice's own
+# input cells.
+set stream [open $views/bfe_slice_$corner.lib]
+set model [read $stream]
+close $stream
+if {![regsub {\n(\s*)time_unit[^\n]*\n} $model "&\\1default_max_transition : 320;\n" model]} {
+  utl::error FLW 979 "No time_unit in the slice's $corner model"
+}
+set stream [open $views/bfe_slice_$corner.lib w]
+puts -nonewline $stream $model
+close $stream
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bfe_slice.lef
 }
