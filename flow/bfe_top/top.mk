@@ -52,9 +52,9 @@ $(TOP_VIEWS)/bfe_slice.lef:
 # Each stage starts over when the content of its own inputs and hooks changes,
 # and the stages after it follow from the dates of the databases. Inputs are
 # named from the checkout's root, so that a checkout elsewhere keeps the
-# stamps. The slice views lie in the work folder, so a work folder moved out
-# of the checkout's build/ (TOP_BUILD) names them otherwise, and every stage
-# there starts over from synthesis. A change in config.mk is not followed:
+# stamps. The slice views lie in the work folder, so another work folder
+# (TOP_BUILD) names them otherwise, and every stage there starts over from
+# synthesis, even in a copy of this one. A change in config.mk is not followed:
 # clean the stages it touches by hand.
 TOP_RTL_PATHS = $(foreach module,bfe_reset_sync bfe_clock_gate bfe_axil_slave bfe_cfg_bridge bfe_copy_retime bfe_counters bfe_top,$(TOP_ROOT)/rtl/$(module).sv)
 TOP_SYNTH_INPUTS = $(TOP_RTL_PATHS) $(TOP_ROOT)/constraints/bfe_top_func.sdc $(TOP_ROOT)/constraints/bfe_top_flow.sdc \
