@@ -345,3 +345,55 @@ proc chain_hold_ends {margin} {
   }
   utl::info FLW 991 "[llength $hold_ends] hold endpoints left by the repair, $count buffers."
 }
+
+# Hold endpoints whose own setup has no room
+# At the top the release counts of the retiming stages miss hold at FF from
+# copy_ready while their setup at SS from release_ready keeps only 10 to 30
+# ps (run top-26's ECO), so a chain at their data pin would break setup. The
+# two paths part before the data pin, so each such endpoint gets BUFx2
+# buffers, one at a time and up to six, at the latest input pin of its hold
+# path whose own setup keeps room: the pin on the path nearest the endpoint
+# at which the worst setup path through it has more than the setup margin and
+# the buffer's delay to spare. Slacks in ps.
+proc through_slack {pin} {
+  set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    return 1000
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc hold_branch_buffers {margin setup_margin} {
+  set hold_ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+    if {[$end slack] * 1e12 < $margin && ![[$end pin] is_top_level_port]} {
+      lappend hold_ends [$end pin]
+    }
+  }
+  set count 0
+  foreach data_pin $hold_ends {
+    set added 0
+    while {$added < 6 && [min_slack $data_pin] < $margin} {
+      set end [lindex [find_timing_paths -to $data_pin -path_delay min -group_path_count 1] 0]
+      set chosen ""
+      foreach pin [lreverse [[$end path] pins]] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        if {[through_slack $pin] > $setup_margin + 20} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $chosen]
+      lassign [$iterm getAvgXY] ok x y
+      buffer_loads [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R eco_hold_branch_[incr count] $x $y
+      incr added
+    }
+    utl::info FLW 993 "[get_full_name $data_pin]: $added branch hold buffers, hold [format %.1f [min_slack $data_pin]] ps, setup [format %.1f [capture_slack $data_pin]] ps."
+  }
+  utl::info FLW 994 "[llength $hold_ends] hold endpoints without room at their data pins, $count branch buffers."
+}

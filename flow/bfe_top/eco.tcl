@@ -15,7 +15,10 @@
 # needs the most memory, so it runs alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 set part $::env(ECO_PART)
-set routed $::env(RESULTS_DIR)/5_route.odb
+# A second round starts from the first one's result (ECO_INPUT = 6_1_fill.odb,
+# with the router's report of that round in ECO_DRC_REPORT).
+set routed $::env(RESULTS_DIR)/[expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set drc_report $::env(REPORTS_DIR)/[expr {[env_var_exists_and_non_empty ECO_DRC_REPORT] ? $::env(ECO_DRC_REPORT) : "5_route_drc.rpt"}]
 set spef $::env(RESULTS_DIR)/5_5_eco.spef
 
 source $::env(TOP_FLOW_DIR)/../common/eco_procs.tcl
@@ -37,7 +40,7 @@ if {$part eq "route"} {
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # The slice's edits are written for any level: buffers on chosen loads, the
-# split of slow nets and hold chains.
+# split of slow nets and hold buffers.
 source $::env(TOP_FLOW_DIR)/../bfe_slice/edits.tcl
 
 if {$part eq "report"} {
@@ -62,8 +65,8 @@ set before [cell_states]
 # Nets at the router's last violations
 # Their wires are removed later, so that the router takes them up again.
 set drc_nets [dict create]
-if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
-  set drc_nets [drc_report_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {[file exists $drc_report]} {
+  set drc_nets [drc_report_nets $drc_report]
 }
 utl::info FLW 980 "[dict size $drc_nets] nets at the router's violations."
 
@@ -91,11 +94,28 @@ split_slow_nets $slew_nets
 # The setup margin allows for the new routes, which read slower than their
 # estimates (slice-7's edits: +6.6 ps on the global routes, -69.7 ps routed).
 # Hold endpoints that the repair leaves get buffer chains at their data pins
-# while their setup keeps its margin: the release counts' hold at FF from
-# copy_ready (-47.9 ps in run top-26's global routes) is one.
+# while their setup keeps its margin, and those without room there get
+# buffers on their hold path where it parts from their setup path: the
+# release counts' hold at FF from copy_ready (-69.8 ps on run top-26's
+# extracted wires, with 10 to 30 ps of setup at SS) needs the second.
+# The nets of the input ports are held: on run top-26 the hold repair stopped
+# the session on one (RSZ-3009, insert_buffer failed on head_data[2485], with
+# no loads), and a buffer after a port's input buffer serves as well.
+set input_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    lappend input_nets [$bterm getNet]
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+utl::info FLW 978 "[llength $input_nets] input port nets held from the timing repair."
 repair_timing -setup -setup_margin 20 -skip_pin_swap -repair_tns 10
 repair_timing -hold -hold_margin 10
 chain_hold_ends 10
+hold_branch_buffers 10 20
+foreach net $input_nets {
+  $net setDoNotTouch 0
+}
 report_stage "after the edits, new nets unextracted"
 
 # Legalization of new and resized cells, and the nets that changed without

@@ -114,22 +114,32 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # report and GDS steps read. TOP_ECO_STAGE = 1 turns it on.
 TOP_ECO_STAGE ?= 0
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/bfe_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/bfe_top/base
 TOP_ECO = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl
 TOP_ECO_INPUTS = $(addprefix $(TOP_SCRIPTS)/,eco.tcl net_names.tcl pre_global_route.tcl sideways.tcl corridors.tcl layer_rc.tcl) \
   $(TOP_ROOT)/flow/bfe_slice/edits.tcl $(TOP_ROOT)/flow/common/eco_procs.tcl
 .PHONY: top-eco
 top-eco: $(TOP_LOGS)/5_5_eco.log
 
+# The second of TOP_ECO_ROUNDS rounds starts from the first one's routed
+# database and its router report; each round's logs keep its number.
+TOP_ECO_ROUNDS ?= 2
 $(TOP_LOGS)/5_5_eco.log: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
-	$(TOP_ECO) ECO_PART=extract RUN_LOG_NAME_STEM=5_5_eco_extract
-	$(TOP_ECO) ECO_PART=edit RUN_LOG_NAME_STEM=5_5_eco_edit
-	rm -f $(TOP_RESULTS)/5_5_eco_no_access.txt
-	for attempt in 1 2 3; do \
-	  $(TOP_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) && break; \
-	  test $$attempt -lt 3 && grep -q FLW-0988 $(TOP_LOGS)/5_5_eco_route.log || exit 1; \
-	  cp $(TOP_LOGS)/5_5_eco_route.log $(TOP_LOGS)/5_5_eco_route_$$attempt.log; \
+	input=5_route.odb; report=5_route_drc.rpt; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  settings="ECO_INPUT=$$input ECO_DRC_REPORT=$$report"; \
+	  $(TOP_ECO) $$settings ECO_PART=extract RUN_LOG_NAME_STEM=5_5_eco_extract_$$round || exit 1; \
+	  $(TOP_ECO) $$settings ECO_PART=edit RUN_LOG_NAME_STEM=5_5_eco_edit_$$round || exit 1; \
+	  rm -f $(TOP_RESULTS)/5_5_eco_no_access.txt; \
+	  for attempt in 1 2 3; do \
+	    $(TOP_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route_$$round DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) && break; \
+	    test $$attempt -lt 3 && grep -q FLW-0988 $(TOP_LOGS)/5_5_eco_route_$$round.log || exit 1; \
+	    cp $(TOP_LOGS)/5_5_eco_route_$$round.log $(TOP_LOGS)/5_5_eco_route_$${round}_$$attempt.log; \
+	  done; \
+	  cp $(TOP_REPORTS)/5_5_eco_drc.rpt $(TOP_REPORTS)/5_5_eco_drc_$$round.rpt; \
+	  $(TOP_ECO) ECO_PART=report RUN_LOG_NAME_STEM=5_5_eco_report_$$round || exit 1; \
+	  input=6_1_fill.odb; report=5_5_eco_drc_$$round.rpt; \
 	done
-	$(TOP_ECO) ECO_PART=report RUN_LOG_NAME_STEM=5_5_eco
 	touch $@
 
 ifeq ($(TOP_ECO_STAGE),1)
