@@ -23,16 +23,16 @@ bfe_top,bench_first_copy_latency_cycles,15
 bfe_top,bench_head_interval_cycles,4
 bfe_top,bench_virus_end_ns,5790
 bfe_top,bench_virus_start_ns,5302
-bfe_top,cell_area_um2,11173
-bfe_top,core_area_um2,317650
-bfe_top,die_area_um2,318012
+bfe_top,cell_area_um2,10613.4
+bfe_top,core_area_um2,336790
+bfe_top,die_area_um2,339630
 bfe_top,excepted_endpoints,28
 bfe_top,exceptions,7
-bfe_top,hold_slack_ns,-0.014708
+bfe_top,hold_slack_ns,-0.070721
 bfe_top,max_delays_ns,0.909
 bfe_top,period_ns,0.909
-bfe_top,power_mw,420.677
-bfe_top,setup_slack_ns,-0.209862
-bfe_top,synth_cells,44107
-bfe_top,timed_endpoints,76789
-bfe_top,wire_length_um,1.77879e+06
+bfe_top,power_mw,429.937
+bfe_top,setup_slack_ns,-0.17014
+bfe_top,synth_cells,44414
+bfe_top,timed_endpoints,77301
+bfe_top,wire_length_um,1.81449e+06

@@ -25,16 +25,15 @@ each case. The slice RTL of commit 7036732 and the top RTL of commit 7624f4a (th
 registers clocked through a gate per 32 bits) pass both benches. The slice (run slice-9e: run slice-9's
 routed database after the ECO stage, every net routed again) is signed off with misses: setup -110.2 ps
 at SS over 12 endpoints, hold -0.9 ps at FF over 3, 4 slew pins, the VDD drop (an estimate), and a
-routing hotspot east of the BIFT's middle SRAM. The top has no routed layout against this slice yet.
-Runs top-23 and top-24 (against run slice-9's views) split the retiming stage's copy clock gates and
-built small gates without a tree, which took setup after the tree from -146.6 ps (run top-22) to -87.6
-ps; run top-24 reached -73.9 ps at global route and routed with 17 violations, all at the east edge of
-column 0's slices, and its extracted wires read -170.7 ps at SS on the south row's head inputs. Runs top-25 and top-26 are against run slice-9e's views with the copy and release
-handshake pins at the middle of each copy bus and, in run top-26, the reset tree buffered every 80 um:
-run top-26 reads -53.8 ps of setup at global route (run top-25: -115.4 ps on the reset tree) and -47.9
-ps of hold at FF from `copy_ready` into the release counts, which its repair could not mend; its
-detailed route comes next. The last top layout that was signed off, run top-21, is against run slice-8 (the RTL before
-the last rate change) and reads SIGNOFF FAIL on items that its narrower pending rows no longer cover.
+routing hotspot east of the BIFT's middle SRAM. Run top-26 (the top RTL of commit 7624f4a, the flow of
+commit 470e5ac, against run slice-9e's views) is routed, and its full sign-off reads SIGNOFF FAIL:
+setup -170.1 ps at SS on a south-row head input (in run top-24 such a wire reached its slice pin with
+954 ps of slew),
+hold -70.7 ps from `copy_ready` into the release counts, 944 slew pins, 18 router shorts at the east
+edge of column 0's slices, and an IR check that could not run on the bump list of an older floorplan
+(written again since). The top's ECO stage on the routed database (`make top-eco`, run top-26e) repairs
+these on the extracted wires; its figures are in the open items below. The last top layout signed off
+before it, run top-21, is against run slice-8 (the RTL before the last rate change).
 Every miss is in [signoff/pending](signoff/pending) with its figure.
 Results are in [runs/](runs/index.rst).
 
