@@ -603,11 +603,11 @@ Overflow is the global placer's density overflow until global routing has run.
    * - top-26
      - bfe_top
      - top-25 with the release pins at the bus middle and the reset tree buffered every 80 um; floorplan
-       through global routing
-     - -26.9 after the tree (before its corridor buffers); -53.8 at global route
-     - -1.43 after the tree, -3.37 at global route (endpoints)
-     - -76.4 after the tree, -47.9 at global route
+       through the final stage and a full sign-off
+     - -26.9 after the tree (before its corridor buffers); -53.8 at global route; -170.1 signed off (SS)
+     - -1.43 after the tree, -3.37 at global route (endpoints); -7.06 signed off
+     - -76.4 after the tree, -47.9 at global route; -70.7 signed off (SS), -63.2 (FF)
      - 464 at global route
-     - not routed
+     - 18 after five rounds (east edge of column 0)
      - as top-22
-     - bfe_top_route.rst (run top-26)
+     - bfe_top_route.rst (run top-26, its sign-off: SIGNOFF FAIL)

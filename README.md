@@ -57,15 +57,15 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | signoff mutants, commit d07a619; survivors in [runs/mutants.rst](runs/mutants.rst) |
 | Setup at SS, slice | closed in both modes | -110.2 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[265]`), 12 endpoints, TNS -0.31 ns | signoff slack, run slice-9e (the ECO stage on run slice-9's routed database) |
 | Hold, slice | closed | met at SS and TT; -0.9 ps at FF (3 endpoints), both modes | signoff slack, run slice-9e |
-| Setup and hold, top | closed in both modes | setup -209.9 ps at SS (`head_data[4073]` into `u_slice_7`), 337 endpoints, TNS -16.12 ns; -77.7 ps at TT, -5.5 ps at FF; hold -12.6 ps at SS (`scan_in[8]` into the AXI slave), -14.3 ps at FF, -14.7 ps in shift at FF | signoff slack, run top-21 (repaired on the global routes, not on the routed database) |
-| Setup and hold, flat | closed | setup -342.8 ps at SS (TNS -57.21 ns); hold -12.5 ps in func at SS, -23.6 ps at FF, -18.6 ps in shift at FF | `make flat-timing`, top-19m with slice-6b |
+| Setup and hold, top | closed in both modes | setup -170.1 ps at SS (`head_data[3556]` into `u_slice_6`), 230 endpoints, TNS -7.06 ns; -45.3 ps at TT; hold -70.7 ps at SS, -63.2 ps at FF (`copy_ready[4]` into the release counts), both modes | signoff slack, run top-26 (repaired on the global routes, not on the routed database) |
+| Setup and hold, flat | closed | setup -552.7 ps at SS in func (TNS -83.95 ns, a scan link between slices), hold -22.2 ps in func and -22.0 ps in shift at SS; TT and FF not run | `make flat-timing`, run top-26 with slice-9e |
 | SLVT share | at most 25% of cells | slice 15.4% (slice-9e), top 0.0% (routed, top-19m) | `make vt-share` (its slice command on run slice-9e) |
-| Clock insertion | at most 595 ps from the corner | flat 922.1 ps at SS (top-19m with slice-6b); slice alone 512.0 ps (slice-9e) | make clock-insertion, make clock-insertion-slice |
-| Clock skew | at most 100 ps | flat 197.2 ps (top-19m with slice-6b); slice alone 266.0 ps, its SRAMs' clock pins included (slice-9e) | make clock-insertion, make clock-insertion-slice |
-| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.39 mV VDD (0.342%, over the slice's own 0.3% limit; VSS within it) at 46.40 mW (slice-9e); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21, slice-8's views); estimates (typical-only SRAM models) | signoff power and ir, runs slice-9e and top-21; `make ir-maps` |
+| Clock insertion | at most 595 ps from the corner | flat 948.3 ps at SS (top-26 with slice-9e); slice alone 512.0 ps (slice-9e) | make clock-insertion, make clock-insertion-slice |
+| Clock skew | at most 100 ps | flat 282.7 ps (top-26 with slice-9e); slice alone 266.0 ps, its SRAMs' clock pins included (slice-9e) | make clock-insertion, make clock-insertion-slice |
+| Static IR drop | at most 18.9 mV at 1.25 x power-virus power | slice 2.39 mV VDD (0.342%, over the slice's own 0.3% limit; VSS within it) at 46.40 mW (slice-9e); top 10.8 mV VDD, 9.64 mV VSS at 420.7 mW (top-21, slice-8's views; run top-26's check could not run on an old bump list); estimates (typical-only SRAM models) | signoff power and ir, runs slice-9e and top-21; `make ir-maps` |
 | Slice starting utilization | 54% | 60.4% routed (cells and macros over the core, slice-9e); top cells 20.0% of the free area (top-19m) | `make utilization` (its slice command on run slice-9e) |
 | Slice cells | planned 52,000 | 56,822 after synthesis of the last RTL (commit 7036732; 54,132 for run slice-8's RTL, 53,493 for the frozen RTL) | signoff record, run slice-9e |
-| Top cells of its own | planned 32,000 | 44,107 after synthesis | signoff record, run top-21 |
+| Top cells of its own | planned 32,000 | 44,414 after synthesis | signoff record, run top-26 |
 
 ## Open items
 
@@ -79,24 +79,33 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   two in one hotspot east of the BIFT's middle SRAM (22 shorts, 10 of them in LVS). Clock slew and the
   deck's M4 spacing, which run slice-9 missed, pass. Run slice-9 before it read -167.1 ps, -17.3 ps, 15
   slew pins and 212 router violations.
-- Run top-21 (against run slice-8), SIGNOFF FAIL: setup -209.9 ps at SS (a south-row head input routed
-  down the east margin), hold -12.6 ps at SS on a scan input of the AXI slave and -14.7 ps at FF in
-  shift on `copy_ready` into the retiming stages, clock port skew 78.5 ps at SS, 699 slew pins at SS, 4
-  router shorts on M2 and M3 at x 357.3 um (2 in LVS) and 2 M7 spacing markers on the clock trunk. IR
-  drop, drc on its windows, crossings, equiv, gatesim and the clock checks other than port skew pass.
-- Runs top-22 to top-25: the top from synthesis with the east margin beside the slice rows obstructed
-  on M3 and M5 and holding no rows (`flow/bfe_top/margin.tcl`). Runs top-22 to top-24 are against run
-  slice-9's views: run top-22's tree missed by -146.6 ps at the copy gates' enables; runs top-23 and
-  top-24 split the copy gates, load the skid registers without the ready inputs and give small gates one
-  leaf buffer each (-87.6 ps after the tree, -73.9 ps at global route, overflow 465); run top-24 routed
-  with 17 violations at the east edge of column 0's slices, on corridor and wire buffer nets in the
-  channel between columns 0 and 1. Runs top-25 and top-26 are against run slice-9e's views with the copy
-  and release handshake pins at the bus middle; run top-26 also buffers the reset tree every 80 um
-  (-53.8 ps at global route, against -115.4 ps for run top-25 on the reset tree's hops). None of them is
-  signed off yet (runs/bfe_top_route.rst).
+- Run top-26 (against run slice-9e's views, flow of commit 470e5ac), SIGNOFF FAIL with 20 checks
+  passing: setup -170.1 ps at SS (`head_data[3556]` into `u_slice_6/head_data[484]`, 230 endpoints,
+  TNS -7.06 ns) and -45.3 ps at TT; hold -70.7 ps at SS and -63.2 ps at FF from `copy_ready[4]` into
+  `u_retime_4.release_skid_ahead[1]`, in both modes; 944 slew pins at SS; the router's 18 markers at the
+  east edge of column 0's slices (2 shorts in LVS); drc markers inside `u_slice_5` at run slice-9e's
+  router hotspot; and an IR check that could not run on the bump list of run top-21's floorplan (written
+  again in commit c0f576c). Clock port skew, which run top-21 missed, passes. Its flat timing at SS
+  (`make flat-timing`, stopped after SS for memory) reads -552.7 ps in func, on a scan link between
+  two slices whose top net has no buffer (97.5 fF, 1,016.9 ps), and hold -22.2 ps.
+- Runs top-22 to top-26 (runs/bfe_top_route.rst) took the top from synthesis with the east margin
+  obstructed on M3 and M5 (`flow/bfe_top/margin.tcl`), split the retiming stage's copy clock gates and
+  gave small gates one leaf buffer each (-146.6 ps after the tree in run top-22, -26.9 ps in run top-26),
+  moved the copy and release handshake pins to the middle of each copy bus and buffered the reset tree
+  every 80 um. Runs top-24 and top-26 both routed with their only violations at column 0's east edge,
+  where the routing cell across the slice's edge lies 0.39 um inside it; commit 2b36edf takes M5 and M7
+  out of the cells across every slice's east edge for the next run.
+- The top's ECO stage (`make top-eco`, `flow/bfe_top/eco.tcl`, off by default: `TOP_ECO_STAGE=1`)
+  repairs slew, setup and hold on the extracted wires with every slice pin held to 320 ps of slew,
+  buffers the hold paths where they part from their setup paths, and routes the changed nets again.
+  TOP_ECO_RESULT
+- Root causes found on run top-26 and mended for the next run: the slices' Liberty views carried no slew
+  limit, so no repair or check at the top saw a slow wire ending at a slice (954 ps at a south-row head
+  pin in run top-24; the views now carry the libraries' 320 ps); the routing cells across column 0's
+  east edge; and nets named as their driving cell, which took no wire from a SPEF in an ECO session.
 - Clock pin offset: doc/integration.rst allows the axil_clk edge 50 ps before or after the clk edge at
-  the pins, and the functional and flow SDCs time the crossings with it. Run top-21 is laid out with it;
-  no layout has been closed or signed off with it yet.
+  the pins, and the functional and flow SDCs time the crossings with it. Runs top-21 and top-26 are laid
+  out with it; neither is closed.
 - Hand-off SDC: `make handoff` writes one SDC for each level, mode and sign-off corner, each resolved on
   the routed database with that corner's Liberty alone (`scripts/handoff_sdc.tcl`), and `make
   check-handoff` reads each back in plain OpenSTA with its corner's Liberty. Both ran on runs slice-8 and
@@ -108,28 +117,17 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   multiple of the minimum width (`flow/bfe_top/final_metal.tcl`), and on run top-19m the deck finds
   nothing beyond the stock rules in the 644 of the die's 3,216 windows that the command draws (1 h 10 min
   at `-j 8`); the other windows were not drawn.
-- Top routing: run top-19 (`runs/bfe_top_routed.png`) routed with no violation after five rounds; run
-  top-21 left 4 shorts on M2 and M3 at x 357.3 um and 2 M7 spacing markers on the clock trunk (routing
-  check), 2 of them shorts in the GDS (LVS). The shorts at the slices' west-edge pins (192 in run top-16)
-  are gone since global routing blocks M5 and M7 in the routing cells that hold those pins and 3 um into
-  the slice (`TOP_PIN_STRIP_KEEP`, `TOP_PIN_CELL_BLOCK`, `TOP_PIN_CELL_REACH`). LVS's wells item counts
-  4,440 n-wells without a tap on runs top-19 and top-21, which are the 555 n-wells of each of the eight
-  slice copies: the command takes as taps only the tap masters that the top itself places
+- Top routing: LVS's wells item counts 4,568 n-wells without a tap on run top-26, the 571 of each of the
+  eight slice copies: the command takes as taps only the tap masters that the top itself places
   (TAPCELL_ASAP7_75t_R), and the slices' taps are TAPCELL_ASAP7_75t_L. That item stays open with a
   `tool:` reason in signoff/pending, and the project's `make wells` stands in for it: on run top-19m's
-  GDS it reads 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and finds none without a
-  tap. `make wells` has not run on run top-21.
-- Top timing: the worst setup path of runs top-19 and top-21 was a south row's head input routed down
-  the east margin on M3; the floorplan now obstructs M3 and M5 there (`flow/bfe_top/margin.tcl`). On run
-  top-24's extracted wires the south row's head inputs miss again (-170.7 ps at SS, OpenSTA on its SPEF):
-  the worst is driven by its BUFx8 port buffer alone across the north row, 56.2 fF with a 954 ps slew
-  at the slice pin; the routes of these nets have not been read. The retiming stages' copy gate enables, the worst endpoints from
-  run top-19 to run top-22, are no longer the worst since the gates were split and given leaf buffers
-  (runs top-23 and top-24). `make flat-timing` and `make clock-insertion` have not run on any top since
-  run top-19m; their last figures are run top-19m's with slice-6b (setup -342.8 ps flat, clock
-  insertion 922.1 ps and skew 197.2 ps against 595 and 100 ps).
-- Top slew (run top-21): 699 pins at SS, worst 659.9 ps, mostly the north row's copy buses where they
-  reach the south strip's retiming registers after crossing the south row on M7.
+  GDS it read 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and found none without a
+  tap. `make wells` has not run on run top-26. The shorts at the slices' west-edge pins (192 in run
+  top-16) are gone since global routing blocks M5 and M7 in the routing cells that hold those pins.
+- Top clock (`make clock-insertion`, run top-26 with slice-9e, flat at SS): insertion 948.3 ps and skew
+  282.7 ps against 595 and 100 ps; 266.0 ps of it inside each slice (budget 30), 16.9 ps between the
+  slices' clock pins (25), the top's registers 56.3 ps from the slices' mean (25), and axil_clk 75.6 ps
+  from the clk top registers (25).
 - The slice's routed database is repaired (`flow/common/repair_routed.tcl`) and every net routed again
   from the repaired guides. The repair now also makes the edits of `flow/bfe_slice/edits.tcl` (buffers
   on slow nets, bare scan outputs and clock pins over 55 ps, late port registers moved to an earlier
@@ -140,7 +138,7 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   run slice-9e).
 - Clock: the slice takes 512.0 ps of insertion and 266.0 ps of skew, its SRAMs' clock pins included
   (slice-9e, `make clock-insertion-slice`), against its 200 ps and 30 ps budgets; the flat figures above
-  carry slice-6b's 495.9 and 140.3 ps.
+  carry the same slice.
 - The top's antennas are not repaired: the platform has no diode cell, and the kit has no antenna rules
   (sign-off's antenna check is N/A at the top).
 - The `[[crossing]]` entry for `rst_n` into the slices is of scheme `other`, taken on its reason, since
