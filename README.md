@@ -108,8 +108,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   out with it; neither is closed.
 - Hand-off SDC: `make handoff` writes one SDC for each level, mode and sign-off corner, each resolved on
   the routed database with that corner's Liberty alone (`scripts/handoff_sdc.tcl`), and `make
-  check-handoff` reads each back in plain OpenSTA with its corner's Liberty. Both ran on runs slice-8 and
-  top-21 and passed; neither layout is signed off.
+  check-handoff` reads each back in plain OpenSTA with its corner's Liberty. Both ran on runs slice-9e and
+  top-26 and passed (the slice's views there were written before they carried a slew limit); neither
+  layout is signed off.
 
 - Top drc: on run top-19's GDS the deck found two rules broken beyond the stock list, M9.W.5 (the 16 um
   bump pads against M9's 2 um maximum width) and M7.W.3 (two short double-width clock pieces). The final
