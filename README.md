@@ -121,9 +121,9 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - Top routing: LVS's wells item counts 4,568 n-wells without a tap on run top-26, the 571 of each of the
   eight slice copies: the command takes as taps only the tap masters that the top itself places
   (TAPCELL_ASAP7_75t_R), and the slices' taps are TAPCELL_ASAP7_75t_L. That item stays open with a
-  `tool:` reason in signoff/pending, and the project's `make wells` stands in for it: on run top-19m's
-  GDS it read 8,574 n-wells (4,134 of the top's own, 555 in each slice copy) and found none without a
-  tap. `make wells` has not run on run top-26. The shorts at the slices' west-edge pins (192 in run
+  `tool:` reason in signoff/pending, and the project's `make wells` stands in for it: on run top-26's
+  GDS it reads 8,016 n-wells (3,448 of the top's own, 571 in each slice copy) and finds none without a
+  tap. The shorts at the slices' west-edge pins (192 in run
   top-16) are gone since global routing blocks M5 and M7 in the routing cells that hold those pins.
 - Top clock (`make clock-insertion`, run top-26 with slice-9e, flat at SS): insertion 948.3 ps and skew
   282.7 ps against 595 and 100 ps; 266.0 ps of it inside each slice (budget 30), 16.9 ps between the
