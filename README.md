@@ -98,7 +98,13 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
 - The top's ECO stage (`make top-eco`, `flow/bfe_top/eco.tcl`, off by default: `TOP_ECO_STAGE=1`)
   repairs slew, setup and hold on the extracted wires with every slice pin held to 320 ps of slew,
   buffers the hold paths where they part from their setup paths, and routes the changed nets again.
-  TOP_ECO_RESULT
+  On run top-26 (run top-26e, its first round), the edit session read setup -169.0 ps, TNS -6.93 ns
+  and hold -69.8 ps on the extracted wires at its start and, on estimates for the new nets, -6.6 ps,
+  -0.02 ns and -50.0 ps after its edits (1,804 repair and 671 split buffers; the release counts' hold
+  needs the branch buffers, which came after this round). Its route of the 5,084 changed nets stopped on
+  a pin without access (DRT-1231) on an untouched net; the second attempt, every signal net routed
+  again from its guides, had not ended when this was written, so run top-26e has no routed result on
+  record and is not signed off.
 - Root causes found on run top-26 and mended for the next run: the slices' Liberty views carried no slew
   limit, so no repair or check at the top saw a slow wire ending at a slice (954 ps at a south-row head
   pin in run top-24; the views now carry the libraries' 320 ps); the routing cells across column 0's
