@@ -319,6 +319,18 @@ proc skew_sram_reads {margin} {
   }
 }
 
+# Data pins of the worst thousand hold endpoints under the margin, ports
+# aside. Slacks in ps.
+proc hold_endpoints {margin} {
+  set hold_ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+    if {[$end slack] * 1e12 < $margin && ![[$end pin] is_top_level_port]} {
+      lappend hold_ends [$end pin]
+    }
+  }
+  return $hold_ends
+}
+
 # Hold endpoints that the repair left
 # repair_timing -hold can stop with endpoints under its margin (RSZ-0064), as
 # slice-8's repair did at the window registers' scan inputs. Each such data
@@ -326,12 +338,7 @@ proc skew_sram_reads {margin} {
 # time, up to six, while its setup slack keeps 20 ps over the hold margin.
 # Slacks in ps.
 proc chain_hold_ends {margin} {
-  set hold_ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
-    if {[$end slack] * 1e12 < $margin && ![[$end pin] is_top_level_port]} {
-      lappend hold_ends [$end pin]
-    }
-  }
+  set hold_ends [hold_endpoints $margin]
   set count 0
   foreach data_pin $hold_ends {
     set iterm [sta::sta_to_db_pin $data_pin]
@@ -364,12 +371,7 @@ proc through_slack {pin} {
 }
 
 proc hold_branch_buffers {margin setup_margin} {
-  set hold_ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
-    if {[$end slack] * 1e12 < $margin && ![[$end pin] is_top_level_port]} {
-      lappend hold_ends [$end pin]
-    }
-  }
+  set hold_ends [hold_endpoints $margin]
   set count 0
   foreach data_pin $hold_ends {
     set added 0
