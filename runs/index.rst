@@ -619,6 +619,6 @@ Overflow is the global placer's density overflow until global routing has run.
      - -6.93 at the start; -0.02 after the edits
      - -69.8 at the start; -50.0 after the edits
      - as top-26
-     - route not ended (first attempt stopped on DRT-1231)
+     - route not ended (first attempt stopped on DRT-1231; the second was in its second round)
      - as top-22
      - bfe_top_route.rst (run top-26e)
