@@ -107,10 +107,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database (flow/bfe_top/eco.tcl): slew, setup and hold
-# repaired on the extracted wires, and only the nets that changed routed
-# again, in four sessions. The route needs the most memory and runs alone. A
-# route that stops on a pin without access (DRT-1231) is run again with every
-# signal net's wires removed. The stage writes 6_1_fill.odb, which the final
+# repaired on the extracted wires, in four sessions. The route takes a whole
+# route's time and 24 to 29 GB however few nets changed, and its first
+# attempt on run top-26e stopped on a pin without access (DRT-1231), so every
+# signal net is routed again from its guides (ECO_REROUTE_ALL), alone on the
+# machine. The stage writes 6_1_fill.odb, which the final
 # report and GDS steps read. TOP_ECO_STAGE = 1 turns it on.
 TOP_ECO_STAGE ?= 0
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/bfe_top/base
@@ -132,7 +133,7 @@ $(TOP_LOGS)/5_5_eco.log: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
 	  $(TOP_ECO) $$settings ECO_PART=edit RUN_LOG_NAME_STEM=5_5_eco_edit_$$round || exit 1; \
 	  rm -f $(TOP_RESULTS)/5_5_eco_no_access.txt; \
 	  for attempt in 1 2 3; do \
-	    $(TOP_ECO) ECO_PART=route RUN_LOG_NAME_STEM=5_5_eco_route_$$round DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) && break; \
+	    $(TOP_ECO) ECO_PART=route ECO_REROUTE_ALL=1 RUN_LOG_NAME_STEM=5_5_eco_route_$$round DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) && break; \
 	    test $$attempt -lt 3 && grep -q FLW-0988 $(TOP_LOGS)/5_5_eco_route_$$round.log || exit 1; \
 	    cp $(TOP_LOGS)/5_5_eco_route_$$round.log $(TOP_LOGS)/5_5_eco_route_$${round}_$$attempt.log; \
 	  done; \

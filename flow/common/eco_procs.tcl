@@ -86,11 +86,19 @@ proc eco_route {database sdc} {
   set block [ord::get_db_block]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # ECO_REROUTE_ALL = 1 removes every signal net's wires from the first
+  # attempt on: at the top, whose route takes a whole route's time and memory
+  # however few nets changed, the first attempt of run top-26e stopped on a
+  # pin without access after 36 minutes.
   set access_list $::env(RESULTS_DIR)/5_5_eco_no_access.txt
-  if {[file exists $access_list]} {
-    set stream [open $access_list]
-    set pins [split [string trim [read $stream]] \n]
-    close $stream
+  set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL)}]
+  if {[file exists $access_list] || $reroute_all} {
+    set pins {}
+    if {[file exists $access_list]} {
+      set stream [open $access_list]
+      set pins [split [string trim [read $stream]] \n]
+      close $stream
+    }
     set stripped 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
