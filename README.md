@@ -185,7 +185,9 @@ checks, listing every step that failed; `make handoff` collects the hand-off vie
 detailed router's violations (`runs/bfe_top_routed.png`, run top-19, which has none). The slice's final stage
 repairs the routed database and routes every net again (`make slice-repair`, then `make slice-final`;
 `SLICE_ROUTED_REPAIR=0` skips it, runs/bfe_slice_route.rst, run slice-6b). The top's own repair
-(`ROUTED_REPAIR=1`) is off.
+(`ROUTED_REPAIR=1`) is off. The top's ECO stage on the routed database (`make top-eco`, two rounds; in
+`top-final` with `TOP_ECO_STAGE=1`) has run session by session on run top-26 (run top-26e, its first
+round, unfinished), not through its make target; its route takes 24 to 29 GB and must run alone.
 
 Own checks, each with damaged inputs in `tests/cases/` that it must reject:
 
