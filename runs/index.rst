@@ -615,10 +615,10 @@ Overflow is the global placer's density overflow until global routing has run.
      - bfe_top
      - the top's ECO stage on run top-26's routed database (first round, session by session): edits on
        the extracted wires, then every signal net routed again after a pin without access
-     - -169.0 extracted at the start; -6.6 after the edits (estimates for the new nets)
-     - -6.93 at the start; -0.02 after the edits
-     - -69.8 at the start; -50.0 after the edits
+     - -169.0 extracted at the start; -6.6 after the edits (estimates); -234.9 routed, extracted
+     - -6.93 at the start; -0.02 after the edits; -25.38 routed
+     - -69.8 at the start; -50.0 after the edits; -48.6 routed
      - as top-26
-     - route not ended (first attempt stopped on DRT-1231; the second was in its second round)
+     - 261 after five rounds of the second attempt (the first stopped on DRT-1231)
      - as top-22
      - bfe_top_route.rst (run top-26e)

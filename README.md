@@ -102,9 +102,10 @@ The misses are listed in [signoff/pending](signoff/pending) with their figures.
   and hold -69.8 ps on the extracted wires at its start and, on estimates for the new nets, -6.6 ps,
   -0.02 ns and -50.0 ps after its edits (1,804 repair and 671 split buffers; the release counts' hold
   needs the branch buffers, which came after this round). Its route of the 5,084 changed nets stopped on
-  a pin without access (DRT-1231) on an untouched net, and the second attempt, every signal net routed
-  again from its guides, was in its second round (11,564 violations) when the session ended it: run
-  top-26e has no routed result and is not signed off.
+  a pin without access (DRT-1231) on an untouched net; the second attempt routed every signal net again
+  from its guides (1 h 42 min on 13 threads, 261 violations after five rounds), and on its extracted
+  wires the round reads worse than run top-26: setup -234.9 ps (the configuration bridge and the release
+  valid registers), TNS -25.38 ns, hold -48.6 ps. The stage stays off, and run top-26e is not signed off.
 - Root causes found on run top-26 and mended for the next run: the slices' Liberty views carried no slew
   limit, so no repair or check at the top saw a slow wire ending at a slice (954 ps at a south-row head
   pin in run top-24; the views now carry the libraries' 320 ps); the routing cells across column 0's
