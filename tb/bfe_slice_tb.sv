@@ -119,6 +119,8 @@ module bfe_slice_tb;
   longint reset_rise_cycle;
   bit     await_head_after_reset;
   bit     await_cfg_after_reset;
+  bit     leaving_reset;
+  int     release_edges;
 
   // Monitor state
   int         in_beat;
@@ -185,7 +187,11 @@ module bfe_slice_tb;
     release_ready <= ($urandom_range(99) < release_ready_percent);
   end
 
-  // The slice enters reset at most 4 cycles after rst_n falls
+  // The slice's outputs are as in reset from the fourth rising edge after rst_n falls, and it leaves
+  // reset at the sixth rising edge after rst_n rises, or at the first in test_mode (interface, Reset).
+  // A cycle's sample holds the outputs after the previous edge, and the cycle that first sees rst_n
+  // high is its first edge, so the outputs stay as in reset through the sample of reset_rise_cycle + 5
+  // (+ 0 in test_mode), and head_ready and cfg_ready are 1 in the sample of reset_rise_cycle + 6 (+ 1).
   task automatic track_reset();
     if (!rst_n && !reset_low) begin
       reset_low = 1'b1;
@@ -194,11 +200,20 @@ module bfe_slice_tb;
     if (rst_n && reset_low) begin
       reset_low = 1'b0;
       reset_rise_cycle = cycle;
+      leaving_reset = reset_acting;
+      release_edges = test_mode ? 1 : 6;
       await_head_after_reset = checks_enabled && head_active;
       await_cfg_after_reset = checks_enabled && cfg_active;
     end
     driver_hold = reset_low && cycle < reset_fall_cycle + 4;
-    reset_acting = reset_low && cycle >= reset_fall_cycle + 4;
+    reset_acting = (reset_low && cycle >= reset_fall_cycle + 4) || (leaving_reset && cycle < reset_rise_cycle + release_edges);
+    if (leaving_reset && cycle == reset_rise_cycle + release_edges) begin
+      leaving_reset = 1'b0;
+      if (checks_enabled && !(head_ready === 1'b1 && cfg_ready === 1'b1)) begin
+        model.error($sformatf("rising edge %0d after rst_n rose: head_ready %b cfg_ready %b, expected 1 and 1",
+                              release_edges, head_ready, cfg_ready));
+      end
+    end
     if (reset_low && cycle == reset_fall_cycle + 4) begin
       model.reset_applied();
       checks_enabled = 1'b1;
@@ -258,8 +273,7 @@ module bfe_slice_tb;
     release_held = release_valid && !release_ready;
     held_release_handle = release_handle;
 
-    // A head beat and a request offered during reset must be taken soon after it. The slice leaves
-    // reset at most 6 cycles after rst_n rises, and we allow 16 since no bound on head_ready is given.
+    // A head beat and a request offered during reset must be taken within 16 cycles after rst_n rises.
     if (!reset_low && (await_head_after_reset || await_cfg_after_reset) && cycle > reset_rise_cycle + 16) begin
       model.error($sformatf("%s%snot taken within 16 cycles after rst_n rose",
                             await_head_after_reset ? "head beat " : "",
@@ -1710,6 +1724,8 @@ module bfe_slice_tb;
     checks_enabled = 1'b0;
     reset_low = 1'b0;
     reset_acting = 1'b0;
+    leaving_reset = 1'b0;
+    release_edges = 6;
     driver_hold = 1'b0;
     reset_fall_cycle = 0;
     reset_rise_cycle = 0;

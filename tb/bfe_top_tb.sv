@@ -223,6 +223,44 @@ module bfe_top_tb;
   wire core_held_axil = !rst_n && core_low_cycles >= CORE_ENTRY_CYCLES + 2;
   wire axil_held = !axil_rst_n && axil_low_cycles >= AXIL_ENTRY_CYCLES;
 
+  // Every slice leaves reset at the sixth rising edge of clk after rst_n rises (interface, Reset):
+  // head_ready stays 0 through that edge's sample and is 1 for every slice in the next. A cycle's
+  // sample holds the outputs after the previous edge, so edge n after the rise is sampled at the
+  // (n + 1)th edge that sees rst_n high. A release that falls on an edge of clk is not counted,
+  // since the synchronizers may take it at that edge or the next.
+  realtime core_rise_time;
+  realtime last_clk_edge;
+  bit      core_release_armed;
+  int      core_release_edges;
+
+  always @(posedge rst_n) begin
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_release_armed = core_held;
+      core_release_edges = 0;
+    end else if (core_release_armed) begin
+      if (core_release_edges == 0 && !(core_rise_time > last_clk_edge && core_rise_time < $realtime)) begin
+        core_release_armed = 1'b0;
+      end else begin
+        core_release_edges++;
+        if (core_release_edges <= 6 && head_ready !== 8'h00) begin
+          fail($sformatf("head_ready %h after rising edge %0d of clk since rst_n rose, before the sixth",
+                         head_ready, core_release_edges - 1));
+        end
+        if (core_release_edges == 7) begin
+          if (head_ready !== 8'hff) begin
+            fail($sformatf("head_ready %h after the sixth rising edge of clk since rst_n rose", head_ready));
+          end
+          core_release_armed = 1'b0;
+        end
+      end
+    end
+    last_clk_edge = $realtime;
+  end
+
   // Watchdog
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
