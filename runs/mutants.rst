@@ -53,6 +53,19 @@ entry 6 for comparison), built the top bench with Verilator and ran ``top:mixes`
 back with every working register busy before it holds releases back. Only the slot 0 copy of 24 and 102
 changes the copies, and that copy was already caught by the older copy mixes.
 
+A reset synchronizer whose first two flip-flops clear to ``2'b01`` instead of ``2'b00``
+(``rtl/bfe_reset_sync.sv``, the asynchronous clear) leaves reset one cycle early at both levels. The benches
+of commit fcb5933 passed it in every run (``signoff run --only bench`` on a copy of the RTL with that line
+changed: 15 of 15 items at the slice, 16 of 16 at the top), because they held the outputs at their reset
+values only while ``rst_n`` was low. Since commit c1ddcdb the slice bench holds every output at its reset
+value through the fifth rising edge of ``clk`` after ``rst_n`` rises and requires ``head_ready`` and
+``cfg_ready`` at 1 after the sixth (after the first in ``test_mode``), and the top bench does the same for
+``head_ready`` on every slice; on the same copy every run fails at both levels (12 of 12 runs at each).
+signoff's mutant check with those benches (``make ci-function-slice ci-function-top`` on commit c1ddcdb)
+caught 28 of 30 and 19 of 20 at the slice (survivors 0, 25 and 107) and 29 of 30 and 16 of 20 at the top
+(survivors 24, 96, 97, 102 and 104). The AXI domain's release edge (the sixth rising edge of ``axil_clk``)
+is not checked exactly by the top bench.
+
 .. list-table::
    :header-rows: 1
 

@@ -54,7 +54,7 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 | Head rate | a head every 4 cycles | 4.00 cycles (slice and top), also in the six mixes with dropped heads | benches `workload`, `backlog` and `mixes`: signoff bench on commit d07a619 at both levels |
 | First copy latency | at most 24 cycles | 14 at the slice, 15 at the top | bench `latency` (exactly the pipeline table's 14 and 15 on idle slices): signoff bench on commit d07a619 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.1% | signoff coverage, commit d07a619 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | signoff mutants, commit d07a619; survivors in [runs/mutants.rst](runs/mutants.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 29 of 30 and 16 of 20 | signoff mutants, commit c1ddcdb (`make ci-function-slice ci-function-top`); survivors in [runs/mutants.rst](runs/mutants.rst) |
 | Setup at SS, slice | closed in both modes | -110.2 ps (`u_head_in/output_pointer` into `u_extract/word_shifted[265]`), 12 endpoints, TNS -0.31 ns | signoff slack, run slice-9e (the ECO stage on run slice-9's routed database) |
 | Hold, slice | closed | met at SS and TT; -0.9 ps at FF (3 endpoints), both modes | signoff slack, run slice-9e |
 | Setup and hold, top | closed in both modes | setup -170.1 ps at SS (`head_data[3556]` into `u_slice_6`), 230 endpoints, TNS -7.06 ns; -45.3 ps at TT; hold -70.7 ps at SS, -63.2 ps at FF (`copy_ready[4]` into the release counts), both modes | signoff slack, run top-26 (repaired on the global routes, not on the routed database) |
