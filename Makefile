@@ -245,21 +245,19 @@ ci-function-slice: power-libs
 ci-function-top: power-libs
 	signoff run signoff/bfe_top.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/ci_bfe_top
 
-# The top in CI: synthesized against the slow view of the slice's floorplan,
-# which is all that synthesis reads, then held to its constraints
+# The top in CI: views of the slice's floorplan (its outline, pins and
+# netlist, which synthesis and placement read), the top's synthesis held to
+# its constraints, and the top through detailed placement, so that a
+# placement hook that leaves a cell with no legal place fails here and not
+# hours into the full flow
 CI_TOP_BUILD = $(CURDIR)/build/flow/bfe_top_ci
-CI_TOP_VIEWS = $(CI_TOP_BUILD)/views
+CI_TOP = TOP_BUILD=$(CI_TOP_BUILD) TOP_SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb TOP_SLICE_GDS= TOP_THREADS=4
 ci-early-top: $(SLICE_RESULTS)/2_floorplan.odb power-libs
-	mkdir -p $(CI_TOP_VIEWS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=slow VIEWS_DIR=$(CI_TOP_VIEWS) \
-	  SLICE_ODB=$(SLICE_RESULTS)/2_floorplan.odb SLICE_SDC=constraints/bfe_slice_func.sdc \
-	  openroad -no_init -no_splash -threads 2 -exit flow/bfe_top/slice_views.tcl > $(CI_TOP_VIEWS)/slow.log 2>&1 \
-	  || { tail -20 $(CI_TOP_VIEWS)/slow.log; exit 1; }
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/bfe_top/config.mk \
-	  WORK_HOME=$(CI_TOP_BUILD) SLICE_VIEWS=$(CI_TOP_VIEWS) NUM_CORES=2 \
-	  DONT_USE_CELLS="$(SLICE_DONT_USE)" $(CI_TOP_BUILD)/results/asap7/bfe_top/base/1_2_yosys.v
+	$(MAKE) --no-print-directory top-views $(CI_TOP)
+	$(MAKE) --no-print-directory top-synth $(CI_TOP)
 	signoff run signoff/bfe_top.toml --early $(CI_TOP_BUILD)/results/asap7/bfe_top/base/1_2_yosys.v \
 	  --out build/signoff/bfe_top.early
+	$(MAKE) --no-print-directory top-place $(CI_TOP)
 
 # The test command
 # The slice's floorplan comes first, because both layout branches read it.

@@ -1,19 +1,42 @@
-# Repair buffers off the slices and into the fences, ahead of detailed placement
+# Repair buffers off the slices, into the rows and into the fences, ahead of detailed placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {$dbu / 2}]
+global slice_boxes core_box
 
-# Buffers off the slices
+# Cells off the slices and into the rows
 # Repair puts the repeaters of nets that cross a slice on their straight path,
-# often deeper into the slice than the legalizer searches. Each goes to the
-# nearest slice edge, just outside it.
+# often deeper into the slice than the legalizer searches. Each goes just
+# outside the nearest slice edge whose outside holds rows: the core ends at
+# the east slices' edge (outline.tcl), so a cell moved east of them would
+# stand in the east margin, which has no rows, and beside a slice row the
+# nearest rows from there lie beyond the legalizer's reach. A cell that repair
+# put in that margin goes the same way.
 set slice_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# True when a cell of the given size at x y lies inside the core and on no slice
+proc free_of_slices {x y width height} {
+  global slice_boxes core_box
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
+  if {$x < $core_x0 || $y < $core_y0 || $x + $width > $core_x1 || $y + $height > $core_y1} {
+    return 0
+  }
+  foreach slice $slice_boxes {
+    lassign $slice x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set moved 0
@@ -28,25 +51,48 @@ foreach inst [$block getInsts] {
   set height [$box getDY]
   set center_x [expr {$x + $width / 2}]
   set center_y [expr {$y + $height / 2}]
+  set inside_core [expr {[$box xMin] >= [lindex $core_box 0] && [$box yMin] >= [lindex $core_box 1] &&
+                         [$box xMax] <= [lindex $core_box 2] && [$box yMax] <= [lindex $core_box 3]}]
+  set on_slice 0
   foreach slice $slice_boxes {
     lassign $slice x0 y0 x1 y1
-    if {$center_x < $x0 || $center_x >= $x1 || $center_y < $y0 || $center_y >= $y1} {
-      continue
+    if {$center_x >= $x0 && $center_x < $x1 && $center_y >= $y0 && $center_y < $y1} {
+      set on_slice 1
+      break
     }
-    set distances [list [expr {$center_x - $x0}] [expr {$x1 - $center_x}] [expr {$center_y - $y0}] [expr {$y1 - $center_y}]]
-    set nearest [lindex [lsort -integer -indices $distances] 0]
-    switch $nearest {
-      0 {set x [expr {$x0 - $width - $margin}]}
-      1 {set x [expr {$x1 + $margin}]}
-      2 {set y [expr {$y0 - $height - $margin}]}
-      3 {set y [expr {$y1 + $margin}]}
-    }
-    $inst setLocation $x $y
-    incr moved
-    break
   }
+  if {$inside_core && !$on_slice} {
+    continue
+  }
+  # Just outside each edge of each slice, along the edge as near as the core
+  # allows; the nearest such place that is free of the slices wins.
+  set best ""
+  foreach slice $slice_boxes {
+    lassign $slice x0 y0 x1 y1
+    set along_x [expr {min(max($x, $x0), $x1 - $width)}]
+    set along_y [expr {min(max($y, $y0), $y1 - $height)}]
+    foreach place [list \
+        [list [expr {$x0 - $width - $margin}] $along_y] \
+        [list [expr {$x1 + $margin}] $along_y] \
+        [list $along_x [expr {$y0 - $height - $margin}]] \
+        [list $along_x [expr {$y1 + $margin}]]] {
+      lassign $place to_x to_y
+      if {![free_of_slices $to_x $to_y $width $height]} {
+        continue
+      }
+      set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $to_x $to_y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 936 "No place beside a slice for [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
 }
-puts "Cells moved off the slices: $moved"
+puts "Cells moved off the slices or out of the east margin: $moved"
 
 # Corridor buffers
 # Repair's repeaters and the scan enable and test mode trees join points in
