@@ -276,24 +276,40 @@ include scripts/sta.mk
 # Every level is rebuilt to GDS where its inputs changed, then the command and
 # the project's own checks run on the routed design. Each step runs even when
 # an earlier one failed, so that one run shows every miss, and the target
-# fails at the end if any did.
+# fails at the end if any did. A level that does not build leaves the steps
+# that read it unrun, so that no database of an earlier run is signed off, and
+# a slice that does not build leaves the top unbuilt, since the top's views
+# come from it. The reset simulation reads the RTL alone and always runs.
 SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
-SIGNOFF_STEPS = signoff-slice signoff-top scan-shift-slice scan-shift-top reset-sim \
-  flat-timing clock-insertion clock-insertion-slice utilization vt-share ir-maps wells
+SIGNOFF_RTL_STEPS = reset-sim
+SIGNOFF_SLICE_STEPS = signoff-slice scan-shift-slice clock-insertion-slice
+SIGNOFF_TOP_STEPS = signoff-top scan-shift-top flat-timing clock-insertion utilization vt-share ir-maps wells
 
-.PHONY: signoff signoff-build signoff-slice signoff-top handoff
-signoff: signoff-build
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+.PHONY: signoff signoff-build signoff-build-slice signoff-build-top signoff-slice signoff-top handoff
+signoff:
+	@failed=""; steps="$(SIGNOFF_RTL_STEPS) $(SIGNOFF_SLICE_STEPS) $(SIGNOFF_TOP_STEPS)"; \
+	if ! $(MAKE) --no-print-directory signoff-build-slice; then \
+	  failed=" signoff-build-slice"; steps="$(SIGNOFF_RTL_STEPS)"; \
+	  echo "Not run, since the slice did not build: signoff-build-top $(SIGNOFF_SLICE_STEPS) $(SIGNOFF_TOP_STEPS)"; \
+	elif ! $(MAKE) --no-print-directory signoff-build-top; then \
+	  failed=" signoff-build-top"; steps="$(SIGNOFF_RTL_STEPS) $(SIGNOFF_SLICE_STEPS)"; \
+	  echo "Not run, since the top did not build: $(SIGNOFF_TOP_STEPS)"; \
+	fi; \
+	for step in $$steps; do \
 	  $(MAKE) --no-print-directory $$step SCAN_SLICE_DATABASE=$(SLICE_FINAL) SCAN_TOP_DATABASE=$(TOP_FINAL) \
 	    || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Sign-off steps that failed:$$failed"; exit 1; fi; \
 	echo "Every sign-off step passed."
 
-signoff-build:
+signoff-build: signoff-build-slice
+	$(MAKE) --no-print-directory signoff-build-top
+
+signoff-build-slice:
 	$(MAKE) --no-print-directory slice-final
+
+signoff-build-top:
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory top-final
 
