@@ -69,7 +69,9 @@ changes that the routing runs called for are in the specification (Sizes, RTL fr
 
 ## Open items
 
-The misses are listed in [signoff/pending](signoff/pending) with their figures.
+The misses are listed in [signoff/pending](signoff/pending) with their figures. Each row is keyed to the
+items that its reason names, with `*` only where the reason covers every item it matches, and gives the
+figures of the layouts reported here (runs slice-9e and top-26).
 
 - Run slice-9e (last slice RTL, commit 7036732; die 147.960 x 224.640 um): run slice-9's routed
   database after the ECO stage (edits on the extracted wires, then every net routed again), SIGNOFF OPEN
