@@ -262,8 +262,23 @@ repair_timing_helper -setup -max_iterations 1000
 # The repair puts about 14,400 buffers here (run top-16, 8,303 endpoints),
 # most on scan inputs; with 8,875 endpoints run top-18 stopped at the
 # repair's default bound of 20% of the instances (RSZ-0060, 15,917 buffers),
-# so the bound is 30%.
+# so the bound is 30%. The input ports' nets are held from it: the repair
+# stops on a buffer that it cannot put on such a net (RSZ-3009, insert_buffer
+# failed on drvr_pin 'head_data[2541]', no loads), and a buffer after the
+# port's input buffer serves as well.
+set input_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+    lappend input_nets $net
+    $net setDoNotTouch 1
+  }
+}
+utl::info FLW 937 "[llength $input_nets] input port nets held from the hold repair."
 repair_timing_helper -hold -max_buffer_percent 30
+foreach net $input_nets {
+  $net setDoNotTouch 0
+}
 
 # Corridor buffers for the nets that repair has strung across the slices
 source $::env(TOP_FLOW_DIR)/corridors.tcl
